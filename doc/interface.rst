@@ -1,0 +1,545 @@
+spfi_port interface
+===================
+
+This note gives what is seen at the pins and registers of ``spfi_port``.
+A testbench can be written from it alone. Internal structure is in the
+specification, and only the parts that show at the ports are repeated here.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``core_clk``
+     - in
+     - 133 MHz (7.5 ns). Clocks every port except APB.
+   * - ``core_rst_n``
+     - in
+     - Active low, asserted asynchronously, released through a
+       synchronizer. Resets the core domain and, through the power
+       controller, the link domain.
+   * - ``apb_clk``
+     - in
+     - 50 MHz (20 ns), asynchronous to ``core_clk``.
+   * - ``apb_rst_n``
+     - in
+     - Active low, asserted asynchronously. Resets the APB bridge alone.
+
+Each reset must be held low for at least 8 ``apb_clk`` cycles (160 ns) with
+both clocks running. The derivation is in the specification.
+
+While ``core_rst_n`` is low, and until its release has passed the
+two-stage reset synchronizer, ``s_axis_tready`` and ``m_axis_tvalid`` are low,
+``lane_tx_valid`` is low, ``link_iso`` is high and ``link_pwr_req`` is low.
+An APB transfer that starts while the core is in reset completes with
+``apb_pslverr`` high and ``apb_prdata`` zero. A transfer that is in flight when
+the core reset is asserted also completes with ``apb_pslverr`` high.
+The first access after the core reset ends is served normally once the APB
+side has seen the release, which takes at most 3 ``apb_clk`` cycles.
+
+While ``apb_rst_n`` is low the bridge holds ``apb_pready`` low. The core
+domain keeps running and its traffic is not disturbed.
+
+Lane side
+---------
+
+Lane ``l`` (0 to 3) carries characters ``2l`` (bits ``16l+7:16l``) and
+``2l+1`` (bits ``16l+15:16l+8``). Character ``c`` has K flag ``kflag[c]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``lane_rx_data``
+     - in
+     - 64
+     - received characters
+   * - ``lane_rx_kflag``
+     - in
+     - 8
+     - one K flag per character
+   * - ``lane_rx_valid``
+     - in
+     - 4
+     - per lane; a cycle is taken only when all four are high
+   * - ``lane_rx_code_err``
+     - in
+     - 4
+     - per lane; the PCS saw a code error in this cycle's characters
+   * - ``lane_tx_data``
+     - out
+     - 64
+     - transmitted characters, same layout
+   * - ``lane_tx_kflag``
+     - out
+     - 8
+     - one K flag per character
+   * - ``lane_tx_valid``
+     - out
+     - 4
+     - all four bits are always equal
+   * - ``lane_tx_ready``
+     - in
+     - 4
+     - the PCS takes the cycle's characters at a rising edge where all four
+       ``lane_tx_ready`` bits and ``lane_tx_valid`` are high
+
+All lane outputs come from registers at the pins and hold their value while
+``lane_tx_ready`` is low. The lane inputs are registered at the pins.
+
+Characters
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Character
+     - Code (K flag 1)
+     - Byte
+     - Meaning
+   * - data
+     - K flag 0
+     - any
+     - one byte of a packet
+   * - EOP
+     - K29.7
+     - 0xFD
+     - end of packet
+   * - EEP
+     - K30.7
+     - 0xFE
+     - end of packet in error
+   * - FILL
+     - K28.3
+     - 0x7C
+     - no content
+   * - VCS
+     - K28.0
+     - 0x1C
+     - VC select, followed by a parameter byte
+   * - FCT
+     - K28.2
+     - 0x5C
+     - 8 words of credit for a VC, followed by a parameter byte
+   * - INIT
+     - K28.4
+     - 0x9C
+     - restart handshake, followed by a parameter byte of zero
+   * - READY
+     - K28.6
+     - 0xDC
+     - restart handshake, followed by a parameter byte of zero
+
+VCS, FCT, INIT and READY are control words. A control word fills one lane
+slot: the code stands at an even character position ``2l`` and the parameter
+byte, with K flag 0, at ``2l+1``. The parameter byte of VCS and FCT holds the
+VC number in bits 2:0, and bits 7:3 must be zero.
+
+Framing rules
+~~~~~~~~~~~~~
+
+The receiver checks every rule below, and any violation is a framing error.
+
+- All four ``lane_rx_valid`` bits are equal. Unequal bits are a lane
+  alignment error.
+- No ``lane_rx_code_err`` bit is high in a taken cycle.
+- Every K character is one of the eight above. A control-word code stands at
+  an even position and is followed by a parameter byte with K flag 0.
+- VCS stands only in slot 0 (characters 0 and 1).
+- A cycle holds at most one end marker (EOP or EEP).
+- The VC number of VCS and FCT is below ``NUM_VC``, and the spare parameter
+  bits are zero. The parameter byte of INIT and READY is zero.
+- After every restart, the first cycle that carries data or an end marker
+  starts with VCS.
+
+A cycle belongs to the VC that its VCS names, or else to the VC of the
+previous taken cycle. Data after an end marker in the same cycle starts the
+next packet of the same VC. FILL and control words may stand between data
+characters, and are dropped. Data is sent only against credit, and one credit
+is one word (8 bytes) of the far end's receive buffer, counted as described
+under "Credit" below.
+
+The transmitter keeps a narrower form. It switches VC only at a cycle
+boundary, starts each cycle that changes VC with VCS, and sends only FILL and
+FCT after an end marker in the same cycle. The characters of a transmitted
+cycle are, in order: VCS in slot 0 when the cycle changes VC; at most one
+urgent FCT (below); the data characters and end marker; FILL up to the next
+even position; up to two FCTs in total per cycle; FILL. A cycle with no data
+is FILL with up to two FCTs. Every cycle in which the link is running carries
+characters (``lane_tx_valid`` high).
+
+A packet of L bytes therefore takes ``ceil((L + 3) / 8)`` cycles when it
+starts with VCS and nothing else waits, so a 64-byte packet on a new VC takes 9
+cycles, and its last cycle has room for two FCTs.
+
+An FCT request that has waited 16 cycles is urgent. It takes the first free
+slot of the next cycle, ahead of data, so that no packet length can starve
+the return of credit.
+
+Words and credit
+~~~~~~~~~~~~~~~~
+
+A packet of L bytes is counted as ``ceil((L + 1) / 8)`` words: its bytes
+followed by its end marker, packed 8 to a word from the packet's first byte.
+A transmitter spends one credit of a VC in each cycle that sends the first
+character of a word of that VC. It sends a cycle of a VC only when that VC's
+credit covers the words that the cycle starts. Credit received by FCT counts
+only in the running state (below). Credit is zeroed at every restart.
+
+The receive buffer of each VC holds ``2 * floor(256 / NUM_VC)`` words, one of
+which is reserved for an error end marker. A port advertises credit for VC v
+in FCTs of 8 words, and requests an FCT only while
+``region - 1 - stored - outstanding >= 8``, where ``stored`` is the number of
+words of VC v in its receive buffer, and ``outstanding`` is the credit that it
+has advertised (or asked to advertise) and not yet received data for.
+``outstanding`` is zeroed at every restart. With 8 VCs a port therefore
+advertises 56 words per VC after a restart with empty buffers.
+
+Restart handshake
+~~~~~~~~~~~~~~~~~
+
+The link runs a four-state handshake. The state shows in the ``STATUS``
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Sends each cycle
+     - Leaves on
+   * - OFF
+     - nothing (``lane_tx_valid`` low)
+     - link reset released: INIT
+   * - INIT
+     - INIT in slot 0, FILL elsewhere
+     - INIT or READY received: READY
+   * - READY
+     - READY in slot 0, FILL elsewhere
+     - READY received: RUN
+   * - RUN
+     - data cycles
+     - INIT received: INIT
+
+From INIT, READY and RUN a side also goes to INIT (a restart) on a framing
+error, a code error, a lane alignment error, or when ``lane_rx_valid`` has been
+low on all four lanes for 64 consecutive cycles. A restart and entering INIT
+from OFF are the same event. At a restart a side:
+
+- zeroes its transmit credit for every VC and its ``outstanding`` count,
+- ends every packet of which some word is in its receive buffer with a word
+  that holds only EEP (see "Restart and the receive buffer"),
+- drops the unsent rest of every partly sent packet, and keeps whole unsent
+  packets for later,
+- discards received data, FCTs and end markers until it is in RUN again.
+
+FCTs received in INIT and READY are ignored. INIT received in READY and READY
+received in RUN are ignored.
+
+Restart and the receive buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bytes of a packet that have not yet filled a word when the restart happens
+are lost. A packet of which no word had been written is dropped without
+trace. A packet with at least one word in the buffer is ended with a word
+that holds EEP at byte 0, and is delivered with ``m_axis_tuser`` high on its
+last beat. Packets whose end marker was written before the restart are kept.
+The words of a cycle are written together: the cycle in which the error is
+seen, and every later cycle until RUN, write nothing.
+
+On the transmit side, a packet of which some characters left the port before
+the restart is not sent again. The characters that were still in the
+pipeline (at most 8 cycles) are lost, so a packet whose end marker was issued
+in the last 8 cycles before the restart may not arrive at the far end.
+
+User side
+---------
+
+Both streams are AXI4-Stream on ``core_clk`` with 64-bit data, registered at
+the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - byte b in bits 8b+7:8b; byte 0 is sent first
+   * - ``s_axis_tkeep``
+     - in
+     - 8
+     - valid bytes
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - last beat of a packet
+   * - ``s_axis_tdest``
+     - in
+     - 3
+     - VC of the packet
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - on the last beat: end the packet with EEP instead of EOP
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     -
+   * - ``s_axis_tready``
+     - out
+     - 1
+     -
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - byte b in bits 8b+7:8b
+   * - ``m_axis_tkeep``
+     - out
+     - 8
+     - 0xFF on every beat but the last, which has the low k bytes
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     -
+   * - ``m_axis_tdest``
+     - out
+     - 3
+     - VC of the packet
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - on the last beat: the packet ended with EEP
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     -
+   * - ``m_axis_tready``
+     - in
+     - 1
+     -
+
+Transmit rules (``s_axis``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every beat but the last has ``tkeep`` 0xFF. The last beat has a nonzero
+  ``tkeep`` whose ones are contiguous, and its bytes are moved down to byte 0.
+- ``tdest`` and ``tuser`` are read on every beat. ``tdest`` must stay the same
+  from a packet's first beat to its last.
+- A beat that breaks either rule ends the open packet with EEP, sets the
+  matching bit of ``ERR``, adds one to ``TX_FMT_ERR``, and the rest of the
+  packet up to and including the beat with ``tlast`` is taken and dropped.
+- A packet whose first beat has ``tdest`` at or above ``NUM_VC`` is taken
+  with ``s_axis_tready`` high, dropped up to ``tlast``, and counted in
+  ``TX_DROPPED``.
+- A packet is kept in the transmit buffer until sent. Each VC's transmit
+  region holds ``2 * floor(256 / NUM_VC)`` words. ``s_axis_tready`` goes low
+  when the VC of the waiting beat lacks room for two words, and beats of
+  other VCs then wait behind it.
+- Packets are accepted while the link is off. They are sent once the link
+  runs.
+
+Receive rules (``m_axis``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Packets of one VC leave in the order received. A packet is never
+  interleaved with another: ``tdest`` is constant from a packet's first beat
+  to ``tlast``.
+- Between packets the output picks the next VC that holds data, round robin
+  from the VC after the last one served.
+- A packet may start leaving before its end has arrived.
+- A packet of zero bytes (an end marker alone) is dropped.
+- ``m_axis_tvalid`` stays high, and the beat unchanged, until
+  ``m_axis_tready`` is high.
+
+APB and registers
+-----------------
+
+AMBA APB (no ``pprot`` or ``pstrb``) on ``apb_clk``, 12-bit addresses, 32-bit
+data. Every transfer takes at least 2 wait states, since it crosses into
+``core_clk``. A transfer to an address that is not in the table completes
+with ``apb_pslverr`` high, reads zero and writes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+   * - ``apb_paddr``
+     - in
+     - 12
+   * - ``apb_pwdata``
+     - in
+     - 32
+   * - ``apb_prdata``
+     - out
+     - 32
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 31:16 0x5346, 15:8 version 0x01, 3:0 ``NUM_VC``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0 ``LINK_ON``: 1 asks for the link on, 0 for off. 1 ``MBIST_START``:
+       writing 1 asks for a memory test, and it reads 0.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 1:0 link state (0 OFF, 1 INIT, 2 READY, 3 RUN), 2 ``link_iso``,
+       3 ``link_pwr_req``, 4 power good (synchronized), 7:5 sequencer state,
+       8 MBIST busy, 9 MBIST done, 10 MBIST pass, 11 MBIST refused
+   * - 0x00C
+     - ``ERR``
+     - RW1C
+     - sticky: 0 code error, 1 lane alignment, 2 framing, 3 valid timeout,
+       4 INIT received in RUN, 5 receive overflow, 6 ``s_axis`` TKEEP,
+       7 ``s_axis`` TDEST change, 8 ``s_axis`` TDEST range, 9 receive parity,
+       10 transmit parity
+   * - 0x010
+     - ``RESTARTS``
+     - RO, clear on write
+     - 15:0 restarts since the count was cleared (saturates)
+   * - 0x014
+     - ``MBIST_FAIL``
+     - RO
+     - 11:0 one bit per macro (order in the specification)
+   * - 0x018
+     - ``TX_DROPPED``
+     - RO, clear on write
+     - packets dropped for ``tdest`` at or above ``NUM_VC``
+   * - 0x01C
+     - ``TX_FMT_ERR``
+     - RO, clear on write
+     - packets ended with EEP for a ``tkeep`` or ``tdest`` fault
+   * - 0x100 + 16v
+     - ``TX_PKTS[v]``
+     - RO, clear on write
+     - packets of VC v whose end marker went to the link
+   * - 0x104 + 16v
+     - ``RX_PKTS[v]``
+     - RO, clear on write
+     - packets of VC v delivered on ``m_axis`` (``tlast`` taken)
+   * - 0x108 + 16v
+     - ``RX_ERR[v]``
+     - RO, clear on write
+     - of those, packets with ``m_axis_tuser`` high
+
+Counters are 32 bits and wrap. A write of any value to a clear-on-write
+register clears it. An event in the same core cycle as the clear is lost. A
+read returns the value of the register in the core cycle in which the bridge
+samples it, and that value is held until the APB side has taken it. Counter
+addresses for v at or above ``NUM_VC`` are not in the table.
+
+Power and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``link_iso``
+     - out
+     - High while the clamps are on. The board may switch ``VDD_LINK`` off
+       only while it is high and ``link_pwr_req`` is low.
+   * - ``link_pwr_req``
+     - out
+     - High while the port asks for ``VDD_LINK``.
+   * - ``link_pwr_good``
+     - in
+     - Asynchronous. High when ``VDD_LINK`` is within its range.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - Low in functional use.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - Eight scan chains. Chains 0 to 4 are in the core domain on
+       ``core_clk``, chain 5 holds the ``apb_clk`` registers, and 6 and 7 are
+       in the link domain.
+
+The power sequence after reset, and after ``LINK_ON`` is written 0, leaves the
+link off with the clamps on. Writing ``LINK_ON`` to 1 raises ``link_pwr_req``.
+Once ``link_pwr_good`` is seen high, the link clock starts with the link
+reset held for 16 cycles, the link reset is released, and 4 cycles later the
+clamps open and ``link_iso`` falls. Writing ``LINK_ON`` to 0 closes the
+clamps and raises ``link_iso`` at once, asserts the link reset 2 cycles
+later, stops the link clock 2 cycles after that, and then drops
+``link_pwr_req``. If ``link_pwr_good`` falls while the link is on, the clamps
+close at once and the sequence continues as for an off request, while
+``LINK_ON`` stays 1 and the port asks for power again. The clamps closing is
+a restart as seen from the core.
+
+``test_mode`` high forces the clamps open and ``link_iso`` low, since
+``VDD_LINK`` must be on for test.
+
+Memory test
+~~~~~~~~~~~
+
+``MBIST_START`` is taken only while the link is OFF with the clamps on, the
+transmit and receive buffers are empty, and no ``s_axis`` packet is open.
+Otherwise ``MBIST refused`` is set and nothing else happens. While the test
+runs ``s_axis_tready`` and ``m_axis_tvalid`` are low, and ``LINK_ON`` is
+obeyed only after it ends. The test takes about 2,100 core cycles, sets
+``MBIST done``, ``MBIST pass`` when every macro passed, and ``MBIST_FAIL``.
+The buffers are empty afterwards. A new start clears done, pass, refused and
+``MBIST_FAIL``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A read and a write of one buffer word in one cycle
+     - Cannot happen. A word is read no earlier than the cycle after the one
+       in which it was written.
+   * - Two VCs in one cycle on ``s_axis``, ``m_axis`` or the lanes
+     - Each interface carries one VC per cycle. On the lanes a cycle's VC is
+       fixed by its VCS.
+   * - FCT and data in one received cycle
+     - Both are taken. The credit applies to transmit decisions from the
+       next cycle on, and the data belongs to the cycle's VC.
+   * - Two or more FCTs for one VC in one received cycle
+     - Each adds 8 words.
+   * - An error in a cycle that also holds an end marker
+     - The restart wins and the cycle writes nothing.
+   * - APB access during the core reset
+     - Completes with ``apb_pslverr`` high.
+   * - APB access during the APB reset
+     - Not served (``apb_pready`` low).
+   * - Restart during a two-word write
+     - The two words of one cycle are written together or not at all.
+   * - ``MBIST_START`` during traffic
+     - Refused, as above.
+   * - ``LINK_ON`` changed during a power sequence
+     - The sequence in progress finishes, then the new request is followed.
+   * - Clear-on-write and a counter event in one cycle
+     - The clear wins.
