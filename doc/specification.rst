@@ -521,10 +521,106 @@ of ``u_iso`` on ``VDD_CORE``, which forces 0. Every core-to-link signal
 passes an AND gate of ``u_iso`` too, so that no core net stays high against
 an unpowered domain and back-powers it through a diode. The clamp enable
 comes from an always-on register of ``spfi_pwrctl`` that resets to clamps
-on. The sequencer asks for the supply with ``link_pwr_req``, waits for the
-synchronized ``link_pwr_good``, and only then starts the link clock, runs the
-link reset and opens the clamps. The lane outputs belong to the link domain
-and are the only outputs that may be unknown with the link off.
+on. The lane outputs belong to the link domain and are the only outputs that
+may be unknown with the link off.
+
+The link clock and the link reset do not pass ``u_iso``. The sequence must
+release the link reset while the clamps are still on, and a gate would hold
+it asserted. Both are instead driven low whenever the link is off: the clock
+by ``spfi_clkgate``, whose enable comes from ``spfi_pwrctl``, and the reset
+by a register of ``spfi_pwrctl``. Neither can therefore back-power the
+unpowered domain.
+
+Power sequencer
+~~~~~~~~~~~~~~~
+
+The sequencer asks for the supply with ``link_pwr_req``, waits for
+``link_pwr_good`` through a two-stage synchronizer, and only then starts the
+link clock, runs the link reset and opens the clamps. Software only sets
+``LINK_ON``. The state reads in ``STATUS`` bits 7:5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Clamps
+     - Link clock
+     - Link reset
+     - ``link_pwr_req``
+     - Next state
+   * - 0
+     - OFF
+     - on
+     - stopped
+     - asserted
+     - 0
+     - POWER_UP once ``LINK_ON`` is 1 and no memory test runs or starts
+   * - 1
+     - POWER_UP
+     - on
+     - stopped
+     - asserted
+     - 1
+     - RESET when power good is seen, OFF if ``LINK_ON`` is 0 first
+   * - 2
+     - RESET
+     - on
+     - running
+     - asserted
+     - 1
+     - RELEASE after 16 cycles
+   * - 3
+     - RELEASE
+     - on
+     - running
+     - released
+     - 1
+     - ON after 4 cycles
+   * - 4
+     - ON
+     - open
+     - running
+     - released
+     - 1
+     - ISOLATE when ``LINK_ON`` is 0 or power good falls
+   * - 5
+     - ISOLATE
+     - on
+     - running
+     - released
+     - 1
+     - HALT after 2 cycles
+   * - 6
+     - HALT
+     - on
+     - running
+     - asserted
+     - 1
+     - DOWN after 2 cycles
+   * - 7
+     - DOWN
+     - on
+     - stopped
+     - asserted
+     - 1
+     - OFF after 1 cycle
+
+We settled the cases that the interface note leaves open as follows.
+
+- Waiting for the supply is not a step of the sequence. ``LINK_ON``
+  written 0 in POWER_UP drops ``link_pwr_req`` at once and returns to OFF,
+  so that a board that never gives power cannot hold the request high.
+- Power good falling in RESET or RELEASE leads to ISOLATE, as it does in ON.
+  The clamps are still on there, so the core sees no restart.
+- With ``LINK_ON`` still 1, OFF moves on to POWER_UP in the next cycle, so
+  ``link_pwr_req`` is low for one cycle between two attempts.
+- ``test_mode`` forces the clamps open, ``link_iso`` low, the link reset
+  released and the link clock gate open. The sequencer takes no step while
+  ``test_mode`` is high, because scan shifting changes ``CTRL`` and must not
+  move ``link_pwr_req``.
+- ``link_up`` tells the transmit scheduler that the clamps are open. It comes
+  from the clamp register itself and ignores ``test_mode``.
 
 Scan
 ----
@@ -538,5 +634,255 @@ leave through ``u_iso``.
 Models
 ------
 
-Two Murphi models are run by ``make model``. Their findings are recorded in
-this section.
+Two Murphi models check the link protocol before its RTL is written. They
+are run by ``make model`` (which calls ``make -C model``) outside CI, and
+need the Debian package ``rumur``. The generated C is compiled with
+``-O2 -mcx16`` and every verifier runs on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target in ``model/``
+     - What it does
+   * - ``make`` (``all``)
+     - builds and runs both models with the corrected rules, fails on any
+       error
+   * - ``make faults``
+     - runs each rule as first written, and a model with its progress
+       removed, and fails unless every one of them reports an error
+
+Credit and restart model
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/spfi_credit.m`` holds two ports at 2 VCs. Side 0 sends packets,
+side 1 stores them and returns FCTs, and both run the INIT and READY
+handshake. Each side has its link state machine, its core's view of
+``link_run``, the link-to-core path (``rxw_*``, ``fct_rx_*`` and
+``link_run``) and the core-to-link path with the output queue, each as an
+in-order queue. Side 0 holds the transmit credit counters, the per-VC
+packet position and the VCS rule of ``spfi_tx_sched``. Side 1 holds
+``outstanding``, the queued FCT requests and the stored words of
+``spfi_credit`` and ``spfi_rxbuf``, with the error end marker written at
+``link_run`` falling. The lane in each direction is an in-order queue of
+words and FCTs, and an INIT or READY run stands for one or more characters,
+since a side in INIT or READY sends its code in every cycle. The receive
+side reads a word at any time, except the last word written of an open
+packet.
+
+Faults are free: either side restarts on an error in any state but OFF, a
+link reset puts a side in OFF for any time, and a character in flight is
+lost, which its receiver sees as a code error. A side whose far end is OFF
+restarts when its lane is empty (the 64-cycle time-out). Every received
+character that a state does not expect stops the model with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Model
+     - Full size
+   * - VCs
+     - 2
+     - 8
+   * - Receive region (words)
+     - 4
+     - 64
+   * - Words per FCT
+     - 2
+     - 8
+   * - Advertised after a restart, empty buffer
+     - 2 (one FCT)
+     - 56 (seven FCTs)
+   * - Words of a packet
+     - 1 or 2
+     - 1 to any
+   * - Words and FCTs in flight per lane
+     - 3 (2 in the liveness run)
+     - about 40 (pipelines and PCS)
+   * - Entries in each link-to-core and core-to-link path
+     - 1
+     - 2 to 10
+
+The region keeps the two properties that matter at full size: one word is
+reserved, and the spare below one FCT is one word less than an FCT
+(``63 = 7 * 8 + 7``).
+
+The model checks, in every state:
+
+- credit balance: with both links and both cores in RUN and no INIT or
+  error in flight, the sender's credit plus the words in flight plus 8 (here
+  2) for every FCT in flight or queued equals ``outstanding`` at the
+  receiver,
+- credit never above ``R - 1``, and no word ever received with
+  ``outstanding`` at zero (receive overflow),
+- room for the error end marker: a VC with an open packet has
+  ``stored + outstanding <= R - 1``,
+- order per VC: words of a packet arrive in order, a packet never repeats,
+  and a word that is not the first of its packet never starts a packet,
+- every word is taken for the VC it was sent on, and data after a restart
+  starts with VCS,
+- progress (liveness): from every state, with no further faults, both sides
+  reach RUN and a packet ends on each VC.
+
+It leaves out the cycle format (slots, FILL, the two-word rendering), the
+realigner's partial words, data in the direction from side 1 to side 0
+(the two directions share only the handshake, and lane delays are already
+free), the APB side and the power sequencer's timing. The error end markers
+at ``link_run`` falling are written in one step. That is safe because the
+INIT hold below lasts far longer than the ``NUM_VC`` cycles they take.
+
+Results
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Faults
+     - States
+     - Time (4 threads)
+     - Result
+   * - safety, corrected rules
+     - up to 2
+     - 23,242,466
+     - 147 s
+     - no error
+   * - liveness, corrected rules (2 in flight per lane)
+     - up to 1
+     - 3,991,020
+     - 220 s
+     - no error
+   * - VCS outside RUN an error (as first written)
+     - up to 2
+     - 13,587
+     - under 1 s
+     - VCS received in INIT
+   * - no hold for the core
+     - up to 2
+     - 31,691
+     - under 1 s
+     - credit balance broken (double credit)
+   * - no hold for the lane round trip
+     - up to 2
+     - 1,240,775
+     - 5 s
+     - credit above the region (double credit)
+   * - FCTs ahead of ``link_run``
+     - up to 2
+     - 2,655
+     - under 1 s
+     - credit balance broken (credit lost)
+
+Corrected rules
+^^^^^^^^^^^^^^^
+
+The model found three faults in the rules as first written, and one rule
+that the specification left open. The RTL must follow the rules below. The
+interface note's "Restart handshake" section is to be changed to match.
+
+1. **VCS outside RUN is dropped.** A side in INIT or READY drops VCS as it
+   drops data, FCTs and end markers. It is not a framing error, and it does
+   not set the cycle VC. The far end's old run sends VCS right after a
+   restart as a matter of course, so with VCS as an error every restart
+   caused a second one.
+
+2. **INIT is held.** After a restart from OFF, READY or RUN a side stays in
+   INIT for ``INIT_HOLD = 1024`` cycles, sending INIT. Every character
+   received during the hold is dropped, INIT and READY included. A framing,
+   code or time-out error during the hold is a restart in INIT and does not
+   start the hold again. When the hold has ended, INIT or READY received
+   moves the side to READY as before. The hold has two jobs:
+
+   - The scheduler sees ``link_run`` some cycles late, so descriptors that it
+     issued against the old run (data against old credit, FCTs against the
+     old ``outstanding``) can still be in the output queue when the link is
+     in RUN again. Without the hold the model gets to RUN again within two
+     handshake characters and renders such an FCT in the new run, so the far
+     end holds 8 words of credit that were never advertised. The hold must
+     exceed the ``link_run`` delay into the core, the descriptor path back
+     and the 8-entry output queue (about 14 cycles).
+   - The far end can still be answering our previous run. In the model the
+     far end is in READY when we restart, takes our last READY, enters RUN
+     and sends FCTs, and only then sees our INIT. We take its READY run into
+     RUN and its FCTs as credit, and that credit is spent against the far
+     end's next run, which ends with credit above the region. The hold must
+     cover the round trip from our first INIT at the pins to the last
+     character that the far end sent before it saw it. 1024 cycles
+     (7.7 us) covers a round trip of about 1000 cycles, far end's pipeline
+     included.
+
+   In INIT and READY the word generator takes one descriptor from the
+   output queue in every cycle that the PCS takes characters, drops it and
+   returns ``txq_pop`` for it, so that the queue is empty before RUN.
+
+3. **FCTs travel with** ``link_run``. ``fct_rx_valid`` and ``fct_rx_vc`` are
+   registered at R3 in step with ``link_run`` and ``rxw_*``. An FCT in the
+   far end's first RUN cycle otherwise reaches the core while its
+   ``link_run`` still reads low, the credit is held at zero and the 8 words
+   are lost until the next restart.
+
+4. **The request compare does not wrap.** After an error end marker fills
+   the reserved word, ``stored`` can equal ``R``. ``spfi_credit`` must test
+   ``stored + outstanding + 8 <= R - 1`` rather than
+   ``R - 1 - stored - outstanding >= 8`` in unsigned arithmetic, which would
+   ask for an FCT that the buffer cannot take.
+
+We also tried letting only INIT (not READY) end INIT, without a hold. It is
+not enough, because the far end's INIT can be as old as its READY. A
+restart number in the parameter byte of INIT and READY would remove the
+round-trip limit, but a link reset clears it in the link domain and the
+numbers then repeat, so we kept the timed hold.
+
+Decisions
+^^^^^^^^^
+
+- A side in OFF drops everything it receives, since its receive path is in
+  reset.
+- A packet counts as sent once the scheduler has issued its first cycle,
+  even if that cycle is dropped in the output queue at the restart. The
+  rest of it is discarded, so such a packet may never arrive.
+- The per-VC hold and residual count of the realigner are cleared at every
+  restart, so a partial word of the old run never joins a packet of the
+  new one.
+- READY received in RUN and INIT received in READY stay ignored, as in the
+  interface note.
+
+Bench cases
+^^^^^^^^^^^
+
+Each counterexample gives one case for the testbench, with the far-end
+model driving the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Check
+   * - VCS during INIT
+     - With both sides in RUN and the far end sending a packet on VC 1, a
+       code error on one lane in mid-packet. The far end keeps sending data
+       cycles that start with VCS for 10 more cycles before it answers the
+       INIT.
+     - ``RESTARTS`` goes up by exactly one, ``ERR`` shows the code error and
+       no framing error, and the link reaches RUN again.
+   * - Short INIT and READY
+     - Bring the link to RUN with empty buffers. As soon as the port's first
+       FCTs leave, the far end sends INIT and then READY without a pause, so
+       that without the hold the port would be back in RUN within a few
+       cycles.
+     - The port stays in INIT for ``INIT_HOLD`` cycles. In the new run it
+       sends no more than 7 FCTs per VC before the far end sends data, and
+       no data cycle before the far end's new FCTs.
+   * - Stale READY and FCT
+     - With the port in RUN and packets waiting on VC 0, a code error
+       restarts the port. Right after it the far end sends a READY run, one
+       FCT for VC 0 and then INIT, as a far end does that entered RUN on the
+       port's old READY and only then saw its INIT.
+     - The port drops the READY and the FCT during its hold. It sends no
+       word on VC 0 until the far end advertises again after the new
+       handshake, and never more words than advertised in that run.
+   * - FCT in the first RUN cycle
+     - The far end places an FCT for each VC in its first RUN cycle, right
+       after its last READY, and sends nothing more.
+     - The port sends 8 words on each VC that has data, and then stops.

@@ -1,0 +1,81 @@
+DESIGN := spfi_port
+SHELL := /bin/bash
+NUM_CORES ?= 4
+RTL_DIR ?= rtl
+BUILD ?= build/flow
+
+include flow/flow.mk
+
+export NUM_CORES
+export RTL_PATH := $(abspath $(RTL_DIR))
+export BUILD_DIR := $(abspath $(BUILD))
+export FLOW_DIR := $(CURDIR)/flow
+export TMPDIR := /tmp
+
+synth_netlist := $(BUILD)/synth/$(DESIGN).synth.v
+floorplan_db := $(BUILD)/floorplan/$(DESIGN).floorplan.odb
+scan_db := $(BUILD)/scan/$(DESIGN).scan.odb
+pdn_db := $(BUILD)/pdn/$(DESIGN).pdn.odb
+place_db := $(BUILD)/place/$(DESIGN).place.odb
+sdc_files := $(wildcard constraints/*.sdc)
+
+.DELETE_ON_ERROR:
+
+.PHONY: synth floorplan scan pdn place check_floorplan clean_flow FORCE
+
+synth: $(synth_netlist)
+floorplan: $(floorplan_db)
+scan: $(scan_db)
+pdn: $(pdn_db)
+place: $(place_db)
+
+# STAGE SETTINGS
+# A stage's settings file is rewritten only when their values change, so a stage reruns for its own
+# settings and the kit's, and not for another stage's.
+define settings_rule
+$(BUILD)/$(1)/settings.txt: FORCE
+	@mkdir -p $$(@D)
+	@printf '%s\n' $$(foreach v,$$(sort $$(filter $(2)_% $(3),$$(.VARIABLES))),'$$(v)=$$($$(v))') > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+KIT_SETTINGS := PLATFORM_DIR SRAM_DIR TECH_LEF CELL_LEF MACRO_NAMES SLOW_LIBS
+$(eval $(call settings_rule,synth,SYNTH,$(KIT_SETTINGS) RTL_PATH))
+$(eval $(call settings_rule,floorplan,FLOORPLAN,$(KIT_SETTINGS) SCAN_EXCLUDE))
+$(eval $(call settings_rule,scan,SCAN,$(KIT_SETTINGS) FLOORPLAN_CLAMP_INSTANCE))
+$(eval $(call settings_rule,pdn,PDN,$(KIT_SETTINGS) FLOORPLAN_LINK_INSTANCE))
+$(eval $(call settings_rule,place,PLACE,$(KIT_SETTINGS) ROUTE_MIN_LAYER ROUTE_MAX_LAYER FLOORPLAN_LINK_INSTANCE FLOORPLAN_CLAMP_INSTANCE SCAN_CHAINS_CORE SCAN_CHAINS_LINK SCAN_CHAIN_APB FUNC_SDC))
+
+# Each stage logs to its folder and keeps its wall time in runtime.txt
+define run_stage
+	@mkdir -p $(BUILD)/$(1)
+	@echo "== $(1)"
+	@STAGE_DIR=$(abspath $(BUILD)/$(1)) /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/$(1)/runtime.txt \
+	    $(2) > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/$(1).log; exit 1; }
+	@echo "   $$(cat $(BUILD)/$(1)/runtime.txt)"
+endef
+
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+
+# STAGES
+$(synth_netlist): $(wildcard $(RTL_DIR)/*.v) flow/synth.tcl flow/abc.script $(BUILD)/synth/settings.txt
+	$(call run_stage,synth,yosys -c flow/synth.tcl)
+
+$(floorplan_db): $(synth_netlist) flow/floorplan.tcl flow/common.tcl $(BUILD)/floorplan/settings.txt
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(scan_db): $(floorplan_db) flow/scan.tcl flow/common.tcl $(BUILD)/scan/settings.txt
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(pdn_db): $(scan_db) flow/pdn.tcl flow/common.tcl $(BUILD)/pdn/settings.txt
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(place_db): $(pdn_db) flow/place.tcl flow/common.tcl $(sdc_files) $(BUILD)/place/settings.txt
+	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+
+check_floorplan: $(place_db) flow/check_floorplan.tcl
+	@STAGE_DIR=$(abspath $(BUILD)/place) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB-0227\]' | tee $(BUILD)/place/check_floorplan.txt; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+clean_flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+reading of the plan against the requirements added cases R1 to R6, and the
+specification work added S1 to S3. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+A run named here is a run of the testbench (``+test=NAME``) unless it is a
+flow or sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - All VCs interleave 64-byte packets. The end marker sits in word 8, and
+       its flags reach the arbiter two or three cycles after the next grant
+       was due, so every VC switch idles and a packet takes 11 to 12 cycles.
+       The receive output has the same loop.
+     - high
+     - End-word maps in flip-flops beside both buffers, read when the read is
+       issued.
+     - ``workload`` (figure at most 900); ``rxframe`` (8-byte packets on all
+       VCs, one beat per cycle)
+   * - 2
+     - VC 5 has 2 words of credit, and arbitration grants four cycles before
+       the first word leaves, so 4 words go out against 2 credits and
+       overwrite the reserved word.
+     - high
+     - Credit is spent at arbitration, and a cycle is granted only if its
+       credit covers the words that it starts.
+     - scheduler model; ``rxframe`` (far end advertising one FCT at a time)
+   * - 3
+     - The far end streams 60-byte packets round robin. Every last cycle is
+       full, no lane slot is free, and no FCT is sent while data flows.
+     - high
+     - An FCT request that has waited 16 cycles takes the first slot of the
+       next cycle ahead of data.
+     - ``rxframe`` (60-, 62- and 63-byte packets both ways)
+   * - 4
+     - A code error in cycle 3 of a 64-byte packet ends it with EEP, but
+       cycles 4 to 9 carry no VCS and are delivered as a new good packet.
+     - high
+     - Every framing or code error restarts the link, and received data is
+       discarded until the handshake completes.
+     - ``errors`` (a code error at every character of a packet)
+   * - 5
+     - A lost FCT, or a link-off while the far end holds 56 unused credits,
+       leaks credit for good or doubles it after power-up.
+     - high
+     - INIT/READY restart on link reset, framing or code error, 64 cycles of
+       no valid, or INIT received. Only FCTs after the far end's handshake
+       count.
+     - credit model; ``errors``, ``linkoff``
+   * - 6
+     - A clock trunk from a north-edge root cannot cross the macro rows and
+       detours about 1.2 mm, so insertion reaches 3.4 to 4.0 ns.
+     - high
+     - A 70 um corridor through every macro row, ``core_clk`` mid-west with
+       the root in the clamp strip, a trunk along the central band.
+     - floorplan check; clock tree run (not yet built)
+   * - 7
+     - A write-stage flop with 0.33 ns clock-to-output drives ``A_DIN`` with
+       1.05 ns of hold. The whole 0.6 ns skew window as macro offset still
+       leaves -0.17 ns.
+     - medium
+     - Macros clocked about 0.25 ns early and one hold delay cell per
+       distinct macro input net.
+     - sign-off hold at slow and fast corners (not yet built)
+   * - 8
+     - In ``shift`` the clamps are on after reset, so every link chain reads
+       0, and power-control flops on a chain toggle the clamps.
+     - medium
+     - ``test_mode`` forces the clamps open and ``link_iso`` low, and the
+       power-control flops stay off the chains.
+     - scan shift simulation (not yet built); floorplan check (chains)
+   * - 9
+     - At 6 VCs, 85-word regions overrun bank 0, TDEST 7 addresses past the
+       buffer, and a VCS naming VC 10 lands in VC 2.
+     - medium
+     - Regions of ``2 * floor(256 / NUM_VC)`` words; TDEST at or above
+       ``NUM_VC`` dropped and counted; a VC number at or above ``NUM_VC`` is
+       a framing error.
+     - ``txrules``, ``errors``
+   * - 10
+     - The PCS takes characters 15 cycles in 16, so a paced loopback reads
+       960 against a goal of 900.
+     - medium
+     - The figure is measured with valid and ready high; a paced run checks
+       function.
+     - ``workload``, ``paced``
+   * - 11
+     - Adding each macro's full power on top of its simulated power counts
+       half of it twice.
+     - low
+     - Add full power less the lowest simulated power of the macro type.
+     - sign-off power and ir (not yet built)
+   * - R1
+     - The link is off and ``VDD_LINK`` removed. After fixed waits the
+       clamps open onto an unpowered domain, and only then does
+       ``link_iso`` fall and the board start the supply.
+     - high
+     - ``link_pwr_req`` out and ``link_pwr_good`` in. The sequencer waits for
+       power good before it starts the link clock, runs the link reset and
+       opens the clamps.
+     - ``linkoff`` (power good late and dropping)
+   * - R2
+     - Port B is reset and its current VC returns to 0 while port A keeps VC
+       3. A's next packet is also for VC 3 and carries no VCS, so B stores it
+       in VC 0.
+     - high
+     - The first cycle with data or an end marker after every restart starts
+       with VCS, and the receiver treats data before it as a framing error.
+     - ``errors`` (far end omitting the VCS)
+   * - R3
+     - A one-bit transmit map cannot tell a 64-byte packet (ends in cycle 9)
+       from a 70-byte one (needs cycle 10), since both set the same bit.
+     - high
+     - Two more bits per transmit map entry give the byte pair of the end
+       marker.
+     - scheduler model; ``rxframe`` (every length from 1 to 70)
+   * - R4
+     - TDEST may change between beats. A VC 1 packet without TLAST followed
+       by a long VC 0 packet deadlocks against the far end's packet-locked
+       receive output.
+     - high
+     - TDEST must stay constant within a packet. A change ends the open
+       packet with EEP and counts an error.
+     - ``txrules``
+   * - R5
+     - With ``VDD_LINK`` at 0 V, core nets into the link region stay high and
+       back-power the domain through antenna diodes on its supply.
+     - high
+     - Every core-to-link signal is gated low by ``u_iso`` while the link is
+       off. The link reset and clock are driven low by the core instead. A
+       check on the final netlist that no ungated core net has a diode on
+       ``VDD_LINK`` is still to be written with the routing stage.
+     - not built yet (routing stage)
+   * - R6
+     - Repeated restarts give away the receive word reserved for EEP: 8 FCTs
+       after a drain advertise 64 words, and a third restart has no room.
+     - high
+     - An FCT is requested only while region less 1, less stored words, less
+       outstanding credit is at least 8.
+     - credit model; ``rxframe`` or ``errors`` (fill, restart, drain, refill,
+       restart)
+   * - S1
+     - With the read pointers and arbitration in the link domain, a link
+       power-off loses the pointers of packets that are kept, and every VC
+       switch waits for a round trip through the clamps.
+     - high
+     - Arbitration, read pointers and transmit credit in the core
+       (``spfi_tx_sched``); the link renders the cycle.
+     - ``linkoff`` (packets kept across link-off), ``workload``
+   * - S2
+     - The receive output cannot tell at read time that the next word holds
+       only an end marker, so a packet of a multiple of 8 bytes costs a
+       bubble.
+     - medium
+     - A second receive map bit marks an end marker at byte 0.
+     - ``workload``, ``rxframe``
+   * - S3
+     - The word generator's read latency is four cycles, so a two-entry
+       skid on ``lane_tx_ready`` overflows.
+     - medium
+     - An 8-entry output queue with credits back to the scheduler.
+     - ``paced``

@@ -1,0 +1,81 @@
+# KIT
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+export MACRO_LEFS = $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lef/$(m).lef)
+export SLOW_CORNER = slow_1p08V_125C
+export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FUNC_SDC = $(CURDIR)/constraints/spfi_port_func.sdc
+
+# SYNTHESIS
+export SYNTH_NUM_VC ?= 8
+export SYNTH_CLOCK_PS = 7500
+# Ties, fill, delay lines and the RTL's own gate cells stay out of the ABC mapping
+export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp \
+                        sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
+                        sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
+export SYNTH_ABC_DRIVER = sg13g2_buf_4
+export SYNTH_ABC_LOAD_FF = 6
+export SYNTH_KEEP_MODULES = spfi_link spfi_iso
+
+# FLOORPLAN
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_ASPECT = 1.2
+# Repair and hold buffers that placement adds, as a share of the scanned cell area
+export FLOORPLAN_PLACE_GROWTH = 0.15
+export FLOORPLAN_DIE_MARGIN = 10
+export FLOORPLAN_LINK_DENSITY = 0.60
+export FLOORPLAN_LINK_WIDTH_MIN = 50
+# Rows of the two domains stand this far apart, above the kit's 1.8 um between wells of different nets
+export FLOORPLAN_DOMAIN_GAP = 4.8
+export FLOORPLAN_LINK_INSTANCE = u_link
+export FLOORPLAN_CLAMP_INSTANCE = u_iso
+export FLOORPLAN_CLAMP_WIDTH_MIN = 20
+export FLOORPLAN_CLAMP_DENSITY = 0.50
+export FLOORPLAN_CHANNEL = 100
+export FLOORPLAN_CORRIDOR = 70
+export FLOORPLAN_BACK_GAP = 14
+export FLOORPLAN_STRIP_GAP = 20
+export FLOORPLAN_EAST_MIN = 100
+export FLOORPLAN_HALO = 8
+# Macro instance patterns: buffer, bank and part, in the order of the flattened name
+export FLOORPLAN_MACRO_TX = u_txbuf.*
+export FLOORPLAN_MACRO_RX = u_rxbuf.*
+export FLOORPLAN_MACRO_BANK0 = *_b0_*
+export FLOORPLAN_MACRO_BANK1 = *_b1_*
+export FLOORPLAN_MACRO_LOW = *_lo.*
+export FLOORPLAN_MACRO_HIGH = *_hi.*
+export FLOORPLAN_MACRO_FLAG = *_flag.*
+export FLOORPLAN_PIN_LAYER_H = Metal3
+export FLOORPLAN_PIN_LAYER_V = Metal2
+export FLOORPLAN_NORTH_PIN_PITCH = 1.68
+export FLOORPLAN_CLOCK_PIN_GAP = 20
+
+# SCAN
+export SCAN_CHAINS_CORE = 5
+export SCAN_CHAINS_LINK = 2
+export SCAN_CHAIN_APB = 5
+export SCAN_EXCLUDE = u_pwrctl.*
+
+# POWER GRID
+export PDN_RAIL_WIDTH = 0.44
+# Metal5 stays under 1.4 um, above which its vias need two cuts and the rail stacks beside it fail
+export PDN_M5_WIDTH = 1.2
+export PDN_M5_PITCH = 30.24
+export PDN_TM1_WIDTH = 4.0
+# A corridor's rails span about 54 um between halos, so each net needs a strap at least that often
+export PDN_TM1_PITCH = 45.6
+
+# ROUTING
+# Signals stay on Metal1 to Metal5. Metal1 holds the rails and cell pins, so routing starts on Metal2.
+export ROUTE_MIN_LAYER = Metal2
+export ROUTE_MAX_LAYER = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export PLACE_MAX_DISPLACEMENT = 200
+export PLACE_SCAN_BAND = 30
+export PLACE_REPAIR_TIMING = 1

@@ -1,0 +1,306 @@
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage pdn
+set block [ord::get_db_block]
+sta::redirect_string_begin
+read_sdc -echo $::env(FUNC_SDC)
+set sdc_report [sta::redirect_string_end]
+puts $sdc_report
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) -clock $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# GLOBAL PLACEMENT
+# The initial placement knows no regions and leaves core cells inside the link region, where the
+# placer then counts them as fixed. Cells start instead at the centre of their own region.
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set core [$block getCoreArea]
+set clamps [lindex [[$block findRegion CLAMPS] getBoundaries] 0]
+set starts [dict create \
+    LINK [box_centre [lindex [[$block findRegion LINK] getBoundaries] 0]] \
+    CLAMPS [box_centre $clamps] \
+    - [list [expr {([$clamps xMax] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "NONE"} {
+        continue
+    }
+    set group [$inst getGroup]
+    $inst setLocation {*}[dict get $starts [expr {$group eq "NULL" ? "-" : [$group getName]}]]
+    $inst setPlacementStatus PLACED
+}
+set before [cell_names]
+global_placement -skip_initial_place -timing_driven -density $::env(PLACE_DENSITY)
+set adopted [adopt_new_cells $before]
+
+# SCAN CHAINS
+# Chains 0 to 4 take the core flops on core_clk, chain 5 the apb_clk flops, 6 and 7 the link flops.
+# Each set is cut into strips, and a strip is threaded in bands from north to south, each band in the
+# other direction from the last.
+set band $::env(PLACE_SCAN_BAND)
+set apb_flops {}
+foreach cell [all_registers -clock apb_clk -cells] {
+    dict set apb_flops [[sta::sta_to_db_inst $cell] getName] 1
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc thread {insts} {
+    upvar #0 band band
+    set keyed {}
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        set row [expr {int((1e4 - $y) / $band)}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc strips {insts count} {
+    set keyed [lsort -real -index 0 [lmap inst $insts {list [lindex [centre $inst] 0] $inst}]]
+    set strips {}
+    set total [llength $keyed]
+    for {set i 0} {$i < $count} {incr i} {
+        set first [expr {$i * $total / $count}]
+        set last [expr {($i + 1) * $total / $count - 1}]
+        lappend strips [thread [lmap entry [lrange $keyed $first $last] {lindex $entry 1}]]
+    }
+    return $strips
+}
+
+proc halves {insts count} {
+    set threaded [thread $insts]
+    set parts {}
+    set total [llength $threaded]
+    for {set i 0} {$i < $count} {incr i} {
+        lappend parts [lrange $threaded [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
+    }
+    return $parts
+}
+
+set core_flops {}
+set link_flops {}
+set apb_chain {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL" || [string match *lgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[in_link $inst]} {
+        lappend link_flops $inst
+    } elseif {[dict exists $apb_flops [$inst getName]]} {
+        lappend apb_chain $inst
+    } else {
+        lappend core_flops $inst
+    }
+}
+set chains [concat [strips $core_flops $::env(SCAN_CHAINS_CORE)] [list [thread $apb_chain]] [halves $link_flops $::env(SCAN_CHAINS_LINK)]]
+
+# A chain must not end on the first stage of a synchronizer, whose output would then reach a pin
+# directly. That stage takes its D from a pin, a tie or a flop of the other clock.
+proc first_stage {inst} {
+    upvar #0 apb_flops apb_flops
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 1
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+        return 1
+    }
+    if {[$source findITerm CLK] ne "NULL" && [dict exists $apb_flops [$source getName]] != [dict exists $apb_flops [$inst getName]]} {
+        return 1
+    }
+    return 0
+}
+
+proc q_net {inst} {
+    set pin [$inst findITerm Q]
+    if {[$pin getNet] eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+        $pin connect $net
+    }
+    return [$pin getNet]
+}
+
+# The clamp's enable is shared by the whole array, so its data input is the one on the smaller net
+proc clamp_data_pin {clamp} {
+    set best ""
+    foreach pin [$clamp getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set loads [llength [[$pin getNet] getITerms]]
+        if {$best eq "" || $loads < $fewest} {
+            set best $pin
+            set fewest $loads
+        }
+    }
+    return $best
+}
+
+# A tie that fed only the pin that the chain now takes is removed with its net
+proc drop_constant_drivers {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]
+            && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy [$pin getInst]
+            odb::dbNet_destroy $net
+            return
+        }
+    }
+}
+
+set report [open $out/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+    if {[llength $chain] == 0} {
+        error "scan chain $index is empty"
+    }
+    while {[first_stage [lindex $chain end]]} {
+        set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+    }
+    set input [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set output_port [$block findBTerm "scan_out\[$index\]"]
+    set link [in_link [lindex $chain 0]]
+    if {$link} {
+        set input [gated_net $input]
+    }
+
+    set previous $input
+    foreach inst $chain {
+        set pin [$inst findITerm SCD]
+        $pin disconnect
+        $pin connect $previous
+        set previous [q_net $inst]
+    }
+
+    set output [$output_port getNet]
+    set driver [$output getFirstOutput]
+    if {$link} {
+        set data [clamp_data_pin [$driver getInst]]
+        set old [$data getNet]
+        $data disconnect
+        if {$old ne "NULL"} {
+            drop_constant_drivers $old
+        }
+        $data connect $previous
+    } else {
+        $output_port connect $previous
+        drop_constant_drivers $output
+    }
+
+    set clock [expr {$index == $::env(SCAN_CHAIN_APB) ? "apb_clk" : "core_clk"}]
+    puts $report "chain $index [expr {$link ? "link" : "core"}] $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
+    incr index
+}
+close $report
+
+# REPAIR
+# buffer_ports passes over inputs under case analysis, so scan_en and test_mode get their buffers by hand
+estimate_parasitics -placement
+set before [cell_names]
+buffer_ports -buffer_cell sg13g2_buf_2
+foreach name {scan_en test_mode} {
+    set net [[$block findBTerm $name] getNet]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
+# The test pins are constant in the functional constraints, which would leave their trees unbuffered
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {$::env(PLACE_REPAIR_TIMING)} {
+    repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+}
+incr adopted [adopt_new_cells $before]
+global_connect
+set moved [connect_link_supply]
+
+# DETAILED PLACEMENT
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+optimize_mirroring
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+set handle [open $out/timing.txt w]
+puts $handle "corner $::env(SLOW_CORNER)"
+puts $handle "wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $handle "tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+close $handle
+report_checks -path_delay max -group_path_count 50 -sort_by_slack -format end > $out/worst_endpoints.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $out/worst_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+# CHECKS
+# The flow stops on an unconstrained endpoint, a constraint that matched nothing, an illegal macro or a
+# supply pin off its net, so none of these reaches a later stage.
+# An endpoint that only an asynchronous pin's set_max_delay reaches is timed, though check_setup lists it
+sta::redirect_string_begin
+check_setup -verbose
+set setup_report [sta::redirect_string_end]
+set unconstrained {}
+set listing 0
+foreach line [split $setup_report \n] {
+    if {[string match "Warning: There*unconstrained endpoint*" $line]} {
+        set listing 1
+    } elseif {[string match Warning* $line]} {
+        set listing 0
+    } elseif {$listing && [string trim $line] ne ""} {
+        set pin [string trim $line]
+        if {[llength [find_timing_paths -to [get_pins $pin] -path_delay max]] == 0} {
+            lappend unconstrained $pin
+        }
+    }
+}
+set handle [open $out/checks.txt w]
+puts $handle "adopted_link_cells $adopted"
+puts $handle "link_supply_moved $moved"
+puts $handle $setup_report
+puts $handle "unconstrained_endpoints [llength $unconstrained] $unconstrained"
+set failures [llength $unconstrained]
+
+set unmatched [regexp -all -inline -line {^.*(?:not found|matches nothing|no objects).*$} $sdc_report]
+puts $handle "unmatched_constraints [llength $unmatched] [join $unmatched { | }]"
+incr failures [llength $unmatched]
+
+set core [$block getCoreArea]
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] {}]
+set illegal {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
+        || [$box xMin] % 5 || [$box yMin] % 5 || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend illegal [$inst getName]
+    }
+    foreach other $macros {
+        set next [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax]
+            && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+            lappend illegal [$inst getName]
+        }
+    }
+}
+puts $handle "illegal_macros [llength $illegal] $illegal"
+incr failures [llength $illegal]
+foreach name {VDD_CORE VDD_LINK VSS} {
+    set failed [catch {check_power_grid -net $name -dont_require_terminals -error_file $out/$name.rpt} message]
+    puts $handle "$name [expr {$failed ? "FAIL $message" : "connected"}]"
+    incr failures $failed
+}
+close $handle
+
+if {$failures} {
+    write_db $out/$design.place.failed.odb
+    error "$failures placement checks failed, see $out/checks.txt"
+}
+write_db $out/$design.place.odb
+write_verilog $out/$design.place.v

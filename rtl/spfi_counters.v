@@ -1,0 +1,111 @@
+// Per-VC packet counters with clear on write and a registered read mux.
+module spfi_counters #(
+    parameter NUM_VC = 8
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // REGISTER ACCESS
+    input  wire        acc_valid,
+    input  wire        acc_write,
+    input  wire [11:0] acc_addr,
+    output wire [31:0] rdata,           // valid the cycle after acc_valid
+
+    // EVENTS
+    input  wire        tx_pkt,
+    input  wire [2:0]  tx_pkt_vc,
+    input  wire        rx_pkt,
+    input  wire [2:0]  rx_pkt_vc,
+    input  wire        rx_pkt_err
+);
+
+    // ADDRESS DECODE
+    // 0x100 + 16v holds TX_PKTS, +4 RX_PKTS and +8 RX_ERR
+    wire       counter_space = (acc_addr[11:7] == 5'b00010) & (acc_addr[1:0] == 2'b00);
+    wire [2:0] access_vc     = acc_addr[6:4];
+    wire [1:0] access_kind   = acc_addr[3:2];
+    wire       clear_any     = acc_valid & acc_write & counter_space;
+
+    // COUNTERS
+    wire [32*NUM_VC-1:0] tx_flat;
+    wire [32*NUM_VC-1:0] rx_flat;
+    wire [32*NUM_VC-1:0] err_flat;
+
+    // Each kind has at most one event per cycle, so one incrementer per kind serves every VC
+    wire [31:0] tx_sum  = tx_flat[32*tx_pkt_vc +: 32] + 32'd1;
+    wire [31:0] rx_sum  = rx_flat[32*rx_pkt_vc +: 32] + 32'd1;
+    wire [31:0] err_sum = err_flat[32*rx_pkt_vc +: 32] + 32'd1;
+
+    genvar v;
+    generate
+        for (v = 0; v < NUM_VC; v = v + 1) begin : g_vc
+            reg  [31:0] tx_count;
+            reg  [31:0] rx_count;
+            reg  [31:0] err_count;
+            wire hit     = clear_any & (access_vc == v);
+            wire tx_hit  = tx_pkt & (tx_pkt_vc == v);
+            wire rx_hit  = rx_pkt & (rx_pkt_vc == v);
+            wire err_hit = rx_hit & rx_pkt_err;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    tx_count <= 32'd0;
+                else if (hit && (access_kind == 2'd0))
+                    tx_count <= 32'd0;
+                else if (tx_hit)
+                    tx_count <= tx_sum;
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    rx_count <= 32'd0;
+                else if (hit && (access_kind == 2'd1))
+                    rx_count <= 32'd0;
+                else if (rx_hit)
+                    rx_count <= rx_sum;
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    err_count <= 32'd0;
+                else if (hit && (access_kind == 2'd2))
+                    err_count <= 32'd0;
+                else if (err_hit)
+                    err_count <= err_sum;
+            end
+
+            assign tx_flat[32*v +: 32]  = tx_count;
+            assign rx_flat[32*v +: 32]  = rx_count;
+            assign err_flat[32*v +: 32] = err_count;
+        end
+    endgenerate
+
+    // READ MUX
+    reg [31:0] selected;
+    reg [31:0] read_reg;
+    integer i;
+
+    always @(*) begin
+        selected = 32'd0;
+        for (i = 0; i < NUM_VC; i = i + 1) begin
+            if (access_vc == i[2:0]) begin
+                case (access_kind)
+                    2'd0:    selected = tx_flat[32*i +: 32];
+                    2'd1:    selected = rx_flat[32*i +: 32];
+                    2'd2:    selected = err_flat[32*i +: 32];
+                    default: selected = 32'd0;
+                endcase
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            read_reg <= 32'd0;
+        else if (acc_valid)
+            read_reg <= selected;
+    end
+
+    assign rdata = read_reg;
+
+endmodule

@@ -1,0 +1,1295 @@
+  // WORKLOAD AND PACED
+  task automatic test_workload(bit with_pacing);
+    int packets;
+    int first = 128;
+    int count = 384;
+    start_run(LANES_LOOPBACK);
+    paced = with_pacing;
+    ready_percent = 100;
+    phase = "link-up";
+    link_on();
+    clear_counters();
+    clear_err();
+
+    phase = with_pacing ? "paced traffic" : "sustained traffic";
+    packets = num_vc * 80 > 640 ? num_vc * 80 : 640;
+    source_starts.delete();
+    sink_starts.delete();
+    for (int i = 0; i < packets; i++)
+      queue_packet(i % num_vc, 64);
+    wait_drained(packets * 14 + 3000);
+
+    if (source_starts.size() < first + count + 1 || sink_starts.size() < first + count + 1)
+      fail($sformatf("only %0d packets entered and %0d left, too few to measure", source_starts.size(), sink_starts.size()));
+    else begin
+      int source_span = source_starts[first + count] - source_starts[first];
+      int sink_span = sink_starts[first + count] - sink_starts[first];
+      int worst = source_span > sink_span ? source_span : sink_span;
+      note($sformatf("%0d packets: s_axis %0d cycles, m_axis %0d cycles, %0.2f cycles a packet",
+                     count, source_span, sink_span, real'(worst) / count));
+      if (!with_pacing)
+        $display("FIGURE packet_cycles_x100 %0d", 100 * worst / count);
+    end
+
+    phase = "checks";
+    expect_err(0, 0, "after the traffic");
+    check_counters("after the traffic");
+  endtask
+
+  // RECEIVE FRAMING
+  task automatic wait_far_idle(int limit, string what);
+    int start = cycle;
+    while (!far.idle()) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: the far end still holds %0d packets after %0d cycles", what, far.queued_packets(), limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_rxframe();
+    int missing;
+    int gaps;
+    int stored;
+    int starved_before;
+    int start;
+    start_run(LANES_FAR_END);
+    ready_percent = 100;
+
+    phase = "late far end";
+    monitor.restart_allowed = 1;
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(400);
+    far.hold[1] = 1;
+    far.hold[2] = 1;
+    far.power_on();
+    wait_link_run(3000);
+    wait_cycles(120);
+    check_far_credit(1, "after the handshake");
+    monitor.restart_allowed = 0;
+    reg_write(REG_RESTARTS, 0);
+    clear_err();
+    clear_counters();
+
+    end_cycle_case(1, 64);
+    end_cycle_case(2, 70);
+
+    phase = "alignment sweep";
+    far.track_coverage = 1;
+    for (int length = 0; length <= 70; length++)
+      for (int pad = 0; pad < 8; pad++)
+        void'(far.send(length % num_vc, length, length % 7 == 3 && pad == 5, pad));
+    wait_drained(60000, "alignment sweep");
+    far.track_coverage = 0;
+    missing = 0;
+    for (int s = 0; s < 8; s++)
+      for (int e = 0; e < 8; e++)
+        if (!far.coverage[s][e])
+          missing++;
+    if (missing > 0) begin
+      string pairs = "";
+      for (int s = 0; s < 8; s++)
+        for (int e = 0; e < 8; e++)
+          if (!far.coverage[s][e])
+            pairs = $sformatf("%s %0d-%0d", pairs, s, e);
+      fail($sformatf("%0d of the 64 pairs of start and end character were not sent:%s", missing, pairs));
+    end
+    if (far.after_marker_count < 100)
+      fail($sformatf("only %0d packets started right after an end marker", far.after_marker_count));
+    check_far_credit(0, "after the alignment sweep");
+
+    phase = "FILL and FCT inside data";
+    far.fill_percent = 15;
+    far.fct_inside_percent = 40;
+    far.switch_percent = 25;
+    for (int i = 0; i < 300; i++)
+      void'(far.send($urandom_range(num_vc - 1), random_length(1, 70), $urandom_range(9) == 0, $urandom_range(2)));
+    for (int i = 0; i < 200; i++)
+      queue_packet($urandom_range(num_vc - 1), random_length(1, 70), $urandom_range(9) == 0);
+    wait_drained(80000, "FILL and FCT inside data");
+    far.fill_percent = 0;
+    far.fct_inside_percent = 0;
+    far.switch_percent = 0;
+
+    phase = "stored 8-byte packets";
+    stored = 24 * num_vc;
+    ready_percent = 0;
+    for (int i = 0; i < stored; i++)
+      void'(far.send(i % num_vc, 8));
+    wait_far_idle(20000, phase);
+    wait_cycles(200);
+    sink_beat_cycles.delete();
+    ready_percent = 100;
+    wait_drained(20000, phase);
+    gaps = 0;
+    for (int i = 2; i < stored - 8 && i < sink_beat_cycles.size(); i++)
+      if (sink_beat_cycles[i] != sink_beat_cycles[i-1] + 1)
+        gaps++;
+    if (sink_beat_cycles.size() < stored)
+      fail($sformatf("%0d of %0d stored packets left", sink_beat_cycles.size(), stored));
+    if (gaps > 0)
+      fail($sformatf("m_axis left %0d idle cycles among %0d stored 8-byte packets of all VCs with tready high", gaps, stored));
+
+    round_robin_case();
+
+    phase = "streamed 8-byte packets";
+    begin
+      int vc = 0;
+      for (int i = 0; i < 600; i++) begin
+        if ($urandom_range(2) == 0)
+          vc = $urandom_range(num_vc - 1);
+        void'(far.send(vc, 8));
+      end
+    end
+    wait_cycles(150);
+    starved_before = far.starved;
+    wait_far_idle(20000, phase);
+    if (far.starved != starved_before)
+      fail($sformatf("the far end lacked credit in %0d cycles while m_axis was ready", far.starved - starved_before));
+    wait_drained(20000, phase);
+
+    phase = "one FCT at a time";
+    far.one_at_a_time = 1;
+    for (int i = 0; i < 160; i++)
+      queue_packet($urandom_range(num_vc - 1), random_length(1, 70), $urandom_range(7) == 0);
+    wait_drained(80000, phase);
+    far.one_at_a_time = 0;
+
+    both_ways_case();
+
+    phase = "packets longer than the region";
+    void'(far.send(1, 1000));
+    void'(far.send(2 % num_vc, 700));
+    start = cycle;
+    while (!(sink_open && sink_vc == 1 && sink_beats > 0 && far.queue[1].size() > 0)) begin
+      @(posedge core_clk);
+      if (cycle - start > 3000) begin
+        fail("no beat of a 1000-byte packet left before its end was sent");
+        break;
+      end
+    end
+    wait_drained(20000, phase);
+
+    phase = "m_axis back-pressure";
+    ready_percent = 40;
+    for (int i = 0; i < 300; i++)
+      void'(far.send($urandom_range(num_vc - 1), random_length(1, 70), $urandom_range(9) == 0));
+    for (int i = 0; i < 100; i++)
+      queue_packet($urandom_range(num_vc - 1), random_length(1, 70));
+    wait_drained(80000, phase);
+    ready_percent = 100;
+
+    phase = "end of receive framing";
+    wait_cycles(100);
+    check_far_credit(0, "after all traffic");
+    expect_err(0, 0, "receive framing");
+    expect_reg(REG_RESTARTS, 32'hFFFF, 0, "no restart in receive framing");
+    check_counters("receive framing");
+  endtask
+
+  // TRANSMIT RULES
+  task automatic format_checks(string what, int expected_bit);
+    wait_drained(8000, what);
+    expect_err(expected_bit < 0 ? 0 : 1 << expected_bit, 0, what);
+    clear_err();
+    expect_reg(REG_TX_FMT_ERR, 32'hFFFF_FFFF, packer.format_errors, $sformatf("TX_FMT_ERR after %s", what));
+    expect_reg(REG_TX_DROPPED, 32'hFFFF_FFFF, packer.dropped, $sformatf("TX_DROPPED after %s", what));
+  endtask
+
+  task automatic test_txrules();
+    int start;
+    int last_beats;
+    int a;
+    int b;
+    start_run(LANES_LOOPBACK);
+    ready_percent = 100;
+
+    phase = "room rule with the link off";
+    for (int i = 0; i < 10; i++)
+      queue_packet(0, 64);
+    queue_packet(1, 16);
+    start = cycle;
+    last_beats = -1;
+    begin
+      int still = 0;
+      while (still < 100) begin
+        @(posedge core_clk);
+        still = source_beats == last_beats ? still + 1 : 0;
+        last_beats = source_beats;
+        if (cycle - start > 4000)
+          break;
+      end
+    end
+    if (packer.stored_words[0] < region - 1 || packer.stored_words[0] > region)
+      fail($sformatf("VC 0 took %0d words with the link off before s_axis_tready stayed low, not %0d or %0d",
+                     packer.stored_words[0], region - 1, region));
+    if (beat_queue.size() == 0)
+      fail("every beat was taken although VC 0 had no room");
+    link_on();
+    wait_drained(10000, phase);
+    clear_err();
+    clear_counters();
+    reg_write(REG_TX_FMT_ERR, 0);
+    reg_write(REG_TX_DROPPED, 0);
+    packer.format_errors = 0;
+    packer.dropped = 0;
+
+    phase = "last-beat TKEEP";
+    for (int first = 0; first < 8; first++)
+      for (int count = 1; first + count <= 8; count++) begin
+        bit [7:0] mask = 8'(((1 << count) - 1) << first);
+        int vc = (first * 8 + count) % num_vc;
+        queue_beat(random_word(), 8'hFF, 0, vc, 0);
+        queue_beat(random_word(), mask, 1, vc, count == 3);
+        queue_beat(random_word(), mask, 1, vc, 0);
+      end
+    format_checks(phase, -1);
+
+    a = 1;
+    b = 3 % num_vc;
+    phase = "non-contiguous last TKEEP";
+    queue_beat(random_word(), 8'hFF, 0, a, 0);
+    queue_beat(random_word(), 8'hFF, 0, a, 0);
+    queue_beat(random_word(), 8'h55, 1, a, 0);
+    queue_packet(a, 20);
+    format_checks(phase, ERR_TKEEP);
+
+    phase = "non-contiguous TKEEP on a single beat";
+    queue_beat(random_word(), 8'h81, 1, a, 0);
+    queue_packet(a, 9);
+    format_checks(phase, ERR_TKEEP);
+
+    phase = "short beat before the last";
+    queue_beat(random_word(), 8'hFF, 0, b, 0);
+    queue_beat(random_word(), 8'h3F, 0, b, 0);
+    queue_beat(random_word(), 8'hFF, 0, b, 0);
+    queue_beat(random_word(), 8'h0F, 1, b, 0);
+    queue_packet(b, 30);
+    format_checks(phase, ERR_TKEEP);
+
+    phase = "zero TKEEP on the last beat";
+    queue_beat(random_word(), 8'hFF, 0, a, 0);
+    queue_beat(random_word(), 8'h00, 1, a, 0);
+    queue_packet(a, 12);
+    format_checks(phase, ERR_TKEEP);
+
+    phase = "zero TKEEP before the last beat";
+    queue_beat(random_word(), 8'hFF, 0, b, 0);
+    queue_beat(random_word(), 8'h00, 0, b, 0);
+    queue_beat(random_word(), 8'hFF, 1, b, 0);
+    queue_packet(b, 5);
+    format_checks(phase, ERR_TKEEP);
+
+    phase = "short first beat";
+    queue_beat(random_word(), 8'h0F, 0, a, 0);
+    queue_beat(random_word(), 8'hFF, 0, a, 0);
+    queue_beat(random_word(), 8'h03, 1, a, 0);
+    queue_packet(a, 17);
+    format_checks(phase, ERR_TKEEP);
+
+    phase = "interleaved TDEST";
+    queue_beat(random_word(), 8'hFF, 0, a, 0);
+    queue_beat(random_word(), 8'hFF, 0, a, 0);
+    queue_beat(random_word(), 8'hFF, 0, b, 0);
+    queue_beat(random_word(), 8'h0F, 1, a, 0);
+    queue_packet(a, 40);
+    queue_packet(b, 40);
+    format_checks(phase, ERR_TDEST);
+
+    phase = "TDEST change on the last beat";
+    queue_beat(random_word(), 8'hFF, 0, b, 0);
+    queue_beat(random_word(), 8'h03, 1, a, 0);
+    queue_packet(b, 8);
+    queue_packet(a, 8);
+    format_checks(phase, ERR_TDEST);
+
+    if (num_vc < 8) begin
+      phase = "TDEST at or above NUM_VC";
+      queue_beat(random_word(), 8'hFF, 0, num_vc, 0);
+      queue_beat(random_word(), 8'hFF, 0, a, 0);
+      queue_beat(random_word(), 8'h07, 1, num_vc, 0);
+      queue_beat(random_word(), 8'h01, 1, 7, 0);
+      queue_packet(a, 33);
+      format_checks(phase, ERR_RANGE);
+    end else
+      note("NUM_VC is 8, so no TDEST lies at or above it");
+
+    phase = "tuser asks for EEP";
+    for (int v = 0; v < num_vc; v++) begin
+      queue_packet(v, 8 * v + 3, 1);
+      queue_packet(v, 16, 1);
+      queue_packet(v, 9, 0);
+    end
+    format_checks(phase, -1);
+
+    phase = "mixed traffic";
+    for (int i = 0; i < 200; i++)
+      queue_packet($urandom_range(num_vc - 1), random_length(1, 90), $urandom_range(5) == 0);
+    format_checks(phase, -1);
+
+    phase = "counters";
+    check_counters(phase);
+  endtask
+
+  // ERRORS AND RESTARTS
+  task automatic recover_and_check(int vc, string what, bit [31:0] expected, bit [31:0] allowed);
+    bit [31:0] value;
+    wait_cycles(20);
+    wait_link_run(4000);
+    void'(far.send(vc, 21));
+    void'(far.send((vc + 1) % num_vc, 64));
+    queue_packet(vc, 13);
+    wait_drained(8000, what);
+    expect_err(expected, allowed, what);
+    clear_err();
+    reg_read(REG_RESTARTS, value);
+    if (expected != 0 && (value[15:0] < 1 || value[15:0] > 4))
+      fail($sformatf("%s: RESTARTS reads %0d, not 1 to 4", what, value[15:0]));
+    if (expected == 0 && value[15:0] != 0)
+      fail($sformatf("%s: RESTARTS reads %0d with no error", what, value[15:0]));
+    reg_write(REG_RESTARTS, 0);
+    check_far_credit(0, what);
+  endtask
+
+  task automatic wait_fault(int applied, string what);
+    int start = cycle;
+    while (far.faults_applied == applied) begin
+      @(posedge core_clk);
+      if (cycle - start > 3000) begin
+        fail($sformatf("%s: the fault was never sent", what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic error_case(int kind, int position, int expected_bit, int vc, string what);
+    spfi_packet packet;
+    int applied = far.faults_applied;
+    phase = what;
+    packet = far.send(vc, 64);
+    far.arm(kind, packet.id, position);
+    wait_fault(applied, what);
+    recover_and_check(vc, what, 1 << expected_bit, expected_bit == ERR_FRAMING ? 0 : 1 << ERR_FRAMING);
+  endtask
+
+  task automatic wait_far_position(int vc, int bytes);
+    int start = cycle;
+    while (far.position[vc] < bytes) begin
+      @(posedge core_clk);
+      if (cycle - start > 3000) begin
+        fail($sformatf("the far end never reached byte %0d on VC %0d", bytes, vc));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_errors();
+    int applied;
+    int vc;
+    start_run(LANES_FAR_END);
+    ready_percent = 100;
+    far.power_on();
+    monitor.restart_allowed = 1;
+    phase = "link-up";
+    link_on();
+    wait_cycles(100);
+    clear_err();
+    reg_write(REG_RESTARTS, 0);
+
+    for (int position = 0; position < 72; position++)
+      error_case(FAULT_CODE, position, ERR_CODE, position % num_vc, $sformatf("code error at character %0d", position));
+
+    error_case(FAULT_VCS_SPARE, 16, ERR_FRAMING, 2 % num_vc, "VCS with spare bits");
+    if (num_vc < 8) begin
+      error_case(FAULT_VCS_RANGE, 17, ERR_FRAMING, 3, "VCS naming NUM_VC");
+      error_case(FAULT_FCT_RANGE, 18, ERR_FRAMING, 3, "FCT naming NUM_VC");
+    end
+    error_case(FAULT_VCS_SLOT, 16, ERR_FRAMING, 1, "VCS in slot 1");
+    error_case(FAULT_VCS_SLOT, 17, ERR_FRAMING, 2, "VCS in slot 2");
+    error_case(FAULT_VCS_SLOT, 18, ERR_FRAMING, 3, "VCS in slot 3");
+    error_case(FAULT_VCS_ODD, 19, ERR_FRAMING, 0, "VCS at an odd character");
+    error_case(FAULT_SECOND_END, 20, ERR_FRAMING, 1, "second end marker");
+    for (int i = 0; i < 5; i++)
+      error_case(FAULT_UNKNOWN_K, 16 + i, ERR_FRAMING, i % num_vc, $sformatf("unknown K code at character %0d", i));
+    error_case(FAULT_K_PARAM, 22, ERR_FRAMING, 2, "parameter byte with K flag");
+    error_case(FAULT_FCT_SPARE, 23, ERR_FRAMING, 3, "FCT with spare bits");
+    error_case(FAULT_ALIGN, 24, ERR_ALIGN, 1, "lane alignment error");
+    error_case(FAULT_INIT, 25, ERR_INIT_RUN, 2, "INIT cycle in a packet");
+
+    phase = "lost FCT";
+    for (int i = 0; i < 6; i++)
+      void'(far.send(i % num_vc, 64));
+    wait_cycles(40);
+    applied = far.faults_applied;
+    far.lose_fct = 1;
+    wait_fault(applied, phase);
+    recover_and_check(0, phase, 1 << ERR_INIT_RUN, 0);
+
+    phase = "INIT received in RUN";
+    void'(far.send(1, 64));
+    wait_far_position(1, 20);
+    far.force_init = 1;
+    recover_and_check(1, phase, 1 << ERR_INIT_RUN, 0);
+
+    phase = "first data cycle without VCS";
+    far.force_init = 1;
+    wait_cycles(20);
+    wait_link_run(4000);
+    wait_cycles(60);
+    clear_err();
+    reg_write(REG_RESTARTS, 0);
+    applied = far.faults_applied;
+    far.omit_vcs = 1;
+    void'(far.send(2 % num_vc, 40));
+    wait_fault(applied, phase);
+    recover_and_check(2 % num_vc, phase, 1 << ERR_FRAMING, 0);
+
+    phase = "63 cycles without valid";
+    vc = 3 % num_vc;
+    void'(far.send(vc, 64));
+    wait_far_position(vc, 20);
+    far.pause(63);
+    recover_and_check(vc, phase, 0, 0);
+
+    phase = "64 cycles without valid";
+    void'(far.send(vc, 64));
+    wait_far_position(vc, 20);
+    far.pause(64);
+    recover_and_check(vc, phase, 1 << ERR_TIMEOUT, 0);
+
+    reserved_word_case();
+    link_off_credit_case();
+
+    phase = "receive overflow";
+    ready_percent = 0;
+    sink_ignore = 1;
+    far.ignore_credit = 1;
+    for (int i = 0; i < 10; i++)
+      void'(far.send(0, 64));
+    wait_far_idle(3000, phase);
+    wait_cycles(100);
+    expect_err(1 << ERR_OVERFLOW, err_mask(), phase);
+
+    phase = "core reset after the overflow";
+    core_reset_pulse(RESET_NS);
+    wait_cycles(40);
+    sink_ignore = 0;
+    ready_percent = 100;
+    monitor.restart_allowed = 1;
+    link_on();
+    for (int i = 0; i < 40; i++) begin
+      void'(far.send($urandom_range(num_vc - 1), random_length(1, 70)));
+      queue_packet($urandom_range(num_vc - 1), random_length(1, 70));
+    end
+    wait_drained(20000, phase);
+    expect_err(0, 0, phase);
+  endtask
+
+  // RESETS
+  task automatic check_reset_values(string what);
+    expect_reg(REG_CTRL, 32'h3, 32'h0, $sformatf("CTRL after %s", what));
+    expect_reg(REG_STATUS, 32'hF0F, 32'h004, $sformatf("STATUS after %s", what));
+    expect_reg(REG_ERR, err_mask(), 0, $sformatf("ERR after %s", what));
+    expect_reg(REG_RESTARTS, 32'hFFFF, 0, $sformatf("RESTARTS after %s", what));
+    expect_reg(REG_TX_DROPPED, 32'hFFFF_FFFF, 0, $sformatf("TX_DROPPED after %s", what));
+    expect_reg(REG_TX_FMT_ERR, 32'hFFFF_FFFF, 0, $sformatf("TX_FMT_ERR after %s", what));
+    for (int v = 0; v < num_vc; v++) begin
+      expect_reg(reg_tx_pkts(v), 32'hFFFF_FFFF, 0, $sformatf("TX_PKTS after %s", what));
+      expect_reg(reg_rx_pkts(v), 32'hFFFF_FFFF, 0, $sformatf("RX_PKTS after %s", what));
+    end
+  endtask
+
+  // An access that starts in the first apb_clk cycle after a reset ends must complete, with true data if no error.
+  task automatic first_access(string what, bit must_serve);
+    bit [31:0] value;
+    bit slave_error;
+    int waits;
+    bit aborted;
+    apb_access(0, REG_ID, 0, value, slave_error, waits, aborted);
+    if (aborted)
+      fail($sformatf("%s: the first access after the reset did not complete", what));
+    else if (slave_error && must_serve)
+      fail($sformatf("%s: the first access after the reset ended with apb_pslverr", what));
+    else if (!slave_error && (value[31:16] != 16'h5346 || (models_ready && value[3:0] != num_vc)))
+      fail($sformatf("%s: the first access after the reset read ID as 0x%08x", what, value));
+  endtask
+
+  task automatic random_inputs(int cycles);
+    repeat (cycles) begin
+      @(posedge core_clk);
+      lane_rx_data <= random_word();
+      lane_rx_kflag <= 8'($urandom());
+      lane_rx_valid <= 4'($urandom());
+      lane_rx_code_err <= 4'($urandom());
+      lane_tx_ready <= 4'($urandom());
+      s_axis_tdata <= random_word();
+      s_axis_tkeep <= 8'($urandom());
+      s_axis_tlast <= 1'($urandom());
+      s_axis_tdest <= 3'($urandom());
+      s_axis_tvalid <= 1'($urandom());
+      m_axis_tready <= 1'($urandom());
+    end
+    s_axis_tvalid <= 0;
+    lane_rx_valid <= 0;
+  endtask
+
+  task automatic traffic_burst(int packets);
+    for (int i = 0; i < packets; i++)
+      queue_packet($urandom_range(num_vc - 1), random_length(1, 70), $urandom_range(9) == 0);
+  endtask
+
+  task automatic wait_delivered(int count, int limit);
+    int target = delivered_packets + count;
+    int start = cycle;
+    while (delivered_packets < target && cycle - start < limit)
+      @(posedge core_clk);
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    bit slave_error;
+    int waits;
+    bit aborted;
+    int transfer_waits;
+    real asserted;
+    real completed;
+    lane_mode = LANES_LOOPBACK;
+    ready_percent = 100;
+
+    phase = "both resets from a random start";
+    num_vc = 8;
+    fork
+      random_inputs(18);
+    join_none
+    #(RESET_NS + 0.37);
+    core_rst_n = 1;
+    apb_rst_n = 1;
+    first_access(phase, 0);
+    wait_cycles(30);
+    read_identity();
+    build_models();
+    check_reset_values(phase);
+
+    phase = "traffic";
+    link_on();
+    traffic_burst(150);
+    wait_drained(20000, phase);
+
+    phase = "core reset in traffic";
+    traffic_burst(200);
+    wait_delivered(40, 4000);
+    fork
+      begin
+        #($urandom_range(700) / 100.0);
+        core_rst_n = 0;
+        forget_core_side();
+        queue_packet(2, 30);
+        #(RESET_NS);
+        core_rst_n = 1;
+      end
+      begin
+        #(65.0);
+        apb_access(0, REG_ID, 0, value, slave_error, waits, aborted);
+        if (aborted || !slave_error || value != 0)
+          fail($sformatf("an APB read during the core reset gave apb_pslverr %0d and 0x%08x", slave_error, value));
+      end
+    join
+    first_access(phase, 0);
+    wait_cycles(30);
+    check_reset_values(phase);
+    link_on();
+    traffic_burst(60);
+    wait_drained(20000, phase);
+
+    phase = "APB reset in traffic";
+    traffic_burst(200);
+    wait_delivered(40, 4000);
+    fork
+      apb_reset_pulse(RESET_NS);
+      begin
+        #(25.0);
+        @(posedge apb_clk);
+        apb_psel <= 1;
+        apb_penable <= 0;
+        apb_pwrite <= 0;
+        apb_paddr <= REG_ID;
+        @(posedge apb_clk);
+        apb_penable <= 1;
+        while (!apb_rst_n)
+          @(posedge apb_clk);
+        apb_psel <= 0;
+        apb_penable <= 0;
+      end
+    join
+    first_access(phase, 1);
+    expect_reg(REG_CTRL, 32'h1, 32'h1, "CTRL keeps LINK_ON through the APB reset");
+    wait_drained(20000, phase);
+
+    phase = "both resets in traffic";
+    traffic_burst(200);
+    wait_delivered(40, 4000);
+    #($urandom_range(900) / 100.0);
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    forget_core_side();
+    #(RESET_NS);
+    core_rst_n = 1;
+    apb_rst_n = 1;
+    first_access(phase, 0);
+    wait_cycles(30);
+    check_reset_values(phase);
+
+    phase = "reset sweep";
+    apb_access(0, REG_ID, 0, value, slave_error, transfer_waits, aborted);
+    for (int offset = 0; offset <= transfer_waits + 4; offset++) begin
+      bit write = offset % 2;
+      phase = $sformatf("core reset in cycle %0d of a transfer", offset);
+      fork
+        begin
+          apb_access(write, write ? REG_CTRL : REG_ID, 32'h1, value, slave_error, waits, aborted);
+          completed = $realtime;
+        end
+        begin
+          @(posedge apb_clk);
+          repeat (offset) @(posedge apb_clk);
+          #($urandom_range(1900) / 100.0);
+          asserted = $realtime;
+          core_reset_pulse(RESET_NS);
+        end
+      join
+      if (aborted)
+        fail("the transfer did not complete");
+      else if (asserted < completed && completed - asserted > 3 * apb_period && !slave_error)
+        fail($sformatf("a transfer in flight %0.1f ns after the core reset was asserted completed without apb_pslverr", completed - asserted));
+      else if (!slave_error && !write && value[31:16] != 16'h5346)
+        fail($sformatf("a read around the core reset returned 0x%08x without apb_pslverr", value));
+      else if (slave_error && value != 0)
+        fail($sformatf("a transfer with apb_pslverr read 0x%08x, not zero", value));
+      first_access(phase, 0);
+      #(4 * apb_period);
+      wait_cycles(4);
+      expect_reg(REG_CTRL, 32'h3, 32'h0, "CTRL after a core reset in a transfer");
+    end
+    for (int offset = 0; offset <= transfer_waits + 4; offset++) begin
+      bit write = offset % 2;
+      phase = $sformatf("APB reset in cycle %0d of a transfer", offset);
+      fork
+        apb_access(write, write ? REG_RESTARTS : REG_ID, 32'h0, value, slave_error, waits, aborted);
+        begin
+          @(posedge apb_clk);
+          repeat (offset) @(posedge apb_clk);
+          #($urandom_range(1900) / 100.0);
+          apb_reset_pulse(RESET_NS);
+        end
+      join
+      if (!aborted && !write && (slave_error || value[31:16] != 16'h5346))
+        fail($sformatf("a read completed before the APB reset gave apb_pslverr %0d and 0x%08x", slave_error, value));
+      if (apb_psel) begin
+        apb_psel <= 0;
+        apb_penable <= 0;
+      end
+      first_access(phase, 1);
+      expect_reg(REG_ID, 32'hFFFF_000F, {16'h5346, 12'h0, 4'(num_vc)}, "ID after an APB reset in a transfer");
+    end
+
+    phase = "both resets at the minimum length";
+    #($urandom_range(1900) / 100.0);
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    forget_core_side();
+    #(RESET_NS);
+    apb_rst_n = 1;
+    core_rst_n = 1;
+    first_access(phase, 0);
+    wait_cycles(30);
+    check_reset_values(phase);
+
+    phase = "traffic after the resets";
+    link_on();
+    traffic_burst(150);
+    wait_drained(20000, phase);
+    expect_err(0, 0, phase);
+  endtask
+
+  // LINK-OFF
+  task automatic wait_signal(input bit request, input bit level, input int limit, input string what);
+    int start = cycle;
+    while ((request ? link_pwr_req : link_iso) !== level) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s did not happen in %0d cycles", what, limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_power_up(string what);
+    int delay = iso_fall_cycle - power_rise_cycle;
+    if (delay < 20 || delay > 45)
+      fail($sformatf("%s: the clamps opened %0d cycles after power good, not 20 to 45", what, delay));
+  endtask
+
+  task automatic test_linkoff();
+    int start;
+    start_run(LANES_LOOPBACK);
+    ready_percent = 100;
+    monitor.restart_allowed = 1;
+
+    phase = "power-up";
+    power_rise_delay = 40;
+    link_on();
+    check_power_up(phase);
+    expect_reg(REG_STATUS, 32'h1F, 32'h1B, "STATUS with the link on");
+
+    phase = "link off in traffic";
+    traffic_burst(300);
+    wait_delivered(60, 5000);
+    reg_write(REG_CTRL, 32'h0);
+    wait_signal(0, 1, 300, "link_iso rising after LINK_ON 0");
+    wait_signal(1, 0, 300, "link_pwr_req falling after LINK_ON 0");
+    if (request_fall_cycle - iso_rise_cycle < 4)
+      fail($sformatf("link_pwr_req fell %0d cycles after the clamps closed, not at least 4", request_fall_cycle - iso_rise_cycle));
+    wait_cycles(300);
+    expect_reg(REG_STATUS, 32'h1F, 32'h04, "STATUS with the link off");
+
+    phase = "late power good";
+    power_rise_delay = 500;
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(300);
+    if (!link_iso)
+      fail("link_iso fell before power good");
+    expect_reg(REG_STATUS, 32'h1F, 32'h0C, "STATUS waiting for power good");
+    wait_link_run(4000);
+    check_power_up(phase);
+    wait_drained(40000, phase);
+    begin
+      int cut = 0;
+      int dropped = 0;
+      for (int v = 0; v < MAX_VC; v++) begin
+        cut += rx_expect.truncated[v];
+        dropped += rx_expect.dropped[v];
+      end
+      note($sformatf("across link-off: %0d packets cut on the link, %0d lost in the pipeline, %0d delivered cut, %0d dropped",
+                     tx_expect.aborted, tx_expect.lost, cut, dropped));
+    end
+
+    phase = "power good drops while on";
+    power_rise_delay = 40;
+    traffic_burst(300);
+    wait_delivered(60, 5000);
+    power_force_low = 1;
+    start = cycle;
+    wait_signal(0, 1, 20, "link_iso rising after power good fell");
+    if (cycle - start > 6)
+      fail($sformatf("the clamps closed %0d cycles after power good fell", cycle - start));
+    wait_signal(1, 0, 300, "link_pwr_req falling after power good fell");
+    expect_reg(REG_CTRL, 32'h1, 32'h1, "LINK_ON stays 1 when power good falls");
+    wait_cycles(150);
+    power_force_low = 0;
+    wait_signal(1, 1, 1000, "link_pwr_req rising again after power good fell");
+    wait_link_run(4000);
+    check_power_up(phase);
+    wait_drained(40000, phase);
+
+    phase = "LINK_ON 1 then 0 in the power-up";
+    link_off();
+    power_rise_delay = 200;
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_CTRL, 32'h0);
+    wait_cycles(1500);
+    expect_reg(REG_STATUS, 32'h0F, 32'h04, "STATUS after LINK_ON 1 then 0");
+    if (!link_iso || link_pwr_req)
+      fail("the link is not off after LINK_ON 1 then 0");
+
+    phase = "LINK_ON 0 then 1 in the power-down";
+    power_rise_delay = 40;
+    link_on();
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(1500);
+    wait_link_run(4000);
+
+    phase = "traffic at the end";
+    traffic_burst(150);
+    wait_drained(20000, phase);
+    expect_err(0, (1 << ERR_TIMEOUT) | (1 << ERR_INIT_RUN) | (1 << ERR_FRAMING), phase);
+  endtask
+
+  // MEMORY TEST
+  int tready_high = 0;
+  int tvalid_high = 0;
+  int request_high = 0;
+
+  always @(posedge core_clk) begin
+    tready_high += s_axis_tready;
+    tvalid_high += m_axis_tvalid;
+    request_high += link_pwr_req;
+  end
+
+  task automatic run_mbist(string what, bit link_on_during, bit offer);
+    bit [31:0] status;
+    int started;
+    int last_busy = -1;
+    int finished = -1;
+    bit seen_busy = 0;
+    int tready_start;
+    int tvalid_start;
+    int request_start;
+    phase = what;
+    reg_write(REG_CTRL, 32'h2);
+    started = cycle;
+    tready_start = tready_high;
+    tvalid_start = tvalid_high;
+    request_start = request_high;
+    if (offer)
+      queue_packet(0, 40);
+    if (link_on_during)
+      reg_write(REG_CTRL, 32'h1);
+    forever begin
+      int tready_now = tready_high;
+      int tvalid_now = tvalid_high;
+      int request_now = request_high;
+      int asked = cycle;
+      reg_read(REG_STATUS, status);
+      if (status[8]) begin
+        seen_busy = 1;
+        last_busy = asked;
+        if (tready_now != tready_start)
+          fail("s_axis_tready was high while MBIST ran");
+        if (tvalid_now != tvalid_start)
+          fail("m_axis_tvalid was high while MBIST ran");
+        if (link_on_during && request_now != request_start)
+          fail("LINK_ON was obeyed while MBIST ran");
+        tready_start = tready_now;
+        tvalid_start = tvalid_now;
+        request_start = request_now;
+      end else if (status[9]) begin
+        finished = cycle;
+        break;
+      end else if (status[11]) begin
+        fail("MBIST was refused from a quiet port");
+        break;
+      end
+      if (cycle - started > 10000) begin
+        fail($sformatf("MBIST not done after 10000 cycles (STATUS 0x%08x)", status));
+        break;
+      end
+    end
+    if (!seen_busy)
+      fail("MBIST busy was never seen");
+    if (finished > 0) begin
+      note($sformatf("MBIST took %0d to %0d cycles", last_busy - started, finished - started));
+      if (finished - started > 3000 || last_busy - started < 500)
+        fail($sformatf("MBIST took %0d to %0d cycles, not about 1,040", last_busy - started, finished - started));
+      if (status[10] != 1 || status[11] != 0)
+        fail($sformatf("MBIST ended with STATUS 0x%08x, not pass", status));
+    end
+    expect_reg(REG_MBIST_FAIL, 32'hFFF, 0, "MBIST_FAIL");
+    expect_reg(REG_CTRL, 32'h2, 32'h0, "MBIST_START reads 0");
+  endtask
+
+  task automatic refused_mbist(string what);
+    bit [31:0] status;
+    phase = what;
+    reg_write(REG_CTRL, 32'h2 | (link_pwr_req ? 32'h1 : 32'h0));
+    wait_cycles(10);
+    reg_read(REG_STATUS, status);
+    if (!status[11] || status[8])
+      fail($sformatf("%s: STATUS reads 0x%08x, not refused", what, status));
+  endtask
+
+  task automatic test_mbist();
+    int start;
+    start_run(LANES_LOOPBACK);
+    ready_percent = 100;
+
+    run_mbist("MBIST after reset", 1, 1);
+    wait_link_run(4000);
+    traffic_burst(200);
+    wait_drained(30000, "traffic after MBIST");
+
+    traffic_burst(200);
+    wait_delivered(30, 4000);
+    refused_mbist("MBIST in traffic");
+    wait_drained(30000, "traffic after a refused MBIST");
+
+    link_off();
+    run_mbist("MBIST with the link off", 0, 0);
+    expect_reg(REG_STATUS, 32'h800, 32'h0, "a new start clears refused");
+
+    queue_packet(1, 30);
+    wait_cycles(50);
+    refused_mbist("MBIST with a packet in the transmit buffer");
+    link_on();
+    wait_drained(10000, phase);
+    link_off();
+    run_mbist("MBIST after the transmit buffer drained", 0, 0);
+
+    phase = "MBIST with an open packet";
+    queue_beat(random_word(), 8'hFF, 0, 2, 0);
+    queue_beat(random_word(), 8'hFF, 0, 2, 0);
+    wait_cycles(50);
+    refused_mbist(phase);
+    queue_beat(random_word(), 8'h0F, 1, 2, 0);
+    link_on();
+    wait_drained(10000, phase);
+    link_off();
+    run_mbist("MBIST after the open packet", 0, 0);
+
+    phase = "MBIST with data in the receive buffer";
+    link_on();
+    ready_percent = 0;
+    traffic_burst(6);
+    start = cycle;
+    while (tx_expect.pending_all() > 0 && cycle - start < 5000)
+      @(posedge core_clk);
+    wait_cycles(50);
+    link_off();
+    refused_mbist(phase);
+    ready_percent = 100;
+    wait_drained(10000, phase);
+    run_mbist("MBIST after the receive buffer drained", 1, 1);
+    wait_link_run(4000);
+
+    phase = "traffic after the last MBIST";
+    traffic_burst(200);
+    wait_drained(30000, phase);
+  endtask
+
+  // REGISTERS
+  task automatic loop_error(int kind, int position, int expected_bit, string what);
+    int applied = loop_faults_applied;
+    int start = cycle;
+    bit [31:0] value;
+    phase = what;
+    reg_write(REG_RESTARTS, 0);
+    clear_err();
+    if (kind == FAULT_NONE)
+      loop_stall = position;
+    else begin
+      loop_fault_position = position;
+      loop_fault = kind;
+      while (loop_faults_applied == applied && cycle - start < 1000)
+        @(posedge core_clk);
+    end
+    if (kind == FAULT_NONE && position >= 64)
+      monitor.receive_cut_exact();
+    wait_cycles(position + 40);
+    wait_link_run(4000);
+    expect_err(expected_bit < 0 ? 0 : 1 << expected_bit, 0, what);
+    if (expected_bit >= 0) begin
+      reg_write(REG_ERR, 0);
+      expect_err(1 << expected_bit, 0, $sformatf("%s, ERR after a write of zero", what));
+      reg_write(REG_ERR, ~(32'h1 << expected_bit));
+      expect_err(1 << expected_bit, 0, $sformatf("%s, ERR after a write of ones to the other bits", what));
+      reg_write(REG_ERR, 1 << expected_bit);
+      expect_err(0, 0, $sformatf("%s, ERR after a write of one to its bit", what));
+    end
+  endtask
+
+  task automatic test_regs();
+    bit [31:0] value;
+    bit slave_error;
+    int waits;
+    bit aborted;
+    bit [11:0] unmapped[$];
+    start_run(LANES_LOOPBACK);
+    ready_percent = 100;
+
+    phase = "reset values";
+    check_reset_values(phase);
+    expect_reg(REG_MBIST_FAIL, 32'hFFF, 0, "MBIST_FAIL at reset");
+    for (int v = 0; v < num_vc; v++)
+      expect_reg(reg_rx_err(v), 32'hFFFF_FFFF, 0, "RX_ERR at reset");
+
+    phase = "unmapped addresses";
+    unmapped = '{12'h020, 12'h024, 12'h040, 12'h0FC, 12'h10C, 12'h11C, 12'h200, 12'h400, 12'h800, 12'hFFC,
+                 12'h001, 12'h002, 12'h006, 12'h105};
+    unmapped.push_back(reg_tx_pkts(num_vc));
+    unmapped.push_back(reg_rx_pkts(num_vc));
+    unmapped.push_back(12'h100 + 12'(16 * num_vc) + 12'h8);
+    foreach (unmapped[i]) begin
+      apb_access(0, unmapped[i], 0, value, slave_error, waits, aborted);
+      if (aborted || !slave_error || value != 0)
+        fail($sformatf("a read of unmapped 0x%03x gave apb_pslverr %0d and 0x%08x", unmapped[i], slave_error, value));
+      apb_access(1, unmapped[i], 32'hFFFF_FFFF, value, slave_error, waits, aborted);
+      if (aborted || !slave_error)
+        fail($sformatf("a write to unmapped 0x%03x gave apb_pslverr %0d", unmapped[i], slave_error));
+    end
+    check_reset_values("writes to unmapped addresses");
+
+    phase = "read-only registers";
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_MBIST_FAIL, 32'hFFFF_FFFF);
+    expect_reg(REG_ID, 32'hFFFF_FF0F, {16'h5346, 8'h01, 4'h0, 4'(num_vc)}, "ID after a write");
+    expect_reg(REG_MBIST_FAIL, 32'hFFF, 0, "MBIST_FAIL after a write");
+    check_reset_values("writes to read-only registers");
+
+    phase = "CTRL";
+    reg_write(REG_CTRL, 32'h1);
+    expect_reg(REG_CTRL, 32'h3, 32'h1, "CTRL after LINK_ON");
+    wait_link_run(4000);
+    clear_err();
+    reg_write(REG_RESTARTS, 0);
+
+    phase = "packet counters";
+    for (int v = 0; v < num_vc; v++)
+      for (int i = 0; i <= v; i++)
+        queue_packet(v, 10 + 7 * i, i == 1);
+    wait_drained(20000, phase);
+    for (int v = 0; v < num_vc; v++) begin
+      expect_reg(reg_tx_pkts(v), 32'hFFFF_FFFF, v + 1, $sformatf("TX_PKTS[%0d]", v));
+      expect_reg(reg_rx_pkts(v), 32'hFFFF_FFFF, v + 1, $sformatf("RX_PKTS[%0d]", v));
+      expect_reg(reg_rx_err(v), 32'hFFFF_FFFF, v >= 1, $sformatf("RX_ERR[%0d]", v));
+    end
+    reg_write(reg_tx_pkts(2), 32'h1234);
+    reg_write(reg_rx_pkts(3 % num_vc), 32'h0);
+    reg_write(reg_rx_err(1), 32'hFFFF_FFFF);
+    expect_reg(reg_tx_pkts(2), 32'hFFFF_FFFF, 0, "TX_PKTS[2] after a write");
+    expect_reg(reg_rx_pkts(2), 32'hFFFF_FFFF, 3, "RX_PKTS[2] after a write to TX_PKTS[2]");
+    expect_reg(reg_rx_pkts(3 % num_vc), 32'hFFFF_FFFF, 0, "RX_PKTS[3] after a write");
+    expect_reg(reg_tx_pkts(3 % num_vc), 32'hFFFF_FFFF, 3 % num_vc + 1, "TX_PKTS[3] after a write to RX_PKTS[3]");
+    expect_reg(reg_rx_err(1), 32'hFFFF_FFFF, 0, "RX_ERR[1] after a write");
+    expect_reg(reg_rx_err(2), 32'hFFFF_FFFF, 1, "RX_ERR[2] after a write to RX_ERR[1]");
+    clear_counters();
+
+    phase = "transmit format errors";
+    queue_beat(random_word(), 8'h0F, 0, 1, 0);
+    queue_beat(random_word(), 8'h01, 1, 1, 0);
+    queue_beat(random_word(), 8'hFF, 0, 2, 0);
+    queue_beat(random_word(), 8'h01, 1, 3, 0);
+    if (num_vc < 8)
+      queue_beat(random_word(), 8'h01, 1, num_vc, 0);
+    queue_packet(1, 10);
+    wait_drained(8000, phase);
+    expect_err((1 << ERR_TKEEP) | (1 << ERR_TDEST) | (num_vc < 8 ? 1 << ERR_RANGE : 0), 0, phase);
+    expect_reg(REG_TX_FMT_ERR, 32'hFFFF_FFFF, 2, "TX_FMT_ERR");
+    expect_reg(REG_TX_DROPPED, 32'hFFFF_FFFF, num_vc < 8, "TX_DROPPED");
+    reg_write(REG_ERR, 1 << ERR_TKEEP);
+    expect_err((1 << ERR_TDEST) | (num_vc < 8 ? 1 << ERR_RANGE : 0), 0, "ERR after clearing the TKEEP bit");
+    reg_write(REG_ERR, 0);
+    expect_err((1 << ERR_TDEST) | (num_vc < 8 ? 1 << ERR_RANGE : 0), 0, "ERR after a write of zero");
+    reg_write(REG_TX_FMT_ERR, 32'h5);
+    reg_write(REG_TX_DROPPED, 32'h0);
+    expect_reg(REG_TX_FMT_ERR, 32'hFFFF_FFFF, 0, "TX_FMT_ERR after a write");
+    expect_reg(REG_TX_DROPPED, 32'hFFFF_FFFF, 0, "TX_DROPPED after a write");
+    clear_err();
+
+    phase = "link errors";
+    monitor.restart_allowed = 1;
+    loop_error(FAULT_CODE, 3, ERR_CODE, "code error");
+    expect_reg(REG_RESTARTS, 32'hFFFF, 1, "RESTARTS after a code error");
+    loop_error(FAULT_ALIGN, 2, ERR_ALIGN, "lane alignment error");
+    expect_reg(REG_RESTARTS, 32'hFFFF, 1, "RESTARTS after a lane alignment error");
+    loop_error(FAULT_UNKNOWN_K, 5, ERR_FRAMING, "unknown K code");
+    expect_reg(REG_RESTARTS, 32'hFFFF, 1, "RESTARTS after a framing error");
+    loop_error(FAULT_INIT, 0, ERR_INIT_RUN, "INIT in RUN");
+    expect_reg(REG_RESTARTS, 32'hFFFF, 1, "RESTARTS after INIT in RUN");
+    loop_error(FAULT_NONE, 63, -1, "63 cycles without valid");
+    expect_reg(REG_RESTARTS, 32'hFFFF, 0, "RESTARTS after 63 cycles without valid");
+    loop_error(FAULT_NONE, 70, ERR_TIMEOUT, "70 cycles without valid");
+    expect_reg(REG_RESTARTS, 32'hFFFF, 1, "RESTARTS after a valid time-out");
+    reg_write(REG_RESTARTS, 32'hABCD);
+    expect_reg(REG_RESTARTS, 32'hFFFF, 0, "RESTARTS after a write");
+
+    phase = "RW1C of two link bits";
+    begin
+      int applied = loop_faults_applied;
+      loop_fault_position = 1;
+      loop_fault = FAULT_CODE;
+      wait_cycles(60);
+      wait_link_run(4000);
+      wait_cycles(100);
+      loop_fault_position = 0;
+      loop_fault = FAULT_ALIGN;
+      wait_cycles(60);
+      wait_link_run(4000);
+      if (loop_faults_applied != applied + 2)
+        fail("the two link faults were not both sent");
+    end
+    expect_err((1 << ERR_CODE) | (1 << ERR_ALIGN), 0, "two link errors");
+    reg_write(REG_ERR, 1 << ERR_CODE);
+    expect_err(1 << ERR_ALIGN, 0, "ERR after clearing the code bit");
+    reg_write(REG_ERR, 1 << ERR_ALIGN);
+    expect_err(0, 0, "ERR after clearing the alignment bit");
+
+    phase = "traffic after the errors";
+    traffic_burst(100);
+    wait_drained(20000, phase);
+    expect_reg(REG_CTRL, 32'h3, 32'h1, "CTRL at the end");
+  endtask
+
+  // DESIGN REVIEW CASES
+  task automatic end_cycle_case(int vc, int length);
+    int start;
+    spfi_packet found;
+    phase = $sformatf("%0d-byte packet end cycle", length);
+    far.hold[vc] = 1;
+    wait_cycles(10);
+    if (monitor.granted[vc] != monitor.spent[vc])
+      fail($sformatf("VC %0d holds %0d words of credit from the far end before it was given any", vc, monitor.granted[vc] - monitor.spent[vc]));
+    queue_packet(vc, length);
+    start = cycle;
+    while (!(source_idle() && cycle - start > 40))
+      @(posedge core_clk);
+    far.hold[vc] = 0;
+    wait_drained(4000, phase);
+    found = null;
+    foreach (monitor.completed[i])
+      if (monitor.completed[i].vc == vc && monitor.completed[i].data.size() == length)
+        found = monitor.completed[i];
+    if (found == null)
+      fail("the packet was not seen on the link");
+    else if (found.start_position != 2 || found.end_cycle - found.start_cycle != packet_cycles(length) - 1 ||
+             found.end_position != (length + 2) % 8)
+      fail($sformatf("the packet started at character %0d and ended %0d cycles later at character %0d; expected 2, %0d and %0d",
+                     found.start_position, found.end_cycle - found.start_cycle, found.end_position,
+                     packet_cycles(length) - 1, (length + 2) % 8));
+  endtask
+
+  task automatic round_robin_case();
+    int head;
+    int order[MAX_VC];
+    int left[MAX_VC];
+    int expected[$];
+    phase = "round robin over VCs";
+    ready_percent = 0;
+    head = 3 % num_vc;
+    wait_cycles(20);
+    sink_order.delete();
+    void'(far.send(head, 240));
+    wait_cycles(40);
+    order = '{5, 2, 7, 0, 3, 6, 1, 4};
+    for (int v = 0; v < MAX_VC; v++)
+      left[v] = 0;
+    for (int round = 0; round < 2; round++)
+      foreach (order[i])
+        if (order[i] < num_vc) begin
+          void'(far.send(order[i], 16));
+          left[order[i]]++;
+        end
+    wait_far_idle(5000, phase);
+    wait_cycles(150);
+    ready_percent = 100;
+    wait_drained(10000, phase);
+    expected.push_back(head);
+    begin
+      int current = head;
+      int remaining = 0;
+      for (int v = 0; v < num_vc; v++)
+        remaining += left[v];
+      while (remaining > 0) begin
+        for (int step = 1; step <= num_vc; step++) begin
+          int v = (current + step) % num_vc;
+          if (left[v] > 0) begin
+            expected.push_back(v);
+            left[v]--;
+            remaining--;
+            current = v;
+            break;
+          end
+        end
+      end
+    end
+    if (sink_order.size() != expected.size())
+      fail($sformatf("%0d packets left, %0d expected", sink_order.size(), expected.size()));
+    else
+      foreach (expected[i])
+        if (sink_order[i] != expected[i]) begin
+          fail($sformatf("packet %0d left on VC %0d; round robin from the VC after the last one served gives VC %0d",
+                         i, sink_order[i], expected[i]));
+          break;
+        end
+
+  endtask
+
+  task automatic both_ways_case();
+    int start;
+    int longest_gap;
+    int last_far_packets;
+    int last_change;
+    phase = "60-, 62- and 63-byte packets both ways";
+    far.max_fcts = 2;
+    for (int i = 0; i < 160; i++) begin
+      int lengths[3] = '{60, 62, 63};
+      void'(far.send(i % num_vc, lengths[i % 3]));
+      queue_packet(i % num_vc, 60 + i % 2);
+    end
+    start = cycle;
+    longest_gap = 0;
+    last_far_packets = far.packets_sent;
+    last_change = cycle;
+    while (!(far.idle() && beat_queue.size() == 0) && cycle - start < 20000) begin
+      @(posedge core_clk);
+      if (far.packets_sent != last_far_packets) begin
+        last_far_packets = far.packets_sent;
+        last_change = cycle;
+      end
+      if (cycle - last_change > longest_gap && beat_queue.size() > 0)
+        longest_gap = cycle - last_change;
+    end
+    note($sformatf("the far end waited at most %0d cycles between packets while the port sent", longest_gap));
+    if (longest_gap > 150)
+      fail($sformatf("the far end sent nothing for %0d cycles while the port streamed packets", longest_gap));
+    wait_drained(20000, phase);
+    far.max_fcts = 4;
+
+  endtask
+
+  task automatic reserved_word_case();
+    int start;
+    phase = "reserved word over repeated restarts";
+    ready_percent = 0;
+    for (int round = 0; round < 6; round++) begin
+      int vc = round % 2 == 0 ? 0 : 4 % num_vc;
+      int applied;
+      int stuck = 0;
+      int position_before = -1;
+      void'(far.send(vc, 3000));
+      start = cycle;
+      while (stuck < 60 && cycle - start < 6000) begin
+        @(posedge core_clk);
+        stuck = far.position[vc] == position_before ? stuck + 1 : 0;
+        position_before = far.position[vc];
+      end
+      applied = far.faults_applied;
+      far.fault_next(FAULT_CODE, 3);
+      wait_fault(applied, phase);
+      wait_cycles(20);
+      wait_link_run(4000);
+      ready_budget = 1 + (round * 3) % 8;
+      ready_percent = 100;
+      start = cycle;
+      while (ready_budget > 0 && cycle - start < 2000)
+        @(posedge core_clk);
+      ready_percent = 0;
+      ready_budget = -1;
+    end
+    ready_percent = 100;
+    wait_drained(20000, phase);
+    expect_err(1 << ERR_CODE, 1 << ERR_FRAMING, phase);
+    clear_err();
+    wait_cycles(100);
+    check_far_credit(0, phase);
+
+  endtask
+
+  task automatic link_off_credit_case();
+    phase = "link-off while the far end holds credit";
+    wait_cycles(100);
+    link_off();
+    wait_cycles(200);
+    reg_write(REG_CTRL, 32'h1);
+    wait_link_run(4000);
+    wait_cycles(150);
+    check_far_credit(1, "credit after link-off and power-up");
+    far.hold[0] = 1;
+    for (int i = 0; i < 12; i++)
+      queue_packet(0, 64);
+    wait_cycles(1500);
+    far.hold[0] = 0;
+    wait_drained(20000, phase);
+
+  endtask
