@@ -1,6 +1,6 @@
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+set_load 0.020 [all_outputs]                                 ;# pF
 set_max_fanout 8 [current_design]
 
 # ON-CHIP VARIATION

@@ -219,7 +219,7 @@ register.
      - link reset released: INIT
    * - INIT
      - INIT in slot 0, FILL elsewhere
-     - INIT or READY received: READY
+     - after the hold, INIT or READY received: READY
    * - READY
      - READY in slot 0, FILL elsewhere
      - READY received: RUN
@@ -237,10 +237,23 @@ from OFF are the same event. At a restart a side:
   that holds only EEP (see "Restart and the receive buffer"),
 - drops the unsent rest of every partly sent packet, and keeps whole unsent
   packets for later,
-- discards received data, FCTs and end markers until it is in RUN again.
+- discards received data, VCS, FCTs and end markers until it is in RUN again.
 
-FCTs received in INIT and READY are ignored. INIT received in READY and READY
-received in RUN are ignored.
+After a restart from OFF, READY or RUN a side holds INIT for 1,024 cycles
+and drops every character that it receives, INIT and READY included. An
+error during the hold restarts the side in INIT without starting the hold
+again. The hold covers the round trip to the far end and the cycles that the
+core takes to see ``link_run`` fall, so that no FCT or data cycle of an old
+run reaches the new one. The link therefore needs about 1,030 cycles after a
+restart before it runs again.
+
+In INIT and READY every cycle at the pins is the handshake cycle, and the
+cycles that the core had queued are dropped. At least one READY cycle leaves
+the pins before the first RUN cycle, even when the PCS took nothing while the
+side was in READY.
+
+FCTs and VCS received in INIT and READY are ignored. INIT received in READY
+and READY received in RUN are ignored.
 
 Restart and the receive buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -48,10 +48,10 @@ proc in_link {inst} {
     return [in_group $inst LINK]
 }
 
-# Cells that a repair or tie step adds join no group. A cell joins the link domain when its driver is
-# a link cell, so nothing on VDD_CORE is ever driven by an unpowered cell, or when every cell that it
-# drives is a link cell, which covers ties, the lane input buffers and the buffers behind the gates.
-# A cell that drives clamps alone joins the clamp strip.
+# Cells that a repair or tie step adds join no group. A cell joins the link domain when a link cell
+# or a lane pin drives it, so that nothing on VDD_CORE ever hangs on an unpowered driver. A tie joins
+# the group of the cells that it feeds. Core buffers that feed link cells stay in the core, which is
+# safe because every core signal into the link is held low while the link is off.
 proc cell_names {} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -83,18 +83,24 @@ proc drives_only {inst group} {
     return [expr {$loads > 0}]
 }
 
-proc driven_by_link {inst} {
+# 1 for a link driver, 2 for an input pin, 0 for a core driver and -1 for a cell without inputs
+proc driver_kind {inst} {
+    set kind -1
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND}} {
             continue
         }
+        if {[llength [$net getBTerms]] > 0} {
+            return 2
+        }
         set driver [$net getFirstOutput]
         if {$driver ne "NULL" && [in_link [$driver getInst]]} {
             return 1
         }
+        set kind 0
     }
-    return 0
+    return $kind
 }
 
 proc adopt_new_cells {before} {
@@ -107,9 +113,10 @@ proc adopt_new_cells {before} {
             if {[dict exists $before [$inst getName]] || [$inst getGroup] ne "NULL"} {
                 continue
             }
-            if {[driven_by_link $inst] || [drives_only $inst LINK]} {
+            set kind [driver_kind $inst]
+            if {$kind == 1 || ($kind != 0 && [drives_only $inst LINK])} {
                 [$block findGroup LINK] addInst $inst
-            } elseif {[drives_only $inst CLAMPS]} {
+            } elseif {$kind == -1 && [drives_only $inst CLAMPS]} {
                 [$block findGroup CLAMPS] addInst $inst
             } else {
                 continue

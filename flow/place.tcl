@@ -8,7 +8,7 @@ set sdc_report [sta::redirect_string_end]
 puts $sdc_report
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) -clock $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set_dont_use $::env(PLACE_DONT_USE)
 
 # GLOBAL PLACEMENT
 # The initial placement knows no regions and leaves core cells inside the link region, where the
@@ -32,7 +32,12 @@ foreach inst [$block getInsts] {
 }
 set before [cell_names]
 global_placement -skip_initial_place -timing_driven -density $::env(PLACE_DENSITY)
+
+# The placer's timing repair adds buffers that join no group. Once they have joined the right one, an
+# incremental pass moves each into its own region before its neighbours settle.
 set adopted [adopt_new_cells $before]
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+incr adopted [adopt_new_cells $before]
 
 # SCAN CHAINS
 # Chains 0 to 4 take the core flops on core_clk, chain 5 the apb_clk flops, 6 and 7 the link flops.
@@ -51,10 +56,11 @@ proc centre {inst} {
 
 proc thread {insts} {
     upvar #0 band band
+    set top [um [[[ord::get_db_block] getDieArea] yMax]]
     set keyed {}
     foreach inst $insts {
         lassign [centre $inst] x y
-        set row [expr {int((1e4 - $y) / $band)}]
+        set row [expr {int(($top - $y) / $band)}]
         lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
     return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
@@ -72,7 +78,7 @@ proc strips {insts count} {
     return $strips
 }
 
-proc halves {insts count} {
+proc sections {insts count} {
     set threaded [thread $insts]
     set parts {}
     set total [llength $threaded]
@@ -97,7 +103,7 @@ foreach inst [$block getInsts] {
         lappend core_flops $inst
     }
 }
-set chains [concat [strips $core_flops $::env(SCAN_CHAINS_CORE)] [list [thread $apb_chain]] [halves $link_flops $::env(SCAN_CHAINS_LINK)]]
+set chains [concat [strips $core_flops $::env(SCAN_CHAINS_CORE)] [list [thread $apb_chain]] [sections $link_flops $::env(SCAN_CHAINS_LINK)]]
 
 # A chain must not end on the first stage of a synchronizer, whose output would then reach a pin
 # directly. That stage takes its D from a pin, a tie or a flop of the other clock.
@@ -184,9 +190,13 @@ foreach chain $chains {
     }
 
     set output [$output_port getNet]
-    set driver [$output getFirstOutput]
+    set driver [[$output getFirstOutput] getInst]
+    while {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        set driver [[[$driver findITerm A] getNet] getFirstOutput]
+        set driver [$driver getInst]
+    }
     if {$link} {
-        set data [clamp_data_pin [$driver getInst]]
+        set data [clamp_data_pin $driver]
         set old [$data getNet]
         $data disconnect
         if {$old ne "NULL"} {

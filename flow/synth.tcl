@@ -26,7 +26,10 @@ foreach module $::env(SYNTH_KEEP_MODULES) {
 }
 
 # GENERIC SYNTHESIS
-synth -flatten -top $top -run :fine
+# FSM recoding stays off, so state registers keep the RTL's encoding and names; the pass also crashed
+# Yosys at NUM_VC 4. Adders get Kogge-Stone carry trees: with the default chains the 32-bit packet
+# counters missed by 0.4 ns after placement.
+synth -flatten -nofsm -top $top -run :fine
 opt -full
 synth -top $top -run fine:check -extra-map +/choices/kogge-stone.v
 
@@ -71,7 +74,7 @@ tee -o $out/stat.txt stat -liberty $cell_lib
 
 set stat [json::json2dict [read [open $out/stat.json]]]
 set cells [dict get [dict get $stat modules] "\\$top" num_cells_by_type]
-set counts {total 0 buffers 0 ties 0 flops 0 macros 0 kit_cells_in_rtl 0}
+set counts {total 0 buffers 0 ties 0 flops 0 macros 0}
 foreach {type count} $cells {
     dict incr counts total $count
     if {[string match sg13g2_buf_* $type] || [string match sg13g2_dlygate* $type]} {

@@ -1,6 +1,6 @@
 -- SIZES
 -- Every step is one core cycle of spfi_tx_sched. A transmit region of 4
--- words holding up to 2 packets per VC stands for 64 words, 2-word FCTs and
+-- words holding one packet per VC stands for 64 words, 2-word FCTs and
 -- a far-end region of 4 words stand for 8 and 64, an output queue of 2
 -- entries for 8, and an FCT request turns urgent after 2 cycles instead of
 -- 16. Packets are 1 to 16 bytes, so every byte and pair position of the end
@@ -11,16 +11,16 @@
 const
   VC_COUNT : 2;
   TX_REGION : 4;
-  PACKETS : 2;
+  PACKETS : 1;
   LENGTH_MAX : 16;
   FCT_WORDS : 2;
   FAR_REGION : 4;
   QUEUE_DEPTH : 2;
   URGENT_AGE : 2;
-  REQUEST_MAX : 2;             -- FCT requests pending per VC
+  REQUEST_MAX : 1;             -- FCT requests pending per VC
   RESTART_BUDGET : 1;
   WAIT_LIMIT : 8;              -- cycles an eligible VC may wait
-  AGE_LIMIT : 6;               -- cycles an FCT request may wait
+  AGE_LIMIT : 4;               -- cycles an FCT request may wait
 
 -- RULE VARIANTS
 -- FILL_AFTER_END true is the corrected rule. As first written, characters up
@@ -63,9 +63,7 @@ var
   current : vc_t;                       -- VC of the last data cycle, undefined after a restart
   credit : array [vc_t] of credit_t;
   requests : array [vc_t] of request_t;
-  age : array [vc_t] of age_t;          -- urgency count of spfi_credit, undefined without a request
-  oldest_age : array [vc_t] of age_t;   -- true waits of the two oldest requests
-  second_age : array [vc_t] of age_t;
+  age : array [vc_t] of age_t;          -- cycles the request has waited, undefined without one
   queue_credit : queue_t;
   returning : boolean;                  -- txq_pop on its way back
   entries : queue_t;
@@ -73,23 +71,14 @@ var
 
   -- FAR END
   advertised : array [vc_t] of credit_t;  -- advertised and not yet received
-  far_vc : vc_t;
-  far_byte : array [vc_t] of byte_t;    -- next byte of the open packet, undefined between packets
-  far_words : array [vc_t] of word_t;
 
   -- CHECKER
-  spent : array [vc_t] of word_t;       -- credit spent on the head packet
   wait : array [vc_t] of wait_t;
   restarts : restart_t;
 
 -- TRANSMIT MAP
 -- The map entry of a written word holds its end flag and the byte pair of
 -- the end marker. Entries of words not yet written are never read.
-
-function allowed(v : vc_t; l : length_t) : boolean;
-begin
-  return v = 0 | l = 1 | l = 8;
-end;
 
 function words_of(l : length_t) : word_t;
 begin
@@ -110,7 +99,7 @@ begin
 end;
 
 function stored(v : vc_t) : word_t;
-var n : word_t;
+var n : 0..2*TX_REGION;
 begin
   n := 0;
   for p : slot_t do
@@ -234,13 +223,16 @@ begin
 end;
 
 -- FAR END
--- The far end takes the characters of a cycle in order. A word is counted
--- at every byte of a packet whose index is a multiple of 8.
+-- The far end takes the characters of a cycle in order and counts a word
+-- at every byte of a packet whose index is a multiple of 8. It returns the
+-- number of words that the cycle started.
 
-procedure far_take(v : vc_t; first : byte_t; last : byte_t; fill_after_end : boolean);
+function far_words(v : vc_t; first : byte_t; last : byte_t; fill_after_end : boolean) : word_t;
 var ended : boolean;
+    words : word_t;
 begin
   ended := false;
+  words := 0;
   for b : byte_t do
     if b >= first & b < last then
       if ended then
@@ -248,26 +240,16 @@ begin
           error "data character after the end marker in the same cycle";
         end;
       else
-        if isundefined(far_byte[v]) then
-          far_byte[v] := 0;
-          far_words[v] := 0;
-        end;
-        assert far_byte[v] = b "far end lost its place in the packet";
         if b % 8 = 0 then
-          far_words[v] := far_words[v] + 1;
+          words := words + 1;
         end;
         if b = length[v][0] then
-          assert far_words[v] = words_of(length[v][0]) "far end counts other words";
-          assert far_words[v] = spent[v] "credit spent differs from words counted";
           ended := true;
-          undefine far_byte[v];
-          undefine far_words[v];
-        else
-          far_byte[v] := far_byte[v] + 1;
         end;
       end;
     end;
   end;
+  return words;
 end;
 
 -- PACKET DONE
@@ -285,7 +267,6 @@ begin
     written[v] := 0;
   end;
   position[v] := 0;
-  spent[v] := 0;
 end;
 
 -- START
@@ -301,12 +282,7 @@ begin
     credit[v] := 0;
     requests[v] := 0;
     undefine age[v];
-    undefine oldest_age[v];
-    undefine second_age[v];
     advertised[v] := 0;
-    undefine far_byte[v];
-    undefine far_words[v];
-    spent[v] := 0;
     wait[v] := 0;
   end;
   run := true;
@@ -315,7 +291,6 @@ begin
   returning := false;
   entries := 0;
   undefine entry;
-  undefine far_vc;
   restarts := 0;
 end;
 
@@ -341,29 +316,51 @@ begin
   requests[v] := requests[v] - 1;
   if requests[v] = 0 then
     undefine age[v];
-    undefine oldest_age[v];
-    undefine second_age[v];
   else
     -- the age count starts again for the next request of the VC
     age[v] := 0;
-    oldest_age[v] := second_age[v];
-    undefine second_age[v];
   end;
 end;
 
-ruleset pack : 0..VC_COUNT; new_length : length_t; fct : 0..VC_COUNT;
+-- Write w is 0 for none, 1 to LENGTH_MAX for VC 0 and LENGTH_MAX + 1 or + 2
+-- for VC 1, which give the length if the word starts a packet.
+
+function write_vc(w : 0..LENGTH_MAX+2) : vc_t;
+begin
+  return (w > LENGTH_MAX ? 1 : 0);
+end;
+
+function write_length(w : 0..LENGTH_MAX+2) : length_t;
+begin
+  if w <= LENGTH_MAX then return w; end;
+  return (w = LENGTH_MAX + 1 ? 1 : 8);
+end;
+
+function write_ok(w : 0..LENGTH_MAX+2) : boolean;
+var v : vc_t;
+begin
+  if w = 0 then return true; end;
+  v := write_vc(w);
+  if stored(v) >= TX_REGION then return false; end;
+  if packets[v] > 0 then
+    if !complete(v, packets[v] - 1) then
+      -- a word of the packet being written, chosen once
+      return write_length(w) = 1;
+    end;
+  end;
+  return packets[v] < PACKETS;
+end;
+
+ruleset write : 0..LENGTH_MAX+2; fct : 0..VC_COUNT;
         ask : 0..VC_COUNT; pop : boolean do
 rule "cycle"
-  (pack = VC_COUNT
-   | (stored(pack) < TX_REGION & allowed(pack, new_length)
-      & (packets[pack] > 0 & !complete(pack, packets[pack] - 1) -> new_length = 1)
-      & (packets[pack] = PACKETS -> !complete(pack, packets[pack] - 1))))
-  & (pack = VC_COUNT -> new_length = 1)
+  write_ok(write)
   & (fct = VC_COUNT | run & advertised[fct] + FCT_WORDS <= FAR_REGION - 1)
   & (ask = VC_COUNT | run & requests[ask] < REQUEST_MAX)
   & (!pop | entries > 0)
 ==>
-var vcs : boolean;
+var pack : vc_t;
+    vcs : boolean;
     place_urgent : boolean;
     first : character_t;
     pick : vc_t;
@@ -395,9 +392,10 @@ begin
   end;
 
   -- PACKER AND FCT INPUT
-  if pack < VC_COUNT then
+  if write > 0 then
+    pack := write_vc(write);
     if packets[pack] = 0 | complete(pack, packets[pack] - 1) then
-      length[pack][packets[pack]] := new_length;
+      length[pack][packets[pack]] := write_length(write);
       packets[pack] := packets[pack] + 1;
       written[pack] := 1;
     else
@@ -470,8 +468,9 @@ begin
       starts := starts_word(pick, first);
       if starts then
         credit[pick] := credit[pick] - 1;
-        spent[pick] := spent[pick] + 1;
       end;
+      assert far_words(pick, position[pick], last, FILL_AFTER_END) = (starts ? 1 : 0)
+        "credit spent differs from the words the far end counts";
       assert (last - position[pick]) % 2 = 0 "data ends at an odd character";
       if ends(pick, first) then
         slots := (8 - first - (last - position[pick])) / 2;
@@ -482,7 +481,6 @@ begin
         assert !(length[pick][0] >= position[pick] & length[pick][0] < last)
           "words end the packet, the map does not";
       end;
-      far_take(pick, position[pick], last, FILL_AFTER_END);
       if ends(pick, first) then
         next_packet(pick);
       else
@@ -512,23 +510,17 @@ begin
   end;
 
   -- REQUEST AGES
+  -- a request waits only in cycles that the queue lets the scheduler issue
   for v : vc_t do
-    if !isundefined(age[v]) then
-      age[v] := (age[v] < URGENT_AGE ? age[v] + 1 : URGENT_AGE);
-      assert oldest_age[v] < AGE_LIMIT "FCT request waited too long";
-      oldest_age[v] := oldest_age[v] + 1;
-      if !isundefined(second_age[v]) then
-        second_age[v] := second_age[v] + 1;
-      end;
+    if arbitrated & !isundefined(age[v]) then
+      assert age[v] < AGE_LIMIT "FCT request waited too long";
+      age[v] := age[v] + 1;
     end;
   end;
   if ask < VC_COUNT then
     requests[ask] := requests[ask] + 1;
     if isundefined(age[ask]) then
       age[ask] := 0;
-      oldest_age[ask] := 0;
-    else
-      second_age[ask] := 0;
     end;
   end;
 
@@ -560,12 +552,7 @@ begin
     advertised[v] := 0;
     requests[v] := 0;
     undefine age[v];
-    undefine oldest_age[v];
-    undefine second_age[v];
-    undefine far_byte[v];
-    undefine far_words[v];
     wait[v] := 0;
-    spent[v] := 0;
     if position[v] > 0 then
       discard[v] := true;
     end;

@@ -26,15 +26,39 @@ module spfi_counters #(
     wire [1:0] access_kind   = acc_addr[3:2];
     wire       clear_any     = acc_valid & acc_write & counter_space;
 
+    // EVENT REGISTERS
+    // The events arrive from far units, so they are registered here ahead of the 32-bit increment
+    reg        tx_event;
+    reg  [2:0] tx_event_vc;
+    reg        rx_event;
+    reg  [2:0] rx_event_vc;
+    reg        rx_event_err;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tx_event     <= 1'b0;
+            tx_event_vc  <= 3'd0;
+            rx_event     <= 1'b0;
+            rx_event_vc  <= 3'd0;
+            rx_event_err <= 1'b0;
+        end else begin
+            tx_event     <= tx_pkt;
+            tx_event_vc  <= tx_pkt_vc;
+            rx_event     <= rx_pkt;
+            rx_event_vc  <= rx_pkt_vc;
+            rx_event_err <= rx_pkt_err;
+        end
+    end
+
     // COUNTERS
     wire [32*NUM_VC-1:0] tx_flat;
     wire [32*NUM_VC-1:0] rx_flat;
     wire [32*NUM_VC-1:0] err_flat;
 
     // Each kind has at most one event per cycle, so one incrementer per kind serves every VC
-    wire [31:0] tx_sum  = tx_flat[32*tx_pkt_vc +: 32] + 32'd1;
-    wire [31:0] rx_sum  = rx_flat[32*rx_pkt_vc +: 32] + 32'd1;
-    wire [31:0] err_sum = err_flat[32*rx_pkt_vc +: 32] + 32'd1;
+    wire [31:0] tx_sum  = tx_flat[32*tx_event_vc +: 32] + 32'd1;
+    wire [31:0] rx_sum  = rx_flat[32*rx_event_vc +: 32] + 32'd1;
+    wire [31:0] err_sum = err_flat[32*rx_event_vc +: 32] + 32'd1;
 
     genvar v;
     generate
@@ -43,9 +67,9 @@ module spfi_counters #(
             reg  [31:0] rx_count;
             reg  [31:0] err_count;
             wire hit     = clear_any & (access_vc == v);
-            wire tx_hit  = tx_pkt & (tx_pkt_vc == v);
-            wire rx_hit  = rx_pkt & (rx_pkt_vc == v);
-            wire err_hit = rx_hit & rx_pkt_err;
+            wire tx_hit  = tx_event & (tx_event_vc == v);
+            wire rx_hit  = rx_event & (rx_event_vc == v);
+            wire err_hit = rx_hit & rx_event_err;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)

@@ -1,6 +1,6 @@
 // One port of the SpaceFibre virtual-channel interface.
 module spfi_port #(
-    parameter NUM_VC = 8
+    parameter NUM_VC = 4
 ) (
     // CLOCKS AND RESETS
     input  wire         core_clk,

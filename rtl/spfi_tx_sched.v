@@ -146,8 +146,31 @@ module spfi_tx_sched #(
     // The credit unit drops an acknowledged request one cycle after the
     // acknowledge, so the VCs acknowledged in this cycle are masked.
     reg [NUM_VC-1:0] acked;
+
+    // Requests that have waited 15 cycles go first, so that the urgent slot
+    // serves the old request and not the next one round robin.
+    wire [NUM_VC-1:0] fct_old;
+
+    generate
+        for (v = 0; v < NUM_VC; v = v + 1) begin : g_age
+            reg [3:0] waited;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    waited <= 4'd0;
+                else if (~fct_req[v])
+                    waited <= 4'd0;
+                else if (waited != 4'd15)
+                    waited <= waited + 4'd1;
+            end
+
+            assign fct_old[v] = (waited == 4'd15);
+        end
+    endgenerate
+
     wire [NUM_VC-1:0] fct_pool   = fct_req & ~acked;
-    wire [NUM_VC-1:0] fct_first  = round_robin(fct_pool, fct_last);
+    wire [NUM_VC-1:0] fct_aged   = fct_pool & fct_old;
+    wire [NUM_VC-1:0] fct_first  = round_robin((fct_aged != {NUM_VC{1'b0}}) ? fct_aged : fct_pool, fct_last);
     wire [NUM_VC-1:0] fct_second = round_robin(fct_pool & ~fct_first, fct_last);
     wire              fct_have0  = (fct_pool != {NUM_VC{1'b0}});
     wire              fct_have1  = (fct_second != {NUM_VC{1'b0}});

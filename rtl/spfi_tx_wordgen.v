@@ -94,7 +94,7 @@ module spfi_tx_wordgen #(
     // DATA ROTATION
 
     // Offset and position are both even, so the 16 bytes of words n and n+1 rotate
-    // by one of eight amounts and bit 0 of both fields is not used.
+    // by one of eight amounts and bit 0 of both fields is left out of the select.
     wire [127:0] window_bytes = {txr_data1, txr_data0};
     wire [15:0]  window_flags = {txr_flag1, txr_flag0};
     wire [2:0]   rotate       = {1'b0, txd_offset[2:1]} - {1'b0, txd_data_pos[2:1]};

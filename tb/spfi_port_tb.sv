@@ -348,7 +348,8 @@ module spfi_port_tb;
   always @(posedge core_clk) begin
     bit taken;
     cycle++;
-    core_in_reset = $realtime > 1.0 && (!core_rst_n || since_core_release <= 2);
+    // Internal reset nets start at their asserted value, so the first edges are what make the reset act.
+    core_in_reset = cycle > 2 && (!core_rst_n || since_core_release <= 2);
     since_core_release = !core_rst_n ? 0 : since_core_release + 1;
 
     if (models_ready) begin
@@ -540,8 +541,8 @@ module spfi_port_tb;
     check_invariant(2, core_in_reset && lane_tx_valid != 0, "lane_tx_valid is high in the core reset");
     check_invariant(3, core_in_reset && !link_iso, "link_iso is low in the core reset");
     check_invariant(4, core_in_reset && link_pwr_req, "link_pwr_req is high in the core reset");
-    check_invariant(5, !link_iso && !link_pwr_req, "the clamps are open while link_pwr_req is low");
-    check_invariant(6, !link_iso && !power_state && cycle - power_fall_cycle > 6,
+    check_invariant(5, cycle > 2 && !link_iso && !link_pwr_req, "the clamps are open while link_pwr_req is low");
+    check_invariant(6, cycle > 2 && !link_iso && !power_state && cycle - power_fall_cycle > 6,
                     "the clamps are still open although power good fell more than 6 cycles ago");
     check_invariant(7, !link_iso && cycle - power_rise_cycle < 20 && power_rise_cycle > iso_rise_cycle,
                     "the clamps opened less than 20 cycles after power good, before the 16-cycle link reset and 4-cycle wait");
@@ -556,10 +557,12 @@ module spfi_port_tb;
   endfunction
 
   bit pready_broken = 0;
+  int apb_edges = 0;
   always @(posedge apb_clk) begin
-    if (!apb_rst_n && apb_pready && !pready_broken)
+    apb_edges++;
+    if (apb_edges > 2 && !apb_rst_n && apb_pready && !pready_broken)
       fail("apb_pready is high in the APB reset");
-    pready_broken = !apb_rst_n && apb_pready;
+    pready_broken = apb_edges > 2 && !apb_rst_n && apb_pready;
   end
 
   // APB

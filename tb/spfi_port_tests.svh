@@ -1279,6 +1279,7 @@
   task automatic link_off_credit_case();
     phase = "link-off while the far end holds credit";
     wait_cycles(100);
+    note($sformatf("DEBUG start mon state %0d restarts %0d far restarts %0d sent0 %0d data cycles %0d", monitor.state, monitor.restarts_seen, far.restarts, tx_expect.sent[0], monitor.data_cycles));
     link_off();
     wait_cycles(200);
     reg_write(REG_CTRL, 32'h1);
@@ -1289,7 +1290,12 @@
     for (int i = 0; i < 12; i++)
       queue_packet(0, 64);
     wait_cycles(1500);
+    begin bit [31:0] st; bit [31:0] er; reg_read(REG_STATUS, st); reg_read(REG_ERR, er);
+    note($sformatf("DEBUG status %08x err %03x mon state %0d restarts %0d far restarts %0d sent0 %0d data cycles %0d", st, er, monitor.state, monitor.restarts_seen, far.restarts, tx_expect.sent[0], monitor.data_cycles)); end
+    note($sformatf("DEBUG far state %0d granted %0d spent %0d queued %0d fctq %0d credit %0d", far.state, monitor.granted[0], monitor.spent[0], far.queued_fct[0], far.fct_queue.size(), far.credit[0]));
     far.hold[0] = 0;
+    wait_cycles(300);
+    note($sformatf("DEBUG far state %0d granted %0d spent %0d queued %0d fctq %0d credit %0d", far.state, monitor.granted[0], monitor.spent[0], far.queued_fct[0], far.fct_queue.size(), far.credit[0]));
     wait_drained(20000, phase);
 
   endtask
