@@ -79,3 +79,45 @@ check_floorplan: $(place_db) flow/check_floorplan.tcl
 
 clean_flow:
 	rm -rf $(BUILD)
+
+# MODELS
+# Run outside CI; each model finishes within five minutes on 4 threads
+.PHONY: model model_faults
+model:
+	@command -v rumur >/dev/null || apt-get install -y -q rumur
+	$(MAKE) -C model
+
+model_faults:
+	@command -v rumur >/dev/null || apt-get install -y -q rumur
+	$(MAKE) -C model faults
+
+# LAYOUT PICTURE
+PYTHON_EXE ?= python3
+.PHONY: picture
+picture: $(BUILD)/place/place.png
+
+$(BUILD)/place/place.png: $(place_db) flow/picture_boxes.tcl flow/picture.py
+	PICTURE_DB=$(abspath $(place_db)) PICTURE_BOXES=$(abspath $(BUILD)/place/boxes.txt) \
+	    $(OPENROAD) flow/picture_boxes.tcl > $(BUILD)/place/picture.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/place/boxes.txt $@
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed, and the summary line counts them
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+CI_OUT := build/ci
+.PHONY: ci ci_function ci_flow ci_early
+ci:
+	@mkdir -p $(CI_OUT); passed=0; failed=0; \
+	for step in ci_function ci_flow ci_early; do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci_function:
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/function -j $(NUM_CORES)
+
+ci_flow: check_floorplan
+
+ci_early: $(place_db)
+	signoff run signoff/$(DESIGN).toml --early $(place_db) --out $(CI_OUT)/early -j $(NUM_CORES)

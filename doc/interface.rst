@@ -245,7 +245,9 @@ error during the hold restarts the side in INIT without starting the hold
 again. The hold covers the round trip to the far end and the cycles that the
 core takes to see ``link_run`` fall, so that no FCT or data cycle of an old
 run reaches the new one. The link therefore needs about 1,030 cycles after a
-restart before it runs again.
+restart before it runs again. The hold is correct only while the round trip
+through the PCS, the lanes and the far end's pipeline stays below about 1,000
+cycles, which the board must respect.
 
 In INIT and READY every cycle at the pins is the handshake cycle, and the
 cycles that the core had queued are dropped. At least one READY cycle leaves

@@ -332,7 +332,9 @@ Character c of the rendered cycle is VCS code or parameter for c = 0, 1 when
 ``txd_vcs`` is set; FCT code or parameter in a slot named by a valid FCT;
 byte ``txd_offset + c - txd_data_pos`` of the 16 bytes of words n and n+1
 (with its flag as K flag) for ``txd_data_pos <= c < txd_data_pos +
-txd_data_len``; and FILL elsewhere. In INIT and READY the word generator
+txd_data_len``; and FILL elsewhere. ``txd_data_len`` ends at the end marker
+itself, not at the end of its byte pair, so the byte after an end marker is
+never sent as data. In INIT and READY the word generator
 renders INIT or READY cycles instead, whatever the descriptor says.
 
 Credit and FCT requests
@@ -634,10 +636,14 @@ leave through ``u_iso``.
 Models
 ------
 
-Two Murphi models check the link protocol before its RTL is written. They
-are run by ``make model`` (which calls ``make -C model``) outside CI, and
-need the Debian package ``rumur``. The generated C is compiled with
-``-O2 -mcx16`` and every verifier runs on 4 threads.
+Two Murphi models check the link protocol before its RTL is written: one of
+the messages between two ports, and one of the transmit scheduler cycle by
+cycle. They are run by ``make model`` (which calls ``make -C model``)
+outside CI, and need the Debian package ``rumur``. The generated C is
+compiled with ``-O2 -mcx16``, every verifier runs on 4 threads and is
+stopped after 300 s, and work files go to ``build/models/run``. Each
+verifier prints its state count and either "No error found" or the failing
+property with a trace.
 
 .. list-table::
    :header-rows: 1
@@ -645,11 +651,13 @@ need the Debian package ``rumur``. The generated C is compiled with
    * - Target in ``model/``
      - What it does
    * - ``make`` (``all``)
-     - builds and runs both models with the corrected rules, fails on any
-       error
+     - runs the credit model for safety and for progress and the scheduler
+       model, all with the corrected rules, and fails on any error (about
+       8 minutes)
    * - ``make faults``
-     - runs each rule as first written, and a model with its progress
-       removed, and fails unless every one of them reports an error
+     - runs each rule as first written and five models with a deliberate
+       fault, and fails unless every one of them reports an error (about 1
+       minute)
 
 Credit and restart model
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -698,10 +706,13 @@ character that a state does not expect stops the model with an error.
      - 1 to any
    * - Words and FCTs in flight per lane
      - 3 (2 in the liveness run)
-     - about 40 (pipelines and PCS)
+     - any (pipelines, PCS and cable)
    * - Entries in each link-to-core and core-to-link path
      - 1
-     - 2 to 10
+     - a few registers, and the 8-entry output queue
+   * - Faults (errors, link resets, lost characters)
+     - 2 (1 in the liveness run)
+     - any
 
 The region keeps the two properties that matter at full size: one word is
 reserved, and the spare below one FCT is one word less than an FCT
@@ -721,8 +732,9 @@ The model checks, in every state:
   and a word that is not the first of its packet never starts a packet,
 - every word is taken for the VC it was sent on, and data after a restart
   starts with VCS,
-- progress (liveness): from every state, with no further faults, both sides
-  reach RUN and a packet ends on each VC.
+- progress (liveness): from every state, once faults stop, both sides
+  reach RUN and a packet ends on each VC. Rumur's liveness pass is slow, so
+  this run allows one fault and uses a shorter lane.
 
 It leaves out the cycle format (slots, FILL, the two-word rendering), the
 realigner's partial words, data in the direction from side 1 to side 0
@@ -731,8 +743,8 @@ free), the APB side and the power sequencer's timing. The error end markers
 at ``link_run`` falling are written in one step. That is safe because the
 INIT hold below lasts far longer than the ``NUM_VC`` cycles they take.
 
-Results
-^^^^^^^
+Credit model results
+^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -745,40 +757,171 @@ Results
    * - safety, corrected rules
      - up to 2
      - 23,242,466
-     - 147 s
+     - 138 s
      - no error
    * - liveness, corrected rules (2 in flight per lane)
      - up to 1
      - 3,991,020
-     - 220 s
+     - 159 to 199 s
      - no error
    * - VCS outside RUN an error (as first written)
      - up to 2
-     - 13,587
+     - 14,610
      - under 1 s
      - VCS received in INIT
    * - no hold for the core
      - up to 2
-     - 31,691
+     - 31,141
      - under 1 s
      - credit balance broken (double credit)
    * - no hold for the lane round trip
      - up to 2
-     - 1,240,775
-     - 5 s
+     - 3,326,610
+     - 17 s
      - credit above the region (double credit)
    * - FCTs ahead of ``link_run``
      - up to 2
-     - 2,655
+     - 1,123
      - under 1 s
      - credit balance broken (credit lost)
+   * - side 0 never sends on VC 1 (check of the progress property)
+     - up to 1
+     - 64,431
+     - 1 s
+     - liveness violated
+
+The first error found, and the states searched before it, differ from run
+to run, since 4 threads search at once, but each of these runs fails.
+
+Scheduler model
+~~~~~~~~~~~~~~~
+
+``model/spfi_sched.m`` steps ``spfi_tx_sched`` one core cycle at a time.
+Before each cycle the inputs are chosen freely: the packer writes one word
+on one VC or none, an FCT arrives for one VC or none, ``spfi_credit`` asks
+for an FCT on one VC or none, and the link pops one output-queue entry or
+none. The cycle then does what the "Scheduler" section states, and nothing
+more:
+
+- the current VC continues inside its packet, without VCS, while the words
+  that the cycle reads are written and its credit covers the word that the
+  cycle starts,
+- otherwise the next eligible VC is taken round robin from the VC after the
+  current one, with VCS,
+- an FCT request that has waited ``URGENT_AGE`` cycles takes the slot before
+  the data, and other requests take the free slots after the end marker or
+  of an idle cycle, two FCTs a cycle at most and one per VC,
+- credit is spent at arbitration for the word whose first byte the cycle
+  sends,
+- the end of the packet is found from the transmit map (end flag and byte
+  pair) of words n and n+1 only, and a map entry of a word not yet written
+  is never read (the model stops if it is),
+- a descriptor goes to the output queue only with queue credit, and a pop
+  returns its credit in the next cycle,
+- ``link_run`` may fall once. Credit and requests are cleared, a VC inside a
+  packet is marked for discard and skips that packet once the packer has
+  finished it, and ``link_run`` rises again only with the queue empty (the
+  INIT hold of rule 2).
+
+The far end reads each cycle character by character and counts a word at
+every packet byte whose index is a multiple of 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Model
+     - Full size
+   * - VCs
+     - 2
+     - 8
+   * - Transmit region (words), packets stored per VC
+     - 4, 1
+     - 64, any
+   * - Packet length (bytes)
+     - 1 to 16 on VC 0, 1 and 8 on VC 1
+     - 1 to any
+   * - Words per FCT, far-end region
+     - 2, 4
+     - 8, 64
+   * - Output queue entries
+     - 2
+     - 8
+   * - FCT request urgent after (cycles)
+     - 2
+     - 16
+   * - FCT requests pending per VC
+     - 1
+     - up to 7
+
+Lengths 1 to 16 put the end marker at every byte and pair of the first,
+second and third word, and at every even offset and data position.
+
+The model checks in every cycle:
+
+- credit never goes below zero, and with ``link_run`` high the credit plus
+  the words started by queued descriptors equals what the far end has
+  advertised and not yet received,
+- the far end counts exactly the words that the cycle spent credit on, so
+  every packet costs ``ceil((L + 1) / 8)`` credits,
+- the packet ends in the cycle that the map predicts, and in no other,
+- no data character follows the end marker in the cycle,
+- queue credit, queue entries and pops on their way back add up to the
+  queue depth,
+- a VC with data and credit waits at most 2 cycles in which the scheduler
+  issues, and an FCT request at most ``URGENT_AGE`` (2) such cycles. Both
+  bounds are tight: the model fails with either limit one lower. At full
+  size a VC waits at most until the packet in progress ends, and an FCT
+  request at most 16 cycles.
+
+It leaves out the read data itself (only byte positions are followed), the
+packer's two-word beats (it writes one word a cycle), more than one stored
+packet and more than one pending FCT request per VC, a second restart, and
+the link's rendering beyond the character classes. Ages and waits count
+only cycles in which the queue lets the scheduler issue, since nothing
+leaves in the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time (4 threads)
+     - Result
+   * - corrected rules
+     - 1,061,373
+     - 126 s
+     - no error
+   * - data up to ``txd_data_len`` whatever the flags (as first written)
+     - 19
+     - under 1 s
+     - data character after the end marker
+   * - fixed priority instead of round robin
+     - 39,102
+     - 1 s
+     - VC with data and credit starves
+   * - grant without credit for the word started
+     - 13
+     - under 1 s
+     - credit below zero
+   * - no urgent FCT
+     - 42,902
+     - 2 s
+     - FCT request waited too long
+   * - ``txq_pop`` not returned
+     - 445
+     - under 1 s
+     - queue credit not conserved
 
 Corrected rules
-^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~
 
-The model found three faults in the rules as first written, and one rule
-that the specification left open. The RTL must follow the rules below. The
-interface note's "Restart handshake" section is to be changed to match.
+The models found faults in three rules as first written (1, 2 and 5) and
+settled a point that the specification left open (3). Rule 4 guards the
+RTL against an arithmetic hazard that the model avoids by its form. The RTL
+must follow the rules below. The
+interface note's "Restart handshake" and "Framing rules" sections are to be
+changed to match.
 
 1. **VCS outside RUN is dropped.** A side in INIT or READY drops VCS as it
    drops data, FCTs and end markers. It is not a framing error, and it does
@@ -827,6 +970,16 @@ interface note's "Restart handshake" section is to be changed to match.
    ``R - 1 - stored - outstanding >= 8`` in unsigned arithmetic, which would
    ask for an FCT that the buffer cannot take.
 
+5. **Nothing but FILL or FCT follows the end marker.** The transmit map
+   holds only the byte pair of the end marker, so a length taken from the
+   map counts to the end of that pair. When the end marker stands first in
+   its pair, the byte after it is padding, and rendered as data (0x00) it
+   starts a new packet at the far end. ``txd_data_len`` must therefore end
+   at the end marker: the scheduler counts pairs from the map and takes one
+   character off when the flag of the captured read data shows the end
+   marker in the even byte of its pair. The scheduler model finds the fault
+   with a 2-byte packet in its first cycle.
+
 We also tried letting only INIT (not READY) end INIT, without a hold. It is
 not enough, because the far end's INIT can be as old as its READY. A
 restart number in the parameter byte of INIT and READY would remove the
@@ -834,7 +987,7 @@ round-trip limit, but a link reset clears it in the link domain and the
 numbers then repeat, so we kept the timed hold.
 
 Decisions
-^^^^^^^^^
+~~~~~~~~~
 
 - A side in OFF drops everything it receives, since its receive path is in
   reset.
@@ -846,9 +999,21 @@ Decisions
   new one.
 - READY received in RUN and INIT received in READY stay ignored, as in the
   interface note.
+- The current VC continues inside its packet when the words that its cycle
+  reads are written. The rule of two stored words applies only when a VC is
+  picked.
+- Two FCTs in one cycle are for different VCs, since ``spfi_credit`` takes
+  one acknowledge per VC and cycle.
+- The urgency count of ``spfi_credit`` goes on while requests of the VC
+  remain after one is placed, so a second waiting request is placed in the
+  next cycle. The scheduler model holds one request per VC and does not
+  reach this case.
+- The scheduler issues a descriptor in every cycle with queue credit, empty
+  or carrying FCTs only if there is no data, and a pop returns its credit
+  one cycle later.
 
 Bench cases
-^^^^^^^^^^^
+~~~~~~~~~~~
 
 Each counterexample gives one case for the testbench, with the far-end
 model driving the lanes.
@@ -886,3 +1051,8 @@ model driving the lanes.
      - The far end places an FCT for each VC in its first RUN cycle, right
        after its last READY, and sends nothing more.
      - The port sends 8 words on each VC that has data, and then stops.
+   * - End marker first in its pair
+     - Packets of 2, 4, 6, 8, 10 and 16 bytes on one VC and then another,
+       each on a new VC so that the data starts after VCS.
+     - Every character after an end marker in its cycle is FILL or FCT, and
+       the far end receives each packet once and no other packet.

@@ -11,7 +11,16 @@ remove_buffers
 
 # AREA
 set link_prefix $::env(FLOORPLAN_LINK_INSTANCE).
-set clamp_prefix $::env(FLOORPLAN_CLAMP_INSTANCE).
+set strip_patterns [lmap instance $::env(FLOORPLAN_STRIP_INSTANCES) {string cat $instance .*}]
+proc in_strip {name} {
+    upvar #0 strip_patterns patterns
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 set growth [expr {1.0 + $::env(FLOORPLAN_PLACE_GROWTH)}]
 set cell_area 0.0
 set link_area 0.0
@@ -34,7 +43,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     if {[string match $link_prefix* $name]} {
         set link_area [expr {$link_area + $area}]
-    } elseif {[string match $clamp_prefix* $name]} {
+    } elseif {[in_strip $name]} {
         set clamp_area [expr {$clamp_area + $area}]
     }
 }
@@ -86,6 +95,8 @@ foreach inst [$block getInsts] {
 }
 
 # CLAMP STRIP
+# The clamps share the strip with the power controller, whose always-on register drives their enable,
+# and with the link clock gate
 set clamp_x0 [expr {$link_x1 + $domain_gap}]
 set clamp_width [expr {max($::env(FLOORPLAN_CLAMP_WIDTH_MIN), $clamp_area / $::env(FLOORPLAN_CLAMP_DENSITY) / $core_height)}]
 set clamp_width [expr {ceil($clamp_width / $site_width) * $site_width}]
@@ -95,7 +106,7 @@ $clamp_region setRegionType INCLUSIVE
 odb::dbBox_create $clamp_region [dbu $clamp_x0] [dbu $core_y0] [dbu $clamp_x1] [dbu $core_y1]
 set clamp_group [odb::dbGroup_create $clamp_region CLAMPS]
 foreach inst [$block getInsts] {
-    if {[string match $clamp_prefix* [$inst getName]]} {
+    if {[in_strip [$inst getName]]} {
         $clamp_group addInst $inst
     }
 }

@@ -11,7 +11,7 @@ export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FUNC_SDC = $(CURDIR)/constraints/spfi_port_func.sdc
 
 # SYNTHESIS
-export SYNTH_NUM_VC ?= 8
+export SYNTH_NUM_VC ?= 4
 export SYNTH_CLOCK_PS = 7500
 # Ties, fill, delay lines and the RTL's own gate cells stay out of the ABC mapping
 export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp \
@@ -19,12 +19,13 @@ export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
                         sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
 export SYNTH_ABC_DRIVER = sg13g2_buf_4
 export SYNTH_ABC_LOAD_FF = 6
-export SYNTH_KEEP_MODULES = spfi_link spfi_iso
+export SYNTH_KEEP_MODULES = spfi_link spfi_iso spfi_pwrctl
 
 # FLOORPLAN
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_ASPECT = 1.2
-# Repair and hold buffers that placement adds, as a share of the scanned cell area
+# Ties, port and repair buffers that placement adds, as a share of the cell area with scan flops (as
+# measured on the first full placement)
 export FLOORPLAN_PLACE_GROWTH = 0.15
 export FLOORPLAN_DIE_MARGIN = 10
 export FLOORPLAN_LINK_DENSITY = 0.60
@@ -33,6 +34,7 @@ export FLOORPLAN_LINK_WIDTH_MIN = 50
 export FLOORPLAN_DOMAIN_GAP = 4.8
 export FLOORPLAN_LINK_INSTANCE = u_link
 export FLOORPLAN_CLAMP_INSTANCE = u_iso
+export FLOORPLAN_STRIP_INSTANCES = u_iso u_pwrctl u_link_clkgate
 export FLOORPLAN_CLAMP_WIDTH_MIN = 20
 export FLOORPLAN_CLAMP_DENSITY = 0.50
 export FLOORPLAN_CHANNEL = 100

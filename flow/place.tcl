@@ -41,8 +41,8 @@ incr adopted [adopt_new_cells $before]
 
 # SCAN CHAINS
 # Chains 0 to 4 take the core flops on core_clk, chain 5 the apb_clk flops, 6 and 7 the link flops.
-# Each set is cut into strips, and a strip is threaded in bands from north to south, each band in the
-# other direction from the last.
+# Each set is cut into strips, and a strip is threaded in bands from south to north, each band in the
+# other direction from the last, so that every chain ends near the scan_out pins on the north edge.
 set band $::env(PLACE_SCAN_BAND)
 set apb_flops {}
 foreach cell [all_registers -clock apb_clk -cells] {
@@ -56,11 +56,10 @@ proc centre {inst} {
 
 proc thread {insts} {
     upvar #0 band band
-    set top [um [[[ord::get_db_block] getDieArea] yMax]]
     set keyed {}
     foreach inst $insts {
         lassign [centre $inst] x y
-        set row [expr {int(($top - $y) / $band)}]
+        set row [expr {int($y / $band)}]
         lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
     return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
@@ -78,16 +77,6 @@ proc strips {insts count} {
     return $strips
 }
 
-proc sections {insts count} {
-    set threaded [thread $insts]
-    set parts {}
-    set total [llength $threaded]
-    for {set i 0} {$i < $count} {incr i} {
-        lappend parts [lrange $threaded [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
-    }
-    return $parts
-}
-
 set core_flops {}
 set link_flops {}
 set apb_chain {}
@@ -103,7 +92,7 @@ foreach inst [$block getInsts] {
         lappend core_flops $inst
     }
 }
-set chains [concat [strips $core_flops $::env(SCAN_CHAINS_CORE)] [list [thread $apb_chain]] [sections $link_flops $::env(SCAN_CHAINS_LINK)]]
+set chains [concat [strips $core_flops $::env(SCAN_CHAINS_CORE)] [list [thread $apb_chain]] [strips $link_flops $::env(SCAN_CHAINS_LINK)]]
 
 # A chain must not end on the first stage of a synchronizer, whose output would then reach a pin
 # directly. That stage takes its D from a pin, a tie or a flop of the other clock.
@@ -231,13 +220,15 @@ if {$::env(PLACE_REPAIR_TIMING)} {
     repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 }
 incr adopted [adopt_new_cells $before]
-global_connect
-set moved [connect_link_supply]
 
 # DETAILED PLACEMENT
+# Timing is repaired once, before legalizing: a second round afterwards strung chains of rebuffer
+# cells along the counter paths
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose
+global_connect
+set moved [connect_link_supply]
 
 # TIMING
 estimate_parasitics -placement

@@ -15,10 +15,10 @@ const
   FAULT_BUDGET : 2;
   CHECK_LIVENESS : false;      -- the liveness run uses one fault
 
-
 -- RULE VARIANTS
 -- The settings below are the corrected rules. The interface note as first
--- written reads VCS_DISCARDED false, HOLD_CORE false and HOLD_LANE false.
+-- written reads VCS_DISCARDED false, HOLD_CORE false and HOLD_LANE false,
+-- and leaves the stage of fct_rx_valid open.
 
   VCS_DISCARDED : true;        -- VCS outside RUN is dropped, not an error
   HOLD_CORE : true;            -- INIT lasts until the core has seen the restart

@@ -19,13 +19,13 @@ const
   URGENT_AGE : 2;
   REQUEST_MAX : 1;             -- FCT requests pending per VC
   RESTART_BUDGET : 1;
-  WAIT_LIMIT : 8;              -- cycles an eligible VC may wait
-  AGE_LIMIT : 4;               -- cycles an FCT request may wait
+  WAIT_LIMIT : 3;              -- issuing cycles an eligible VC may wait
+  AGE_LIMIT : 3;               -- issuing cycles an FCT request may wait
 
 -- RULE VARIANTS
--- FILL_AFTER_END true is the corrected rule. As first written, characters up
--- to txd_data_pos + txd_data_len are taken from the words whatever their
--- flags.
+-- FILL_AFTER_END true is the corrected rule: no data character follows the
+-- end marker in its cycle. As first written, txd_data_len counts to the end
+-- of the end marker's pair and every character up to it is data.
 
   FILL_AFTER_END : true;
 
@@ -314,11 +314,9 @@ end;
 procedure place_fct(v : vc_t);
 begin
   requests[v] := requests[v] - 1;
+  -- with requests left the count goes on, so the next one is placed soon
   if requests[v] = 0 then
     undefine age[v];
-  else
-    -- the age count starts again for the next request of the VC
-    age[v] := 0;
   end;
 end;
 

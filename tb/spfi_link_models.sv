@@ -251,6 +251,8 @@ package spfi_link_pkg;
           receive_cut_exact();
           transmit_restart(cycle);
         end
+        // Credit starts from zero whenever our port starts a handshake, from OFF too.
+        zero_credit();
         state = STATE_INIT;
         return;
       end

@@ -48,6 +48,15 @@
     end
   endtask
 
+  function automatic int coverage_missing();
+    int missing = 0;
+    for (int s = 0; s < 8; s++)
+      for (int e = 0; e < 8; e++)
+        if (!far.coverage[s][e])
+          missing++;
+    return missing;
+  endfunction
+
   task automatic test_rxframe();
     int missing;
     int gaps;
@@ -81,12 +90,17 @@
       for (int pad = 0; pad < 8; pad++)
         void'(far.send(length % num_vc, length, length % 7 == 3 && pad == 5, pad));
     wait_drained(60000, "alignment sweep");
+    for (int round = 0; round < 10 && coverage_missing() > 0; round++) begin
+      int vc = 0;
+      for (int i = 0; i < 150; i++) begin
+        if ($urandom_range(1))
+          vc = $urandom_range(num_vc - 1);
+        void'(far.send(vc, random_length(1, 70), 0, $urandom_range(7)));
+      end
+      wait_drained(30000, "alignment sweep");
+    end
     far.track_coverage = 0;
-    missing = 0;
-    for (int s = 0; s < 8; s++)
-      for (int e = 0; e < 8; e++)
-        if (!far.coverage[s][e])
-          missing++;
+    missing = coverage_missing();
     if (missing > 0) begin
       string pairs = "";
       for (int s = 0; s < 8; s++)
@@ -206,7 +220,7 @@
     ready_percent = 100;
 
     phase = "room rule with the link off";
-    for (int i = 0; i < 10; i++)
+    for (int i = 0; i < region / 9 + 3; i++)
       queue_packet(0, 64);
     queue_packet(1, 16);
     start = cycle;
@@ -221,9 +235,10 @@
           break;
       end
     end
-    if (packer.stored_words[0] < region - 1 || packer.stored_words[0] > region)
-      fail($sformatf("VC 0 took %0d words with the link off before s_axis_tready stayed low, not %0d or %0d",
-                     packer.stored_words[0], region - 1, region));
+    // The skid register may hold up to two beats beyond the words written.
+    if (packer.stored_words[0] < region - 1 || packer.stored_words[0] > region + 2)
+      fail($sformatf("VC 0 took %0d words with the link off before s_axis_tready stayed low, not %0d to %0d",
+                     packer.stored_words[0], region - 1, region + 2));
     if (beat_queue.size() == 0)
       fail("every beat was taken although VC 0 had no room");
     link_on();
@@ -465,7 +480,7 @@
     ready_percent = 0;
     sink_ignore = 1;
     far.ignore_credit = 1;
-    for (int i = 0; i < 10; i++)
+    for (int i = 0; i < region / 9 + 6; i++)
       void'(far.send(0, 64));
     wait_far_idle(3000, phase);
     wait_cycles(100);
@@ -1202,7 +1217,6 @@
                          i, sink_order[i], expected[i]));
           break;
         end
-
   endtask
 
   task automatic both_ways_case();
@@ -1235,7 +1249,6 @@
       fail($sformatf("the far end sent nothing for %0d cycles while the port streamed packets", longest_gap));
     wait_drained(20000, phase);
     far.max_fcts = 4;
-
   endtask
 
   task automatic reserved_word_case();
@@ -1273,13 +1286,11 @@
     clear_err();
     wait_cycles(100);
     check_far_credit(0, phase);
-
   endtask
 
   task automatic link_off_credit_case();
     phase = "link-off while the far end holds credit";
     wait_cycles(100);
-    note($sformatf("DEBUG start mon state %0d restarts %0d far restarts %0d sent0 %0d data cycles %0d", monitor.state, monitor.restarts_seen, far.restarts, tx_expect.sent[0], monitor.data_cycles));
     link_off();
     wait_cycles(200);
     reg_write(REG_CTRL, 32'h1);
@@ -1287,15 +1298,11 @@
     wait_cycles(150);
     check_far_credit(1, "credit after link-off and power-up");
     far.hold[0] = 1;
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < advertised_words(num_vc) / 9 + 3; i++)
       queue_packet(0, 64);
     wait_cycles(1500);
-    begin bit [31:0] st; bit [31:0] er; reg_read(REG_STATUS, st); reg_read(REG_ERR, er);
-    note($sformatf("DEBUG status %08x err %03x mon state %0d restarts %0d far restarts %0d sent0 %0d data cycles %0d", st, er, monitor.state, monitor.restarts_seen, far.restarts, tx_expect.sent[0], monitor.data_cycles)); end
-    note($sformatf("DEBUG far state %0d granted %0d spent %0d queued %0d fctq %0d credit %0d", far.state, monitor.granted[0], monitor.spent[0], far.queued_fct[0], far.fct_queue.size(), far.credit[0]));
+    if (monitor.spent[0] < advertised_words(num_vc) - 8 || monitor.spent[0] > monitor.granted[0])
+      fail($sformatf("VC 0 sent %0d words against %0d words of credit while the far end held back", monitor.spent[0], monitor.granted[0]));
     far.hold[0] = 0;
-    wait_cycles(300);
-    note($sformatf("DEBUG far state %0d granted %0d spent %0d queued %0d fctq %0d credit %0d", far.state, monitor.granted[0], monitor.spent[0], far.queued_fct[0], far.fct_queue.size(), far.credit[0]));
     wait_drained(20000, phase);
-
   endtask
