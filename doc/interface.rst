@@ -34,7 +34,9 @@ both clocks running. The derivation is in the specification.
 
 While ``core_rst_n`` is low, and until its release has passed the
 two-stage reset synchronizer, ``s_axis_tready`` and ``m_axis_tvalid`` are low,
-``lane_tx_valid`` is low, ``link_iso`` is high and ``link_pwr_req`` is low.
+``link_iso`` is high and ``link_pwr_req`` is low. ``lane_tx_valid`` is low
+too while ``VDD_LINK`` is on; with it off the lane outputs are unknown, as
+they are whenever the link is unpowered.
 An APB transfer that starts while the core is in reset completes with
 ``apb_pslverr`` high and ``apb_prdata`` zero. A transfer that is in flight when
 the core reset is asserted also completes with ``apb_pslverr`` high.

@@ -633,6 +633,89 @@ chain stays within one domain and one clock, so no lockup latch is needed.
 No chain ends on a synchronizer's first stage. The link chains enter and
 leave through ``u_iso``.
 
+Floorplan and clocking
+----------------------
+
+The floorplan follows the data flow: lanes enter on the west into the link
+region, words cross the clamp strip into the write stages in the macro
+channels, and packets leave through the east column. All sizes below are
+derived by ``flow/floorplan.tcl`` from the synthesized netlist, and the
+figures are those of run r04 (``NUM_VC`` = 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - r04
+   * - Core area
+     - (placed cell area + macro area) / 0.52
+     - 1696 x 2037 um, 51.3% after placement with scan
+   * - Die
+     - core plus a 10 um margin, height 1.2 times the width
+     - 1716.5 x 2059.8 um
+   * - Link region
+     - full height, wide enough for the link cells at 60% density
+     - 129.6 um, link rows at 54.7%
+   * - Clamp strip
+     - just east of the link region, at least 20 um
+     - 20.2 um, holds ``u_iso``, ``u_pwrctl`` and the link clock gate
+   * - Macro channels
+     - about 100 um between facing rows, pins towards the channel
+     - 101.2 um
+   * - Corridor
+     - about 70 um through every macro row
+     - 70.5 um, x 887.6 to 958.1 um
+   * - Central band
+     - between the transmit and receive pairs
+     - 505 um high
+   * - East column
+     - what remains east of the macros, at least 100 um
+     - 320 um
+
+The transmit buffer's macros are in the north half and the receive buffer's
+in the south half, each as two pairs of facing rows: bank 0 (orientation R0,
+pins down) over bank 1 (MX, pins up). One pair holds the low data and flag
+macros with the corridor between them, the other the high data macros. Each
+macro has an 8 um halo with its rows cut, and the gap between back-to-back
+rows is a hard keep-out. The cell area came out 22% above the plan's 0.65 mm2
+(r02), so the die is larger than the plan's 1,625 x 1,950 um.
+
+Pins: lanes on the west edge (transmit in the north half, receive in the
+south half), ``core_clk`` mid-west between them, ``s_axis`` on the north half
+and ``m_axis`` on the south half of the east edge, and APB, test, power and
+reset pins on the north edge above the corridor.
+
+Signals route on Metal2 to Metal5. The grid has Metal1 rails, Metal5 straps of
+1.2 um that cross the macros' Metal4 supply pins, and TopMetal1 straps at a
+45.6 um pitch, for ``VDD_CORE``, ``VDD_LINK`` (link region only) and ``VSS``.
+Nothing is drawn on TopMetal2. The supply taps are TopMetal1 points in two
+rows at one quarter and three quarters of the core height: three
+``VDD_CORE`` over the core region, two ``VDD_LINK`` over the link region and
+three ``VSS`` per row. ``build/flow/pdn/pdn.txt`` lists their positions for
+the drop analysis.
+
+Clock and drop budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock targets are at most 3.0 ns of insertion and 0.6 ns of skew at the
+slow corner over every clock pin, the 48 macro clock pins included. The tree
+is not built yet. Its plan: the root buffer sits in the clamp strip at
+mid-height, beside the link clock gate, and a trunk of strong buffers runs
+east along the central band. From the root at x = 155 um to the east edge at
+1706 um is 1.55 mm; on Metal5 with repeaters every 200 um we budget about
+0.9 ns for the trunk, 1.0 ns for the branches into the channels and corridor,
+and 0.6 ns for the leaf buffers and flop clock pins, which leaves 0.5 ns of
+the 3.0 ns. The macros are to be clocked about 0.25 ns ahead of the mean flop
+arrival, with one hold delay cell on each distinct macro input net.
+
+The static drop limit is 2% at 1.25 times the peak workload, that is 1.6% at
+the peak (19 mV on a 1.2 V rail), on each of ``VDD_CORE``, ``VDD_LINK`` and
+``VSS``. The simulated workload cannot access every macro in every cycle, so
+the analysis adds, per macro type, the full read and write power at 133 MHz
+less the lowest simulated power of an instance of that type. The drop has
+not been analysed yet.
+
 Models
 ------
 

@@ -538,7 +538,8 @@ module spfi_port_tb;
     // invariants
     check_invariant(0, core_in_reset && s_axis_tready, "s_axis_tready is high in the core reset");
     check_invariant(1, core_in_reset && m_axis_tvalid, "m_axis_tvalid is high in the core reset");
-    check_invariant(2, core_in_reset && lane_tx_valid != 0, "lane_tx_valid is high in the core reset");
+    // The lane outputs are link-domain cells, so they are judged only while the modelled VDD_LINK is on
+    check_invariant(2, core_in_reset && power_state && lane_tx_valid != 0, "lane_tx_valid is high in the core reset");
     check_invariant(3, core_in_reset && !link_iso, "link_iso is low in the core reset");
     check_invariant(4, core_in_reset && link_pwr_req, "link_pwr_req is high in the core reset");
     check_invariant(5, cycle > 2 && !link_iso && !link_pwr_req, "the clamps are open while link_pwr_req is low");
