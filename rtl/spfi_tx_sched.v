@@ -293,7 +293,9 @@ module spfi_tx_sched #(
     wire       fct1_valid = data ? granted[9] : (can_issue & fct_have1);
     wire [3:0] fct_slots  = data ? granted[7:4] : 4'b0100;
 
-    wire issue = data | (can_issue & fct_have0);
+    // A descriptor goes out in every cycle with queue credit, with no data or
+    // FCT if there is nothing to send.
+    wire issue = can_issue;
 
     // VC STATE
 

@@ -134,7 +134,8 @@ package spfi_link_pkg;
     int cycles = 0;
     int data_cycles = 0;
     int cycles_in_run = 0;
-    spfi_packet completed[$];   // every packet completed, for checks on its cycles
+    spfi_packet completed[$];   // the last packets completed, for checks on their cycles
+    int completed_count = 0;
 
     function new(string monitor_name, int vc_count, spfi_tx_expect link_expect, spfi_rx_expect delivery_expect, bit is_loopback);
       name = monitor_name;
@@ -295,6 +296,7 @@ package spfi_link_pkg;
         spfi_packet packet = decoder.done[i];
         string text = tx_expect.complete(packet.vc, packet.data, packet.error_end);
         end_markers[packet.vc]++;
+        completed_count++;
         completed.push_back(packet);
         if (completed.size() > 64)
           void'(completed.pop_front());

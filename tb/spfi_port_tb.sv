@@ -171,6 +171,17 @@ module spfi_port_tb;
   endfunction
 
   task automatic finish_run();
+    if (models_ready) begin
+      int cut = 0;
+      int dropped = 0;
+      for (int v = 0; v < MAX_VC; v++) begin
+        cut += rx_expect.truncated[v];
+        dropped += rx_expect.dropped[v];
+      end
+      $display("SUMMARY %s: %0d cycles, %0d packets taken on s_axis, %0d carried by the link (%0d cut, %0d lost at restarts), %0d delivered on m_axis (%0d cut to whole words, %0d dropped as expected), %0d restarts seen%s",
+               test_name, cycle, packer.packets, monitor.completed_count, tx_expect.aborted, tx_expect.lost, delivered_packets, cut, dropped,
+               monitor.restarts_seen, far != null ? $sformatf(", far end sent %0d packets and restarted %0d times", far.packets_sent, far.restarts) : "");
+    end
     if (error_count == 0)
       $display("BENCH PASS");
     else
