@@ -103,7 +103,7 @@ $(BUILD)/place/place.png: $(place_db) flow/picture_boxes.tcl flow/picture.py
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the summary line counts them
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 CI_OUT := build/ci
 .PHONY: ci ci_function ci_flow ci_early
 ci:

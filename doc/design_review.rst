@@ -7,7 +7,8 @@ reading of the plan against the requirements added cases R1 to R6, and the
 specification work added S1 to S3. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 A run named here is a run of the testbench (``+test=NAME``) unless it is a
-flow or sign-off run.
+flow or sign-off run. Every bench run named here passed at commit e70cb13;
+rows marked "not yet built" have no check yet.
 
 .. list-table::
    :header-rows: 1
@@ -117,14 +118,15 @@ flow or sign-off run.
      - high
      - The first cycle with data or an end marker after every restart starts
        with VCS, and the receiver treats data before it as a framing error.
-     - ``errors`` (far end omitting the VCS)
+     - ``errors`` (first data cycle without VCS)
    * - R3
      - A one-bit transmit map cannot tell a 64-byte packet (ends in cycle 9)
        from a 70-byte one (needs cycle 10), since both set the same bit.
      - high
      - Two more bits per transmit map entry give the byte pair of the end
        marker.
-     - scheduler model; ``rxframe`` (every length from 1 to 70)
+     - scheduler model; ``rxframe`` (a 64-byte and a 70-byte packet end in
+       their own cycles; every length from 1 to 70)
    * - R4
      - TDEST may change between beats. A VC 1 packet without TLAST followed
        by a long VC 0 packet deadlocks against the far end's packet-locked
@@ -148,8 +150,7 @@ flow or sign-off run.
      - high
      - An FCT is requested only while region less 1, less stored words, less
        outstanding credit is at least 8.
-     - credit model; ``rxframe`` or ``errors`` (fill, restart, drain, refill,
-       restart)
+     - credit model; ``errors`` (fill, restart, drain, refill, restart)
    * - S1
      - With the read pointers and arbitration in the link domain, a link
        power-off loses the pointers of packets that are kept, and every VC
@@ -171,3 +172,36 @@ flow or sign-off run.
      - medium
      - An 8-entry output queue with credits back to the scheduler.
      - ``paced``
+   * - M1
+     - A side that restarts drops the far end's VCS as a framing error in
+       INIT, so every restart caused a second one.
+     - medium
+     - VCS received in INIT and READY is dropped like data.
+     - credit model (fault variant fails, corrected model passes)
+   * - M2
+     - Descriptors and FCTs issued against the old run are still queued when
+       the link runs again, and a far end's late READY and FCTs carry a side
+       into RUN with credit of a dropped run: double credit.
+     - high
+     - INIT is held for 1,024 cycles after a restart; queued descriptors are
+       dropped in INIT and READY.
+     - credit model; bench case not yet written (listed in the pending list)
+   * - M3
+     - An FCT in the far end's first RUN cycle reaches the core before
+       ``link_run`` and is lost.
+     - medium
+     - ``fct_rx_*`` are registered at R3 in step with ``link_run``.
+     - credit model
+   * - M4
+     - After an error end marker fills the reserved word, ``R - 1 - stored``
+       wraps in unsigned arithmetic and requests an FCT the buffer cannot
+       take.
+     - high
+     - The request compares ``stored + outstanding + 8 <= R - 1``.
+     - credit model; ``errors`` (reserved word over repeated restarts)
+   * - M5
+     - An end marker in the first byte of its pair renders the pad byte as a
+       data character and starts an extra packet at the far end.
+     - high
+     - ``txd_data_len`` ends at the end marker.
+     - scheduler model; ``rxframe`` (every length from 1 to 70)

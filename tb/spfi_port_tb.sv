@@ -170,17 +170,39 @@ module spfi_port_tb;
     $display("[%0.1f ns] %s: %s", $realtime, phase, text);
   endfunction
 
+  // Totals of models that a core reset replaced
+  int total_taken = 0;
+  int total_carried = 0;
+  int total_aborted = 0;
+  int total_lost = 0;
+  int total_cut = 0;
+  int total_dropped = 0;
+  int total_restarts = 0;
+  int total_far_packets = 0;
+  int total_far_restarts = 0;
+
+  function automatic void add_totals();
+    total_taken += packer.packets;
+    total_carried += monitor.completed_count;
+    total_aborted += tx_expect.aborted;
+    total_lost += tx_expect.lost;
+    total_restarts += monitor.restarts_seen;
+    for (int v = 0; v < MAX_VC; v++) begin
+      total_cut += rx_expect.truncated[v];
+      total_dropped += rx_expect.dropped[v];
+    end
+    if (far != null) begin
+      total_far_packets += far.packets_sent;
+      total_far_restarts += far.restarts;
+    end
+  endfunction
+
   task automatic finish_run();
     if (models_ready) begin
-      int cut = 0;
-      int dropped = 0;
-      for (int v = 0; v < MAX_VC; v++) begin
-        cut += rx_expect.truncated[v];
-        dropped += rx_expect.dropped[v];
-      end
+      add_totals();
       $display("SUMMARY %s: %0d cycles, %0d packets taken on s_axis, %0d carried by the link (%0d cut, %0d lost at restarts), %0d delivered on m_axis (%0d cut to whole words, %0d dropped as expected), %0d restarts seen%s",
-               test_name, cycle, packer.packets, monitor.completed_count, tx_expect.aborted, tx_expect.lost, delivered_packets, cut, dropped,
-               monitor.restarts_seen, far != null ? $sformatf(", far end sent %0d packets and restarted %0d times", far.packets_sent, far.restarts) : "");
+               test_name, cycle, total_taken, total_carried, total_aborted, total_lost, delivered_packets, total_cut, total_dropped,
+               total_restarts, far != null ? $sformatf(", far end sent %0d packets and restarted %0d times", total_far_packets, total_far_restarts) : "");
     end
     if (error_count == 0)
       $display("BENCH PASS");
@@ -327,10 +349,14 @@ module spfi_port_tb;
     end
     if (models_ready) begin
       bit keep_far_power = far != null && far.powered;
+      add_totals();
       tx_expect.clear();
       rx_expect.clear();
       rx_expect.clear_counts();
+      tx_expect.aborted = 0;
+      tx_expect.lost = 0;
       packer.reset();
+      packer.packets = 0;
       if (lane_mode == LANES_FAR_END) begin
         monitor = new("far end receiver", num_vc, tx_expect, rx_expect, 0);
         far = new(num_vc, monitor, rx_expect);
