@@ -1,4 +1,6 @@
 # KIT
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef

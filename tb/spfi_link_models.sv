@@ -4,6 +4,9 @@ package spfi_link_pkg;
   // Cycles between a byte at lane_rx and the clamps, with margin, for a cut by the clamps.
   localparam int CLAMP_MARGIN = 8;
 
+  // Cycles that a side stays in INIT after a restart from OFF, READY or RUN, dropping all it receives
+  localparam int INIT_HOLD = 1024;
+
   // Characters that the transmit pipeline may hold at a restart: 8 cycles and the VCS of each packet.
   localparam int PIPELINE_CHARACTERS = 96;
 
@@ -323,6 +326,7 @@ package spfi_link_pkg;
     int state = 0;
     bit powered = 0;
     int cycle_now = 0;
+    int hold_left = 0;
 
     // transmit
     spfi_packet queue[MAX_VC][$];
@@ -403,6 +407,7 @@ package spfi_link_pkg;
     function void power_on();
       powered = 1;
       state = STATE_INIT;
+      hold_left = INIT_HOLD;
       invalid_run = 0;
     endfunction
 
@@ -471,6 +476,8 @@ package spfi_link_pkg;
       restarts++;
       if (!cut_active)
         cut();
+      if (state != STATE_INIT)
+        hold_left = INIT_HOLD;
       state = STATE_INIT;
       invalid_run = 0;
       for (int v = 0; v < MAX_VC; v++) begin
@@ -509,6 +516,8 @@ package spfi_link_pkg;
       cycle_now = cycle;
       if (!powered)
         return;
+      if (hold_left > 0)
+        hold_left--;
       if (!taken) begin
         invalid_run++;
         if (invalid_run == 64 && state != STATE_OFF)
@@ -533,6 +542,8 @@ package spfi_link_pkg;
         restart("framing error");
         return;
       end
+      if (state == STATE_INIT && hold_left > 0)
+        return;
 
       if (monitor.decoder.init_seen) begin
         if (state == STATE_RUN) begin

@@ -463,19 +463,19 @@ module spfi_port_tb;
       m_axis_tready <= ready_budget != 0 && $urandom_range(99) < ready_percent;
 
       // lanes
-      taken = lane_tx_valid == 4'hF && lane_tx_ready == 4'hF && !link_iso;
-      if (!link_iso && !core_in_reset) begin
+      taken = lane_tx_valid == 4'hF && lane_tx_ready == 4'hF && !link_iso && !test_mode;
+      if (!link_iso && !core_in_reset && !test_mode) begin
         check_invariant(8, lane_tx_valid != 4'h0 && lane_tx_valid != 4'hF, "lane_tx_valid bits differ");
         check_invariant(9, tx_hold && (lane_tx_data != tx_hold_data || lane_tx_kflag != tx_hold_kflag || lane_tx_valid != tx_hold_valid),
                         "lane outputs changed while lane_tx_ready was low");
         check_invariant(10, cycle - iso_fall_cycle > 8 && lane_tx_valid != 4'hF, "lane_tx_valid is low while the clamps are open");
       end
-      tx_hold = lane_tx_valid == 4'hF && lane_tx_ready != 4'hF && !link_iso;
+      tx_hold = lane_tx_valid == 4'hF && lane_tx_ready != 4'hF && !link_iso && !test_mode;
       tx_hold_data = lane_tx_data;
       tx_hold_kflag = lane_tx_kflag;
       tx_hold_valid = lane_tx_valid;
 
-      if (link_iso && !iso_seen) begin
+      if ((link_iso || test_mode) && !iso_seen) begin
         iso_rise_cycle = cycle;
         if (lane_mode == LANES_LOOPBACK) begin
           monitor.receive_cut_clamps(cycle);
@@ -488,9 +488,9 @@ module spfi_port_tb;
           far.port_clamped();
         end
       end
-      if (!link_iso && iso_seen)
+      if (!(link_iso || test_mode) && iso_seen)
         iso_fall_cycle = cycle;
-      iso_seen = link_iso;
+      iso_seen = link_iso || test_mode;
 
       if (lane_mode == LANES_LOOPBACK) begin
         bit slot;
@@ -579,10 +579,10 @@ module spfi_port_tb;
     check_invariant(2, core_in_reset && power_state && lane_tx_valid != 0, "lane_tx_valid is high in the core reset");
     check_invariant(3, core_in_reset && !link_iso, "link_iso is low in the core reset");
     check_invariant(4, core_in_reset && link_pwr_req, "link_pwr_req is high in the core reset");
-    check_invariant(5, cycle > 2 && !link_iso && !link_pwr_req, "the clamps are open while link_pwr_req is low");
-    check_invariant(6, cycle > 2 && !link_iso && !power_state && cycle - power_fall_cycle > 6,
+    check_invariant(5, cycle > 2 && !test_mode && !link_iso && !link_pwr_req, "the clamps are open while link_pwr_req is low");
+    check_invariant(6, cycle > 2 && !test_mode && !link_iso && !power_state && cycle - power_fall_cycle > 6,
                     "the clamps are still open although power good fell more than 6 cycles ago");
-    check_invariant(7, !link_iso && cycle - power_rise_cycle < 20 && power_rise_cycle > iso_rise_cycle,
+    check_invariant(7, !test_mode && !link_iso && cycle - power_rise_cycle < 20 && power_rise_cycle > iso_rise_cycle,
                     "the clamps opened less than 20 cycles after power good, before the 16-cycle link reset and 4-cycle wait");
   end
 

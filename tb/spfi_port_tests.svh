@@ -600,7 +600,7 @@
         core_rst_n = 0;
         forget_core_side();
         queue_packet(2, 30);
-        #(RESET_NS);
+        #(400.0);
         core_rst_n = 1;
       end
       begin
@@ -608,6 +608,9 @@
         apb_access(0, REG_ID, 0, value, slave_error, waits, aborted);
         if (aborted || !slave_error || value != 0)
           fail($sformatf("an APB read during the core reset gave apb_pslverr %0d and 0x%08x", slave_error, value));
+        apb_access(1, REG_CTRL, 32'h1, value, slave_error, waits, aborted);
+        if (aborted || !slave_error)
+          fail($sformatf("an APB write during the core reset gave apb_pslverr %0d", slave_error));
       end
     join
     first_access(phase, 0);
@@ -755,7 +758,7 @@
     power_rise_delay = 40;
     link_on();
     check_power_up(phase);
-    expect_reg(REG_STATUS, 32'h1F, 32'h1B, "STATUS with the link on");
+    expect_reg(REG_STATUS, 32'hFF, 32'h9B, "STATUS with the link on (sequencer ON)");
 
     phase = "link off in traffic";
     traffic_burst(300);
@@ -766,7 +769,7 @@
     if (request_fall_cycle - iso_rise_cycle < 4)
       fail($sformatf("link_pwr_req fell %0d cycles after the clamps closed, not at least 4", request_fall_cycle - iso_rise_cycle));
     wait_cycles(300);
-    expect_reg(REG_STATUS, 32'h1F, 32'h04, "STATUS with the link off");
+    expect_reg(REG_STATUS, 32'hFF, 32'h04, "STATUS with the link off (sequencer OFF)");
 
     phase = "late power good";
     power_rise_delay = 500;
@@ -774,7 +777,7 @@
     wait_cycles(300);
     if (!link_iso)
       fail("link_iso fell before power good");
-    expect_reg(REG_STATUS, 32'h1F, 32'h0C, "STATUS waiting for power good");
+    expect_reg(REG_STATUS, 32'hFF, 32'h2C, "STATUS waiting for power good (sequencer POWER_UP)");
     wait_link_run(4000);
     check_power_up(phase);
     wait_drained(40000, phase);
@@ -806,6 +809,24 @@
     wait_link_run(4000);
     check_power_up(phase);
     wait_drained(40000, phase);
+
+    phase = "power good glitch in the link reset";
+    link_off();
+    power_rise_delay = 30;
+    reg_write(REG_CTRL, 32'h1);
+    start = cycle;
+    while (!power_state && cycle - start < 2000)
+      @(posedge core_clk);
+    wait_cycles(10);
+    power_force_low = 1;
+    wait_cycles(40);
+    if (!link_iso)
+      fail("the clamps opened although power good fell in the link reset");
+    power_force_low = 0;
+    wait_link_run(4000);
+    check_power_up(phase);
+    traffic_burst(60);
+    wait_drained(20000, phase);
 
     phase = "LINK_ON 1 then 0 in the power-up";
     link_off();
@@ -1041,6 +1062,22 @@
     expect_reg(REG_ID, 32'hFFFF_FF0F, {16'h5346, 8'h01, 4'h0, 4'(num_vc)}, "ID after a write");
     expect_reg(REG_MBIST_FAIL, 32'hFFF, 0, "MBIST_FAIL after a write");
     check_reset_values("writes to read-only registers");
+
+    phase = "test_mode";
+    test_mode = 1;
+    wait_cycles(6);
+    if (link_iso)
+      fail("link_iso is high with test_mode high");
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(20);
+    if (link_pwr_req)
+      fail("the power sequencer stepped with test_mode high");
+    reg_write(REG_CTRL, 32'h0);
+    test_mode = 0;
+    wait_cycles(6);
+    if (!link_iso)
+      fail("link_iso is low after test_mode fell with the link off");
+    expect_reg(REG_STATUS, 32'hFF, 32'h04, "STATUS after test_mode");
 
     phase = "CTRL";
     reg_write(REG_CTRL, 32'h1);
