@@ -377,6 +377,7 @@ Receive rules (``m_axis``)
 - A packet of zero bytes (an end marker alone) is dropped.
 - ``m_axis_tvalid`` stays high, and the beat unchanged, until
   ``m_axis_tready`` is high.
+- Bytes beyond ``tkeep`` on the last beat are zero.
 
 APB and registers
 -----------------
@@ -384,7 +385,9 @@ APB and registers
 AMBA APB (no ``pprot`` or ``pstrb``) on ``apb_clk``, 12-bit addresses, 32-bit
 data. Every transfer takes at least 2 wait states, since it crosses into
 ``core_clk``. A transfer to an address that is not in the table completes
-with ``apb_pslverr`` high, reads zero and writes nothing.
+with ``apb_pslverr`` high, reads zero and writes nothing. An address with
+bits 1:0 not zero is not in the table. Writes to read-only registers are
+accepted and ignored.
 
 .. list-table::
    :header-rows: 1
@@ -560,3 +563,15 @@ Where requests meet
      - The sequence in progress finishes, then the new request is followed.
    * - Clear-on-write and a counter event in one cycle
      - The clear wins.
+   * - A write of 1 to an ``ERR`` bit and a new error of that kind in one
+       cycle
+     - The bit stays set.
+   * - INIT in a received cycle that also holds data, end markers or FCTs
+     - The cycle writes nothing and its FCTs are dropped.
+   * - A code error and a framing fault in one received cycle
+     - Only the code error bit of ``ERR`` is set.
+   * - ``MBIST_START`` and ``LINK_ON`` in one write
+     - The test runs first, and the sequencer follows ``LINK_ON`` once it
+       has ended.
+   * - ``LINK_ON`` written 0 while the sequencer waits for power good
+     - The wait ends and ``link_pwr_req`` falls.

@@ -239,7 +239,13 @@ tells ``spfi_credit`` how many words each VC received.
 When ``link_run`` falls (a restart or the clamps closing), the write stage
 writes a word that holds only EEP into every VC that has an open packet,
 that is, one whose last written word holds no end marker, at one VC per
-cycle. The reserved word of the region guarantees room for it.
+cycle. The reserved word of the region guarantees room for it. The words
+are written one VC per cycle, lowest VC first, from the cycle after
+``link_run`` falls, and ``spfi_credit`` holds its counts at zero until the
+last one is written, so the first FCTs of the next run count them as
+stored. A data cycle that would take the reserved word, or that arrives
+while these words are written, is dropped whole and sets the receive
+overflow bit of ``ERR``.
 
 Receive output
 ~~~~~~~~~~~~~~
@@ -334,7 +340,12 @@ byte ``txd_offset + c - txd_data_pos`` of the 16 bytes of words n and n+1
 (with its flag as K flag) for ``txd_data_pos <= c < txd_data_pos +
 txd_data_len``; and FILL elsewhere. ``txd_data_len`` ends at the end marker
 itself, not at the end of its byte pair, so the byte after an end marker is
-never sent as data. In INIT and READY the word generator
+never sent as data.
+
+The descriptor fields leave registers, except that ``txr_*`` pass one 2:1
+bank mux after the capture registers (word n can lie in either bank) and
+``txd_data_len`` is trimmed to the end marker from the captured flags, about
+1.1 ns of logic. The link's render register absorbs both. In INIT and READY the word generator
 renders INIT or READY cycles instead, whatever the descriptor says.
 
 Credit and FCT requests
@@ -405,8 +416,9 @@ are on):
      - link scan chains
 
 Core to link, through the gates of ``u_iso`` (each held 0 while the clamps
-are on): the cycle descriptor and read data above, ``scan_in[7:6]``,
-``scan_en`` and ``test_mode``. The link clock comes from ``spfi_clkgate`` and
+are on): the cycle descriptor and read data above, ``scan_in[7:6]`` and
+``scan_en``. The link has no ``test_mode`` input, since nothing in it
+depends on the mode. The link clock comes from ``spfi_clkgate`` and
 the link reset from ``spfi_pwrctl``, both in the core.
 
 Inside the core:

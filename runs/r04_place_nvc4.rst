@@ -60,3 +60,8 @@ bind. It is left for the clock tree run, where the tree sets the launch time.
 
 This meets the trial-netlist target of -0.375 ns. Not run: clock tree,
 global and detailed routing, extraction, sign-off timing, IR drop.
+
+The floorplan check (``flow/check_floorplan.tcl``) was seen to fail on a
+copy of a placed database with one bank-1 macro turned to R0 and
+``s_axis_tvalid`` moved to the west edge: macro orientation, macro pairs,
+rows inside a halo and pin sides failed, and make stopped with an error.

@@ -40,6 +40,13 @@ where a row says otherwise.
 | Setup and hold, all modes, extracted | no negative slack | not run (no routing) | open |
 | Isolation four-state simulation, MBIST on the final netlist | pass | not run (no final netlist) | open |
 
+A clean clone of commit c1ae971 ran `.ci/run` with an empty HOME in about
+11 minutes: bench 13 of 13 items, mutants 26 of 30 over all modules and 16 of
+20 in control logic, the flow through detailed placement with the floorplan
+check, and the early sign-off of the placed database all passed. The
+Murphi models' `make model_faults` target runs each rule as first written
+and five broken models, and fails unless each reports an error.
+
 ## What is closed and what is open
 
 Closed: the specification, interface note and review table; both Murphi
@@ -51,15 +58,20 @@ placement on the planned floorplan; `NUM_VC` set from the cell count.
 Open: clock tree, routing, GDS and the whole sign-off run; the project's own
 scripts for scan shift, the four-state isolation run, X after reset, receive
 latency, clock insertion, skew and slew, TopMetal2 and the antenna-diode
-check of core nets on `VDD_LINK`; coverage; RTL freeze. Each is listed in
-`signoff/pending`.
+check of core nets on `VDD_LINK`; coverage; RTL freeze, which is not
+declared. Each is listed in `signoff/pending`.
+
+`signoff` is the project's sign-off command, and only its SIGNOFF PASS
+counts as signed off. No check of the project stands in for one of its
+checks.
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, flow through placement, early sign-off, floorplan check |
-| `make model` | the two Murphi models (outside CI) |
+| `make ci` | the test command (run by `.ci/run`): `signoff run --only lock,design,bench,mutants`, the flow through detailed placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make model` | the two Murphi models (outside CI); `make model_faults` runs the broken variants |
+| `make picture` | the placed layout picture |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow, one stage each, databases under `build/flow/` |
 
 `build/` is a scratch folder (a link to a cache folder on the development
