@@ -10,9 +10,8 @@ the far end. It is one flat level in IHP SG13G2 at 133 MHz with 12 two-port
 SRAM macros. The lane-side logic sits on ``VDD_LINK``, which the board
 switches off together with the PHYs for cold sparing.
 
-The ports, registers and link format are given in the interface note
-(``doc/interface.rst``), and this note does not repeat them. Where this note
-departs from the architecture plan it says why.
+The ports, registers and link format are given in the interface note, and this note does not repeat
+them. Where this note departs from the architecture plan it says why.
 
 Names
 -----
