@@ -130,6 +130,7 @@ package spfi_link_pkg;
     int restarts_seen = 0;
     bit restart_allowed = 0;
     bit check_narrow = 1;
+    bit exact_restart = 0;      // nothing may vanish in the pipeline at the next restart
     bit rx_discard = 0;
     spfi_packet recent[$];
     string errors[$];
@@ -171,7 +172,8 @@ package spfi_link_pkg;
         if (text != "")
           error(text);
       end
-      tx_expect.restart(PIPELINE_CHARACTERS);
+      tx_expect.restart(exact_restart ? 0 : PIPELINE_CHARACTERS);
+      exact_restart = 0;
       zero_credit();
     endfunction
 
@@ -589,6 +591,14 @@ package spfi_link_pkg;
           queued_fct[v]++;
           outstanding += FCT_WORDS;
         end
+      end
+    endfunction
+
+    // FCTs that the test hands out itself, hold or not
+    function void grant(int vc, int fcts);
+      repeat (fcts) begin
+        fct_queue.push_back(vc);
+        queued_fct[vc]++;
       end
     endfunction
 

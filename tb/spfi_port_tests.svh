@@ -399,6 +399,57 @@
     end
   endtask
 
+  // With the port stalled for credit inside a packet, nothing is in flight, so a restart must lose exactly that packet.
+  task automatic partly_sent_case(bit still_open);
+    int vc = still_open ? 2 : 1;
+    int start;
+    int aborted_before;
+    int lost_before;
+    int applied;
+    phase = still_open ? "restart with a partly sent packet still open on s_axis" : "restart with a partly sent packet";
+    far.hold[vc] = 1;
+    far.force_init = 1;
+    wait_cycles(20);
+    wait_link_run(4000);
+    wait_cycles(100);
+    far.grant(vc, 1);
+    if (still_open)
+      for (int i = 0; i < 5; i++)
+        queue_beat(random_word(), 8'hFF, 0, vc, 0);
+    else begin
+      queue_packet(vc, 100);
+      queue_packet(vc, 20);
+      queue_packet(vc, 30, 1);
+    end
+    start = cycle;
+    while (monitor.decoder.open_bytes(vc) == 0 && cycle - start < 2000)
+      @(posedge core_clk);
+    wait_cycles(200);
+    if (monitor.decoder.open_bytes(vc) == 0)
+      fail("the port never started the packet");
+    aborted_before = tx_expect.aborted;
+    lost_before = tx_expect.lost;
+    monitor.exact_restart = 1;
+    applied = far.faults_applied;
+    far.fault_next(FAULT_CODE, 0);
+    wait_fault(applied, phase);
+    far.hold[vc] = 0;
+    if (still_open) begin
+      for (int i = 0; i < 7; i++)
+        queue_beat(random_word(), 8'hFF, 0, vc, 0);
+      queue_beat(random_word(), 8'h0F, 1, vc, 0);
+      queue_packet(vc, 44);
+    end
+    wait_cycles(20);
+    wait_link_run(4000);
+    wait_drained(8000, phase);
+    if (tx_expect.aborted != aborted_before + 1 || tx_expect.lost != lost_before)
+      fail($sformatf("%0d packets cut and %0d lost at the restart, not 1 and 0", tx_expect.aborted - aborted_before, tx_expect.lost - lost_before));
+    expect_err(1 << ERR_CODE, (1 << ERR_FRAMING) | (1 << ERR_INIT_RUN), phase);
+    clear_err();
+    reg_write(REG_RESTARTS, 0);
+  endtask
+
   task automatic test_errors();
     int applied;
     int vc;
@@ -473,6 +524,8 @@
     far.pause(64);
     recover_and_check(vc, phase, 1 << ERR_TIMEOUT, 0);
 
+    partly_sent_case(0);
+    partly_sent_case(1);
     reserved_word_case();
     link_off_credit_case();
 
@@ -1024,6 +1077,56 @@
     end
   endtask
 
+  task automatic read_registers(input bit [11:0] addresses[$], output bit [31:0] values[$]);
+    bit [31:0] value;
+    values.delete();
+    foreach (addresses[i]) begin
+      reg_read(addresses[i], value);
+      values.push_back(value);
+    end
+  endtask
+
+  task automatic compare_registers(input bit [11:0] addresses[$], input bit [31:0] expected[$], input string what);
+    bit [31:0] values[$];
+    read_registers(addresses, values);
+    foreach (addresses[i])
+      if (values[i] != expected[i])
+        fail($sformatf("%s: register 0x%03x reads 0x%08x, not 0x%08x", what, addresses[i], values[i], expected[i]));
+  endtask
+
+  // Every clear-on-write register and ERR hold a value; writes elsewhere must leave them as they are.
+  task automatic isolation_checks(input bit [11:0] unmapped[$]);
+    bit [11:0] addresses[$];
+    bit [31:0] values[$];
+    bit [31:0] slave_value;
+    bit slave_error;
+    int waits;
+    bit aborted;
+    addresses = '{REG_CTRL, REG_ERR, REG_RESTARTS, REG_TX_DROPPED, REG_TX_FMT_ERR, REG_MBIST_FAIL};
+    for (int v = 0; v < num_vc; v++) begin
+      addresses.push_back(reg_tx_pkts(v));
+      addresses.push_back(reg_rx_pkts(v));
+      addresses.push_back(reg_rx_err(v));
+    end
+    read_registers(addresses, values);
+    if (values[1] == 0 || values[2] == 0 || values[4] == 0 || values[6] == 0 || values[7] == 0 || values[8] == 0)
+      fail($sformatf("the registers for the write checks hold zeros: ERR 0x%0x, RESTARTS %0d, TX_FMT_ERR %0d, counters %0d %0d %0d",
+                     values[1], values[2], values[4], values[6], values[7], values[8]));
+    foreach (unmapped[i])
+      apb_access(1, unmapped[i], 32'hFFFF_FFFF, slave_value, slave_error, waits, aborted);
+    compare_registers(addresses, values, "after writes to unmapped addresses");
+    for (int i = 2; i < addresses.size(); i++) begin
+      if (addresses[i] == REG_MBIST_FAIL)
+        continue;
+      reg_write(addresses[i], 32'h1);
+      values[i] = 0;
+      compare_registers(addresses, values, $sformatf("after a write to 0x%03x", addresses[i]));
+    end
+    reg_write(REG_ERR, 32'hFFFF_FFFF);
+    values[1] = 0;
+    compare_registers(addresses, values, "after clearing ERR");
+  endtask
+
   task automatic test_regs();
     bit [31:0] value;
     bit slave_error;
@@ -1049,6 +1152,8 @@
       apb_access(0, unmapped[i], 0, value, slave_error, waits, aborted);
       if (aborted || !slave_error || value != 0)
         fail($sformatf("a read of unmapped 0x%03x gave apb_pslverr %0d and 0x%08x", unmapped[i], slave_error, value));
+      if (waits < 2)
+        fail($sformatf("a read of unmapped 0x%03x took %0d wait states, not at least 2", unmapped[i], waits));
       apb_access(1, unmapped[i], 32'hFFFF_FFFF, value, slave_error, waits, aborted);
       if (aborted || !slave_error)
         fail($sformatf("a write to unmapped 0x%03x gave apb_pslverr %0d", unmapped[i], slave_error));
@@ -1166,6 +1271,22 @@
     expect_err(1 << ERR_ALIGN, 0, "ERR after clearing the code bit");
     reg_write(REG_ERR, 1 << ERR_ALIGN);
     expect_err(0, 0, "ERR after clearing the alignment bit");
+
+    phase = "writes leave other registers alone";
+    for (int v = 0; v < num_vc; v++) begin
+      queue_packet(v, 20 + v);
+      queue_packet(v, 9, 1);
+    end
+    queue_beat(random_word(), 8'h0F, 0, 1, 0);
+    queue_beat(random_word(), 8'h01, 1, 1, 0);
+    if (num_vc < 8)
+      queue_beat(random_word(), 8'h01, 1, num_vc, 0);
+    wait_drained(8000, phase);
+    loop_fault_position = 2;
+    loop_fault = FAULT_CODE;
+    wait_cycles(60);
+    wait_link_run(4000);
+    isolation_checks(unmapped);
 
     phase = "traffic after the errors";
     traffic_burst(100);

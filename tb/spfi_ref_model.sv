@@ -283,8 +283,9 @@ package spfi_ref_pkg;
       loss_budget = 0;
     endfunction
 
+    // Each restart gives a fresh budget; losses are charged to the latest restart.
     function void restart(int budget);
-      loss_budget += budget;
+      loss_budget = budget;
     endfunction
 
     function int pending(int vc);
