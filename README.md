@@ -40,8 +40,8 @@ where a row says otherwise.
 | Setup and hold, all modes, extracted | no negative slack | not run (no routing) | open |
 | Isolation four-state simulation, MBIST on the final netlist | pass | not run (no final netlist) | open |
 
-A clean clone of commit c1ae971 ran `.ci/run` with an empty HOME in about
-11 minutes: bench 13 of 13 items, mutants 26 of 30 over all modules and 16 of
+A clean clone of commit ad0b5b8 ran `.ci/run` with an empty HOME and no
+kit variables set in about 12 minutes: bench 13 of 13 items, mutants 26 of 30 over all modules and 16 of
 20 in control logic, the flow through detailed placement with the floorplan
 check, and the early sign-off of the placed database all passed. The
 Murphi models' `make model_faults` target runs each rule as first written
