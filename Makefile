@@ -6,6 +6,11 @@ BUILD ?= build/flow
 
 include flow/flow.mk
 
+# The project's own sign-off checks, one fragment per area; each adds its targets to OWN_CHECKS
+.DEFAULT_GOAL := synth
+OWN_CHECKS :=
+include $(wildcard checks/*.mk)
+
 export NUM_CORES
 export RTL_PATH := $(abspath $(RTL_DIR))
 export BUILD_DIR := $(abspath $(BUILD))
@@ -17,17 +22,27 @@ floorplan_db := $(BUILD)/floorplan/$(DESIGN).floorplan.odb
 scan_db := $(BUILD)/scan/$(DESIGN).scan.odb
 pdn_db := $(BUILD)/pdn/$(DESIGN).pdn.odb
 place_db := $(BUILD)/place/$(DESIGN).place.odb
+cts_db := $(BUILD)/cts/$(DESIGN).cts.odb
+grt_db := $(BUILD)/grt/$(DESIGN).grt.odb
+route_db := $(BUILD)/route/$(DESIGN).route.odb
+final_db := $(BUILD)/final/$(DESIGN).final.odb
+final_gds := $(BUILD)/final/$(DESIGN).gds
 sdc_files := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn place check_floorplan clean_flow FORCE
+.PHONY: synth floorplan scan pdn place cts grt route final gds check_floorplan clean_flow FORCE
 
 synth: $(synth_netlist)
 floorplan: $(floorplan_db)
 scan: $(scan_db)
 pdn: $(pdn_db)
 place: $(place_db)
+cts: $(cts_db)
+grt: $(grt_db)
+route: $(route_db)
+final: $(final_db)
+gds: $(final_gds)
 
 # STAGE SETTINGS
 # A stage's settings file is rewritten only when their values change, so a stage reruns for its own
@@ -45,6 +60,10 @@ $(eval $(call settings_rule,floorplan,FLOORPLAN,$(KIT_SETTINGS) SCAN_EXCLUDE))
 $(eval $(call settings_rule,scan,SCAN,$(KIT_SETTINGS) FLOORPLAN_CLAMP_INSTANCE))
 $(eval $(call settings_rule,pdn,PDN,$(KIT_SETTINGS) FLOORPLAN_LINK_INSTANCE))
 $(eval $(call settings_rule,place,PLACE,$(KIT_SETTINGS) ROUTE_MIN_LAYER ROUTE_MAX_LAYER FLOORPLAN_LINK_INSTANCE FLOORPLAN_CLAMP_INSTANCE SCAN_CHAINS_CORE SCAN_CHAINS_LINK SCAN_CHAIN_APB FUNC_SDC))
+$(eval $(call settings_rule,grt,GRT,$(KIT_SETTINGS) FAST_LIBS ROUTE_MIN_LAYER ROUTE_MAX_LAYER PLACE_DONT_USE PLACE_MAX_DISPLACEMENT CTS_CLOCK_LAYERS CTS_HOLD_MARGIN FUNC_SDC))
+$(eval $(call settings_rule,route,ROUTE,$(KIT_SETTINGS) FAST_LIBS FUNC_SDC))
+$(eval $(call settings_rule,final,FINAL,$(KIT_SETTINGS) FAST_LIBS))
+$(eval $(call settings_rule,cts,CTS,$(KIT_SETTINGS) FAST_LIBS ROUTE_MIN_LAYER ROUTE_MAX_LAYER PLACE_DONT_USE PLACE_MAX_DISPLACEMENT FLOORPLAN_MACRO_FLAG FLOORPLAN_CHANNEL FUNC_SDC))
 
 # Each stage logs to its folder and keeps its wall time in runtime.txt
 define run_stage
@@ -72,6 +91,30 @@ $(pdn_db): $(scan_db) flow/pdn.tcl flow/common.tcl $(BUILD)/pdn/settings.txt
 
 $(place_db): $(pdn_db) flow/place.tcl flow/common.tcl $(sdc_files) $(BUILD)/place/settings.txt
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+
+$(cts_db): $(place_db) flow/cts.tcl flow/common.tcl $(sdc_files) $(BUILD)/cts/settings.txt
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+
+$(grt_db): $(cts_db) flow/grt.tcl flow/common.tcl $(sdc_files) $(BUILD)/grt/settings.txt
+	$(call run_stage,grt,$(OPENROAD) flow/grt.tcl)
+
+$(route_db): $(grt_db) flow/drt.tcl flow/common.tcl $(sdc_files) $(BUILD)/route/settings.txt
+	$(call run_stage,route,$(OPENROAD) flow/drt.tcl)
+
+$(final_db): $(route_db) flow/final.tcl flow/common.tcl $(BUILD)/final/settings.txt
+	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+
+# The layout is streamed from the DEF with the kit's cell and macro GDS merged in. KLayout finds the
+# LEFs through a technology file written beside the DEF, since its paths count from the DEF's folder.
+$(final_gds): $(final_db)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(BUILD)/final/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	    --reference-dir $(abspath $(BUILD)/final) --map-files $(PLATFORM_DIR)/sg13g2.map
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final/$(DESIGN).final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(MACRO_GDS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/final/gds.log 2>&1 || { tail -n 20 $(BUILD)/final/gds.log; rm -f $@; exit 1; }
+	@grep -i "error\|warning" $(BUILD)/final/gds.log | head -n 20 || true
 
 check_floorplan: $(place_db) flow/check_floorplan.tcl
 	@STAGE_DIR=$(abspath $(BUILD)/place) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB-0227\]' | tee $(BUILD)/place/check_floorplan.txt; \
@@ -121,3 +164,35 @@ ci_flow: check_floorplan
 
 ci_early: $(place_db)
 	signoff run signoff/$(DESIGN).toml --early $(place_db) --out $(CI_OUT)/early -j $(NUM_CORES)
+
+# OpenROAD script of one's own with the flow's settings, for queries on a stage's database
+.PHONY: openroad_script
+openroad_script:
+	@mkdir -p $(BUILD)/scratch
+	@STAGE_DIR=$(abspath $(BUILD)/scratch) $(OPENROAD) $(SCRIPT)
+
+# SIGN-OFF
+# The layout from committed files, then the command and every one of the project's own checks. Each
+# step runs even when an earlier one failed; the target fails unless the command says SIGNOFF PASS and
+# every own check passes.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+.PHONY: signoff signoff_command own_checks
+signoff: $(final_gds)
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff_command || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
+	echo "SIGN-OFF PASSED"
+
+signoff_command: $(final_gds)
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) | tee $(BUILD)/signoff.log
+	@tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS'
+
+own_checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi

@@ -22,8 +22,28 @@ proc read_kit {} {
     }
 }
 
-proc load_stage {stage} {
-    read_kit
+# From the clock tree on, hold is repaired at the fast corner while setup is judged at the slow one
+proc read_kit_corners {} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+}
+
+proc load_stage {stage {corners single}} {
+    if {$corners eq "both"} {
+        read_kit_corners
+    } else {
+        read_kit
+    }
     read_db $::env(BUILD_DIR)/$stage/$::design.$stage.odb
 }
 

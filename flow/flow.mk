@@ -7,9 +7,13 @@ export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export MACRO_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 export MACRO_LEFS = $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lef/$(m).lef)
+export MACRO_GDS = $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/gds/$(m).gds)
 export SLOW_CORNER = slow_1p08V_125C
 export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_CORNER = fast_1p32V_m40C
+export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export FUNC_SDC = $(CURDIR)/constraints/spfi_port_func.sdc
 
 # SYNTHESIS
@@ -84,3 +88,35 @@ export PLACE_MAX_DISPLACEMENT = 200
 export PLACE_SCAN_BAND = 30
 export PLACE_REPAIR_TIMING = 1
 export PLACE_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+
+# CLOCK TREE
+# Trunk and branch buffers that the script places by hand, and the tree builder's settings below them.
+# The kit's fanout limit of 8 holds on clock nets too.
+export CTS_TRUNK_CELL = sg13g2_buf_16
+export CTS_BRANCH_CELL = sg13g2_buf_8
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUFFER_DISTANCE = 100
+# Branches are padded with delay buffers to the latest branch's mean arrival, and the macros to this
+# much ahead of it
+export CTS_MACRO_LEAD = 0.25
+export CTS_DELAY_CELL = sg13g2_buf_2
+export CTS_STAGE_DELAY = 0.12
+export CTS_CLOCK_LAYERS = Metal3-Metal5
+export CTS_HOLD_MARGIN = 0.05
+
+# GLOBAL ROUTING
+# Hand-placed trunk nets below the pin's net, routed at double width and spacing
+export GRT_TRUNK_NETS = clock_root_net clock_trunk_west_net clock_trunk_centre_net clock_macro_north_net clock_macro_south_net
+export GRT_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export GRT_ANTENNA_MARGIN = 20
+
+# DETAILED ROUTING
+# The router's result depends on its thread count, so the count is fixed
+export ROUTE_THREADS = 8
+export ROUTE_SEED = 42
+export ROUTE_ANTENNA_ROUNDS = 3
+
+# FINISHING
+export FINAL_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

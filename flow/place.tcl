@@ -199,9 +199,30 @@ foreach chain $chains {
 
     set clock [expr {$index == $::env(SCAN_CHAIN_APB) ? "apb_clk" : "core_clk"}]
     puts $report "chain $index [expr {$link ? "link" : "core"}] $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
+    dict set chain_order $index [list $clock $link $chain]
     incr index
 }
 close $report
+
+# SCAN DESCRIPTION
+# The chains in DEF SCANCHAINS form, in shift order, with the clock as the partition. Link chains enter
+# and leave through gates of the clamp array, which test_mode holds open.
+set scandef [open $out/$design.scandef w]
+puts $scandef "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN $design ;\n"
+puts $scandef "SCANCHAINS [dict size $chain_order] ;"
+dict for {index entry} $chain_order {
+    lassign $entry clock link chain
+    puts $scandef "- chain$index"
+    puts $scandef "  + PARTITION $clock"
+    puts $scandef "  + START PIN scan_in\[$index\]"
+    puts $scandef "  + ORDERED"
+    foreach inst $chain {
+        puts $scandef "    [$inst getName] ( IN SCD ) ( OUT Q )"
+    }
+    puts $scandef "  + STOP PIN scan_out\[$index\] ;"
+}
+puts $scandef "END SCANCHAINS\n\nEND DESIGN"
+close $scandef
 
 # REPAIR
 # buffer_ports passes over inputs under case analysis, so scan_en and test_mode get their buffers by hand

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/spfi_port.synth.v"
-odb = "build/flow/place/spfi_port.place.odb"
+odb = "build/flow/final/spfi_port.final.odb"
 gds = "build/flow/final/spfi_port.gds"
 
 [[macro]]
@@ -70,3 +70,63 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# POWER
+# The supply taps on TopMetal1, in the rows at one quarter and three quarters of the height, are the
+# feed points; the grid stage writes their places.
+[power]
+mode = "func"
+sources.VDD_CORE = [["TopMetal1", 396.28, 515.09], ["TopMetal1", 943.48, 515.09], ["TopMetal1", 1445.08, 515.09], ["TopMetal1", 396.28, 1545.26], ["TopMetal1", 943.48, 1545.26], ["TopMetal1", 1445.08, 1545.26]]
+sources.VDD_LINK = [["TopMetal1", 33.88, 515.09], ["TopMetal1", 125.08, 515.09], ["TopMetal1", 33.88, 1545.26], ["TopMetal1", 125.08, 1545.26]]
+sources.VSS = [["TopMetal1", 102.28, 515.09], ["TopMetal1", 510.28, 515.09], ["TopMetal1", 1331.08, 515.09], ["TopMetal1", 102.28, 1545.26], ["TopMetal1", 510.28, 1545.26], ["TopMetal1", 1331.08, 1545.26]]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["link_pwr_good"]
+to = ["u_pwrctl.u_pwr_good_sync.stage1"]
+reason = "the board's power-good signal for VDD_LINK is asynchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge"]
+reason = "four-phase request and acknowledge between apb_clk and core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst_sync.stage2"]
+to = ["u_apb.u_core_reset_sync.stage1"]
+reason = "the bridge answers with an error while the core is in reset, so it samples the core reset state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_addr", "u_apb.request_write", "u_apb.request_wdata"]
+to = ["u_apb.access_addr", "u_apb.access_write", "u_apb.access_wdata"]
+reason = "held by the bridge from request until acknowledge; core_clk takes them after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.response_rdata", "u_apb.response_error"]
+to = ["u_apb.prdata_reg", "u_apb.pslverr_reg"]
+reason = "held by the core until the request falls; apb_clk takes them after the acknowledge synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "linkoff"]
+to = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2"]
+reason = "asserted asynchronously, released through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+modes = ["func", "linkoff"]
+to = ["u_apb.u_apb_rst_sync.stage1", "u_apb.u_apb_rst_sync.stage2"]
+reason = "asserted asynchronously, released through the reset synchronizer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the scan enable's wiring are added by the flow after synthesis"
