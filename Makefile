@@ -144,6 +144,13 @@ $(BUILD)/place/place.png: $(place_db) flow/picture_boxes.tcl flow/picture.py
 	    $(OPENROAD) flow/picture_boxes.tcl > $(BUILD)/place/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/place/boxes.txt $@
 
+# The routed layout from its GDS
+.PHONY: picture_final
+picture_final: $(BUILD)/final/final.png
+
+$(BUILD)/final/final.png: $(final_gds) flow/picture_gds.py
+	$(PYTHON_EXE) flow/picture_gds.py $(final_gds) $(PLATFORM_DIR)/sg13g2.lyp $@
+
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the summary line counts them
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
