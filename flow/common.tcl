@@ -69,9 +69,10 @@ proc in_link {inst} {
 }
 
 # Cells that a repair or tie step adds join no group. A cell joins the link domain when a link cell
-# or a lane pin drives it, so that nothing on VDD_CORE ever hangs on an unpowered driver. A tie joins
-# the group of the cells that it feeds. Core buffers that feed link cells stay in the core, which is
-# safe because every core signal into the link is held low while the link is off.
+# or a lane pin drives it, so that nothing on VDD_CORE ever hangs on an unpowered driver, and when it
+# feeds only link cells, so that buffer trees into the link lie inside its region. A core net may then
+# drive a cell on VDD_LINK, which is safe because every core signal into the link is held low while
+# the link is off. A tie joins the group of the cells that it feeds.
 proc cell_names {} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -134,7 +135,7 @@ proc adopt_new_cells {before} {
                 continue
             }
             set kind [driver_kind $inst]
-            if {$kind == 1 || ($kind != 0 && [drives_only $inst LINK])} {
+            if {$kind == 1 || [drives_only $inst LINK]} {
                 [$block findGroup LINK] addInst $inst
             } elseif {$kind == -1 && [drives_only $inst CLAMPS]} {
                 [$block findGroup CLAMPS] addInst $inst
@@ -195,4 +196,145 @@ proc gated_net {net} {
         }
     }
     error "pin net passes no gate of $::env(FLOORPLAN_CLAMP_INSTANCE)"
+}
+
+# CLOCK TREE
+# Buffers that the clock scripts place by hand drive a net of their own name with a _net suffix
+proc add_buffer {name master x y {group ""}} {
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster $master]
+    set inst [odb::dbInst_create $block $cell $name]
+    $inst setLocation [dbu [expr {$x - [um [$cell getWidth]] / 2}]] [dbu $y]
+    $inst setPlacementStatus PLACED
+    if {$group ne ""} {
+        [$block findGroup $group] addInst $inst
+    }
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $inst
+}
+
+proc drive {driver pins} {
+    set net [[$driver findITerm X] getNet]
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+}
+
+proc input_of {inst} {
+    return [$inst findITerm A]
+}
+
+# Clock pins of registers and macros below a net, through buffers and clock gates. A dummy load that
+# the tree builder adds counts as a sink.
+proc sink_pins_below {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            set inst [$pin getInst]
+            set output [$inst findITerm X]
+            if {[[$pin getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] ne "NULL"} {
+                set output [$inst findITerm GCLK]
+            }
+            if {$output eq "NULL"} {
+                lappend found $pin
+            } elseif {[$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Arrivals count from the clock's rising edge; the latest path at a clock pin is that of its falling
+# edge, half a period later
+proc mean_arrival {branch} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    foreach pin [sink_pins_below [[$branch findITerm X] getNet]] {
+        set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        set path [sta::vertex_worst_arrival_path [lindex [[get_pins $name] vertices] 0] max]
+        if {$path eq "NULL"} {
+            error "no clock arrival at $name"
+        }
+        set sum [expr {$sum + [sta::time_sta_ui [$path arrival]]}]
+        incr count
+    }
+    return [expr {$sum / $count - [sta::time_sta_ui [[sta::find_clock core_clk] period]] / 2}]
+}
+
+# Delay buffers go in front of a branch, beside it and in its domain
+proc pad_branch {branch stages} {
+    set input [input_of $branch]
+    lassign [$branch getLocation] x y
+    set group [expr {[$branch getGroup] eq "NULL" ? "" : [[$branch getGroup] getName]}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set name clock_delay_[$branch getName]_[incr ::delay_count]
+        set delay [add_buffer $name $::env(CTS_DELAY_CELL) [um $x] [um $y] $group]
+        [input_of $delay] connect [$input getNet]
+        $input disconnect
+        $input connect [[$delay findITerm X] getNet]
+    }
+    return $stages
+}
+
+# Every branch buffer is named clock_branch_*, and those of the macros clock_branch_macro_*
+proc branch_buffers {} {
+    set branches {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_branch_* [$inst getName]]} {
+            dict set branches [$inst getName] $inst
+        }
+    }
+    return $branches
+}
+
+# Each round measures every branch's mean sink arrival with the parasitics given, and pads the early
+# branches to the latest register branch, or to CTS_MACRO_LEAD ahead of it for the macros
+proc balance_branches {parasitics rounds report} {
+    set ::delay_count [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clock_delay_*]]
+    set branches [branch_buffers]
+    set added 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics $parasitics
+        set means {}
+        dict for {name branch} $branches {
+            dict set means $name [mean_arrival $branch]
+        }
+        set target 0.0
+        dict for {name mean} $means {
+            if {![string match clock_branch_macro_* $name]} {
+                set target [expr {max($target, $mean)}]
+            }
+        }
+        dict for {name mean} $means {
+            set goal [expr {[string match clock_branch_macro_* $name] ? $target - $::env(CTS_MACRO_LEAD) : $target}]
+            set stages [expr {max(0, int(round(($goal - $mean) / $::env(CTS_STAGE_DELAY))))}]
+            puts $report [format "round %d %-32s mean %.3f goal %.3f delay stages %d" $round $name $mean $goal $stages]
+            incr added [pad_branch [dict get $branches $name] $stages]
+        }
+    }
+    return $added
+}
+
+proc report_branch_means {label report} {
+    dict for {name branch} [branch_buffers] {
+        puts $report [format "%s %-32s mean %.3f" $label $name [mean_arrival $branch]]
+    }
+}
+
+# A failed legalization leaves its database behind for a look at the cells it could not place
+proc legalize {stage} {
+    if {[catch {detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)} message]} {
+        write_db $::out/$::design.$stage.failed.odb
+        error $message
+    }
 }

@@ -86,42 +86,12 @@ proc nearest_channel {y} {
 puts "corridor x $corridor_x, east column from x $east_x, band $band_bottom to $band_top"
 puts "channels north $north_channels south $south_channels"
 
-# BUFFERS BY HAND
-proc add_buffer {name master x y {group ""}} {
-    set block [ord::get_db_block]
-    set cell [[ord::get_db] findMaster $master]
-    set inst [odb::dbInst_create $block $cell $name]
-    $inst setLocation [dbu [expr {$x - [um [$cell getWidth]] / 2}]] [dbu $y]
-    $inst setPlacementStatus PLACED
-    if {$group ne ""} {
-        [$block findGroup $group] addInst $inst
-    }
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$inst findITerm X] connect $net
-    return $inst
-}
-
-proc drive {driver pins} {
-    set net [[$driver findITerm X] getNet]
-    foreach pin $pins {
-        $pin disconnect
-        $pin connect $net
-    }
-}
-
-proc input_of {inst} {
-    return [$inst findITerm A]
-}
-
 # SINKS OF CORE_CLK
-# Every load of the pin's net is taken off it. Sinks of the clamp strip stay on a small branch of their
-# own, macro clock pins go to the macro leaves and every other register to the branch of its area.
+# Every load of the pin's net is taken off it. Sinks of the clamp strip get a small branch of their own,
+# macro clock pins go to the macro leaves, and every other register to the branch of its area: the
+# band, the north or south half of the east column, or one side of the corridor in one channel.
 set clock_net [port_net core_clk]
-set zones [dict create strip {} band {} east {} macro {}]
-foreach channel $channels {
-    dict set zones [channel_name $channel] {}
-}
+set zones [dict create strip {} band {} east_north {} east_south {} macro {}]
 set gate_clock ""
 foreach pin [$clock_net getITerms] {
     set inst [$pin getInst]
@@ -135,9 +105,9 @@ foreach pin [$clock_net getITerms] {
     } elseif {[in_group $inst CLAMPS]} {
         dict lappend zones strip $pin
     } elseif {$x >= $east_x} {
-        dict lappend zones east $pin
+        dict lappend zones [expr {$y >= $band_y ? "east_north" : "east_south"}] $pin
     } elseif {$y > $band_top || $y < $band_bottom} {
-        dict lappend zones [channel_name [nearest_channel $y]] $pin
+        dict lappend zones [channel_name [nearest_channel $y]]_[expr {$x < $corridor_x ? "west" : "east"}] $pin
     } else {
         dict lappend zones band $pin
     }
@@ -145,8 +115,35 @@ foreach pin [$clock_net getITerms] {
 if {$gate_clock eq ""} {
     error "the link clock gate is not on core_clk"
 }
+set gate [$gate_clock getInst]
+
+# Link registers are cut by height into slices of the link region, each with its own branch
+set link_box [lindex [[$block findRegion LINK] getBoundaries] 0]
+set link_x [expr {([um [$link_box xMin]] + [um [$link_box xMax]]) / 2}]
+set link_bottom [um [$link_box yMin]]
+set slice_height [expr {([um [$link_box yMax]] - $link_bottom) / $::env(CTS_LINK_BRANCHES)}]
+foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$pin isInputSignal]} {
+        continue
+    }
+    set y [um [lindex [[$pin getInst] getLocation] 1]]
+    set slice [expr {min($::env(CTS_LINK_BRANCHES) - 1, int(($y - $link_bottom) / $slice_height))}]
+    dict lappend zones link$slice $pin
+}
 dict for {zone pins} $zones {
     puts "zone $zone [llength $pins] clock pins"
+}
+
+proc centroid {pins} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] px py
+        set x [expr {$x + [um $px]}]
+        set y [expr {$y + [um $py]}]
+    }
+    set count [expr {max(1, [llength $pins])}]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
 # ROOT AND LINK GATE
@@ -156,12 +153,25 @@ set trunk $::env(CTS_TRUNK_CELL)
 set branch $::env(CTS_BRANCH_CELL)
 set root [add_buffer clock_root $trunk $clamp_x $pin_y CLAMPS]
 [input_of $root] connect $clock_net
-set gate [$gate_clock getInst]
 $gate setLocation [dbu [expr {$clamp_x - [um [[$gate getMaster] getWidth]] / 2}]] [dbu [expr {$pin_y + 7.56}]]
 drive $root [list $gate_clock]
-set strip [add_buffer clock_strip $branch $clamp_x [expr {$pin_y - 7.56}] CLAMPS]
+set strip [add_buffer clock_branch_strip $branch $clamp_x [expr {$pin_y - 7.56}] CLAMPS]
 drive $root [list [input_of $strip]]
 drive $strip [dict get $zones strip]
+set tree_nets [list clock_branch_strip_net]
+
+# LINK SPINE
+# One buffer beside the gate in the link region feeds a branch at the middle of each slice
+set spine [add_buffer clock_link_spine $trunk $link_x $pin_y LINK]
+set gate_net [[$gate findITerm GCLK] getNet]
+[input_of $spine] connect $gate_net
+for {set slice 0} {$slice < $::env(CTS_LINK_BRANCHES)} {incr slice} {
+    set y [expr {$link_bottom + ($slice + 0.5) * $slice_height}]
+    set buffer [add_buffer clock_branch_link$slice $trunk $link_x $y LINK]
+    drive $spine [list [input_of $buffer]]
+    drive $buffer [dict get $zones link$slice]
+    lappend tree_nets clock_branch_link${slice}_net
+}
 
 # TRUNK ALONG THE CENTRAL BAND
 set trunk_west [add_buffer clock_trunk_west $trunk [expr {($clamp_east + $corridor_x) / 2}] $band_y]
@@ -169,36 +179,37 @@ drive $root [list [input_of $trunk_west]]
 set trunk_centre [add_buffer clock_trunk_centre $trunk $corridor_x $band_y]
 drive $trunk_west [list [input_of $trunk_centre]]
 
-# BRANCHES
-# A branch buffer stands where each channel meets the corridor, one at the centre of the band's
-# registers and one where the band meets the east column.
-proc centroid_x {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [um [lindex [[$pin getInst] getLocation] 0]]}]
+# HUBS AND BRANCHES
+# A hub at each end of the corridor's band crossing feeds the channel branches of its half, each of
+# which stands at the centre of its registers. The band and the two halves of the east column hang on
+# the trunk directly.
+set hubs [dict create \
+    north [add_buffer clock_hub_north $trunk $corridor_x [expr {$band_top - 15.12}]] \
+    south [add_buffer clock_hub_south $trunk $corridor_x [expr {$band_bottom + 7.56}]]]
+dict for {half hub} $hubs {
+    drive $trunk_centre [list [input_of $hub]]
+}
+dict for {zone pins} $zones {
+    if {$zone in {strip macro} || [string match link* $zone] || [llength $pins] == 0} {
+        continue
     }
-    return [expr {$sum / max(1, [llength $pins])}]
-}
-set branch_at [dict create \
-    band [list [centroid_x [dict get $zones band]] $band_y] \
-    east [list [expr {$east_x + 20}] $band_y]]
-foreach channel $channels {
-    dict set branch_at [channel_name $channel] [list $corridor_x [mid_of [list $channel]]]
-}
-set tree_nets {}
-set branches [dict create strip $strip link $gate]
-dict for {zone place} $branch_at {
-    set buffer [add_buffer clock_$zone $trunk {*}$place]
-    drive $trunk_centre [list [input_of $buffer]]
-    drive $buffer [dict get $zones $zone]
-    lappend tree_nets clock_${zone}_net
-    dict set branches $zone $buffer
+    lassign [centroid $pins] x y
+    if {[string match channel* $zone]} {
+        set channel [nearest_channel $y]
+        set y [mid_of [list $channel]]
+        set driver [dict get $hubs [expr {[lindex $channel 0] > $band_top ? "north" : "south"}]]
+    } else {
+        set driver $trunk_centre
+    }
+    set buffer [add_buffer clock_branch_$zone $trunk $x $y]
+    drive $driver [list [input_of $buffer]]
+    drive $buffer $pins
+    lappend tree_nets clock_branch_${zone}_net
 }
 
 # MACRO LEAVES
 # Each pair of macros that face one another across a channel shares a leaf buffer in the channel, in
-# line with their clock pins. The leaves hang on a branch buffer per half, a few stages above the
-# register leaves, so that the macros are clocked ahead of the mean register.
+# line with their clock pins. The leaves of each half hang on a macro branch at its hub.
 set leaves {}
 foreach pin [dict get $zones macro] {
     set inst [$pin getInst]
@@ -211,13 +222,12 @@ foreach pin [dict get $zones macro] {
         }
     }
 }
-set half_buffers {}
-foreach half {north south} {
-    set half_channels [set ${half}_channels]
-    set half_buffer [add_buffer clock_macro_$half $branch $corridor_x [expr {[mid_of $half_channels] + 7.56}]]
-    drive $trunk_centre [list [input_of $half_buffer]]
-    dict set half_buffers $half $half_buffer
-    dict set branches macro_$half $half_buffer
+set macro_branches {}
+dict for {half hub} $hubs {
+    lassign [$hub getLocation] x y
+    set buffer [add_buffer clock_branch_macro_$half $branch [expr {$corridor_x + 12}] [um $y]]
+    drive $hub [list [input_of $buffer]]
+    dict set macro_branches $half $buffer
 }
 set index 0
 dict for {key pins} $leaves {
@@ -229,7 +239,7 @@ dict for {key pins} $leaves {
     set x [um [expr {$sum / [llength $pins]}]]
     set half [expr {$bottom > $band_top ? "north" : "south"}]
     set leaf [add_buffer clock_macro_leaf$index $branch $x [expr {($bottom + $top) / 2}]]
-    drive [dict get $half_buffers $half] [list [input_of $leaf]]
+    drive [dict get $macro_branches $half] [list [input_of $leaf]]
     drive $leaf $pins
     puts "macro leaf $index $column channel $bottom-$top: [llength $pins] clock pins"
     incr index
@@ -240,16 +250,17 @@ if {[llength [dict get $zones macro]] != 48 || $index != 6} {
 
 # TREES BELOW THE BRANCHES
 set before [cell_names]
-lappend tree_nets clock_strip_net [[[$gate findITerm GCLK] getNet] getName] [[port_net apb_clk] getName]
+lappend tree_nets [[port_net apb_clk] getName]
 clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list $::env(CTS_BUFFERS) -root_buf $branch \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -balance_levels -obstruction_aware
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
 
 # DOMAINS OF THE NEW BUFFERS
 # Every buffer below the link clock gate joins the link domain, and those below the strip branch stay
 # in the clamp strip.
+# The builder's dummy loads are inverters, so a cell with a Y output counts as well as a buffer
 proc subtree_buffers {net} {
     set found {}
     set queue [list $net]
@@ -257,18 +268,22 @@ proc subtree_buffers {net} {
         set queue [lassign $queue net]
         foreach pin [$net getITerms] {
             set inst [$pin getInst]
-            if {![$pin isInputSignal] || ![[$inst getMaster] isCore] || [$inst findITerm X] eq "NULL"} {
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} {
+                set output [$inst findITerm Y]
+            }
+            if {![$pin isInputSignal] || ![[$inst getMaster] isCore] || $output eq "NULL"} {
                 continue
             }
             lappend found $inst
-            if {[[$inst findITerm X] getNet] ne "NULL"} {
-                lappend queue [[$inst findITerm X] getNet]
+            if {[$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
             }
         }
     }
     return $found
 }
-foreach {start group} [list [[$gate findITerm GCLK] getNet] LINK [$block findNet clock_strip_net] CLAMPS] {
+foreach {start group} [list [[$gate findITerm GCLK] getNet] LINK [$block findNet clock_branch_strip_net] CLAMPS] {
     foreach inst [subtree_buffers $start] {
         if {[$inst getGroup] ne "NULL"} {
             [$inst getGroup] removeInst $inst
@@ -280,103 +295,22 @@ global_connect
 set moved [connect_link_supply]
 
 # BALANCING
-# The builder balances each branch alone. Each branch's mean sink arrival is measured with estimated
-# wires, and delay buffers go in front of the early branches, so that every register branch meets the
-# latest one and the macros lead it by CTS_MACRO_LEAD. A second round takes up the error of the first.
-proc sink_pins_below {net} {
-    set found {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach pin [$net getITerms] {
-            if {![$pin isInputSignal]} {
-                continue
-            }
-            set inst [$pin getInst]
-            set output [$inst findITerm X]
-            if {[[$pin getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] ne "NULL"} {
-                set output [$inst findITerm GCLK]
-            }
-            if {$output eq "NULL"} {
-                lappend found $pin
-            } elseif {[$output getNet] ne "NULL"} {
-                lappend queue [$output getNet]
-            }
-        }
-    }
-    return $found
-}
-
-# Arrivals count from the clock's rising edge; the latest path at a clock pin is that of its falling edge
-proc mean_arrival {branch} {
-    set output [$branch findITerm X]
-    if {$output eq "NULL"} {
-        set output [$branch findITerm GCLK]
-    }
-    set sum 0.0
-    set count 0
-    foreach pin [sink_pins_below [$output getNet]] {
-        set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-        set path [sta::vertex_worst_arrival_path [lindex [[get_pins $name] vertices] 0] max]
-        if {$path eq "NULL"} {
-            error "no clock arrival at $name"
-        }
-        set sum [expr {$sum + [sta::time_sta_ui [$path arrival]]}]
-        incr count
-    }
-    return [expr {$sum / $count - $::core_period / 2}]
-}
-
-set delay_count 0
-proc pad_branch {branch stages} {
-    set input [$branch findITerm A]
-    if {$input eq "NULL"} {
-        set input [$branch findITerm CLK]
-    }
-    lassign [$branch getLocation] x y
-    set group [expr {[$branch getGroup] eq "NULL" ? "" : [[$branch getGroup] getName]}]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set delay [add_buffer clock_delay[incr ::delay_count] $::env(CTS_DELAY_CELL) [um $x] [um $y] $group]
-        [$delay findITerm A] connect [$input getNet]
-        $input disconnect
-        $input connect [[$delay findITerm X] getNet]
-    }
-}
-
+# The builder balances each branch alone, so early branches are padded with delay buffers until every
+# branch's mean arrival meets the latest one's. A second round takes up the error of the first guess.
 set_propagated_clock [all_clocks]
 set balance [open $out/balance.txt w]
-for {set round 1} {$round <= 2} {incr round} {
-    estimate_parasitics -placement
-    report_wns
-    set means {}
-    dict for {name branch} $branches {
-        dict set means $name [mean_arrival $branch]
-    }
-    set target 0.0
-    dict for {name mean} $means {
-        if {![string match macro_* $name]} {
-            set target [expr {max($target, $mean)}]
-        }
-    }
-    dict for {name mean} $means {
-        set goal [expr {[string match macro_* $name] ? $target - $::env(CTS_MACRO_LEAD) : $target}]
-        set stages [expr {max(0, int(round(($goal - $mean) / $::env(CTS_STAGE_DELAY))))}]
-        puts $balance [format "round %d %-14s mean %.3f goal %.3f delay stages %d" $round $name $mean $goal $stages]
-        pad_branch [dict get $branches $name] $stages
-    }
-}
+set delays [balance_branches -placement 2 $balance]
 estimate_parasitics -placement
-report_wns
-dict for {name branch} $branches {
-    puts $balance [format "final %-14s mean %.3f" $name [mean_arrival $branch]]
-}
+report_branch_means placed $balance
 close $balance
+global_connect
+incr moved [connect_link_supply]
 
 # LEGALIZING
 # The hand-placed trunk is legalized with the rest, then fixed, so that no later repair moves it
 set hand_built [lmap inst [$block getInsts] {expr {[string match clock_* [$inst getName]] ? $inst : ""}}]
 set hand_built [lsearch -all -inline -not $hand_built {}]
-detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+legalize cts
 foreach inst $hand_built {
     $inst setPlacementStatus FIRM
 }
@@ -393,7 +327,7 @@ repair_design
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 adopt_new_cells $repair_before
-detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+legalize cts
 check_placement -verbose
 global_connect
 incr moved [connect_link_supply]

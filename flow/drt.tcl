@@ -9,8 +9,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(ROUTE_THREADS)
 
 # DETAILED ROUTING
-set route_args [list -bottom_routing_layer $::env(ROUTE_MIN_LAYER) -top_routing_layer $::env(ROUTE_MAX_LAYER) \
-    -or_seed $::env(ROUTE_SEED) -drc_report_iter_step 10 -verbose 1]
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) -clock $::env(CTS_CLOCK_LAYERS)
+set route_args [list -or_seed $::env(ROUTE_SEED) -drc_report_iter_step 10 -verbose 1]
 detailed_route -output_drc $out/drc.rpt {*}$route_args
 
 # ANTENNAS

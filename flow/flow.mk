@@ -34,7 +34,9 @@ export FLOORPLAN_ASPECT = 1.2
 # measured on the first full placement)
 export FLOORPLAN_PLACE_GROWTH = 0.15
 export FLOORPLAN_DIE_MARGIN = 10
-export FLOORPLAN_LINK_DENSITY = 0.60
+# At 0.60 the link region was 130 um wide and its nets were routed at 1.9 times their half perimeter,
+# detouring over the macros out of the realigner's vertical congestion (run r05)
+export FLOORPLAN_LINK_DENSITY = 0.36
 export FLOORPLAN_LINK_WIDTH_MIN = 50
 # Rows of the two domains stand this far apart, above the kit's 1.8 um between wells of different nets
 export FLOORPLAN_DOMAIN_GAP = 4.8
@@ -97,7 +99,9 @@ export CTS_BRANCH_CELL = sg13g2_buf_8
 export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUFFER_DISTANCE = 100
+export CTS_BUFFER_DISTANCE = 150
+# Slices of the link region, each with a branch on the spine below the link clock gate
+export CTS_LINK_BRANCHES = 4
 # Branches are padded with delay buffers to the latest branch's mean arrival, and the macros to this
 # much ahead of it
 export CTS_MACRO_LEAD = 0.25
@@ -107,8 +111,8 @@ export CTS_CLOCK_LAYERS = Metal3-Metal5
 export CTS_HOLD_MARGIN = 0.05
 
 # GLOBAL ROUTING
-# Hand-placed trunk nets below the pin's net, routed at double width and spacing
-export GRT_TRUNK_NETS = clock_root_net clock_trunk_west_net clock_trunk_centre_net clock_macro_north_net clock_macro_south_net
+# Hand-placed trunk, hub and spine nets below the pin's net, routed at double width and spacing
+export GRT_TRUNK_NETS = clock_root_net clock_trunk_west_net clock_trunk_centre_net clock_hub_north_net clock_hub_south_net clock_link_spine_net
 export GRT_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export GRT_ANTENNA_MARGIN = 20
 

@@ -27,6 +27,24 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 }
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+
+# CLOCK BALANCE ON ROUTED WIRES
+# The branches were balanced on estimated wires. Routed clock wires move their means apart, so each
+# early branch gets the delay buffers that the routes call for.
+set balance [open $out/balance.txt w]
+estimate_parasitics -global_routing
+report_branch_means routed $balance
+global_route -start_incremental
+set delays [balance_branches -global_routing 1 $balance]
+legalize grt
+global_connect
+set moved [connect_link_supply]
+global_route -end_incremental -congestion_report_file $out/congestion_after_balance.rpt
+estimate_parasitics -global_routing
+report_branch_means balanced $balance
+puts $balance "delay_buffers $delays"
+close $balance
+
 estimate_parasitics -global_routing
 set handle [open $out/timing_before_repair.txt w]
 puts $handle "wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
@@ -41,9 +59,9 @@ repair_design
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 adopt_new_cells $before
-detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+legalize grt
 global_connect
-set moved [connect_link_supply]
+incr moved [connect_link_supply]
 global_route -end_incremental -congestion_report_file $out/congestion_after_repair.rpt
 
 # ANTENNAS

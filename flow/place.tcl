@@ -30,14 +30,14 @@ foreach inst [$block getInsts] {
     $inst setLocation {*}[dict get $starts [expr {$group eq "NULL" ? "-" : [$group getName]}]]
     $inst setPlacementStatus PLACED
 }
-set before [cell_names]
+set netlist_cells [cell_names]
 global_placement -skip_initial_place -timing_driven -density $::env(PLACE_DENSITY)
 
 # The placer's timing repair adds buffers that join no group. Once they have joined the right one, an
 # incremental pass moves each into its own region before its neighbours settle.
-set adopted [adopt_new_cells $before]
+set adopted [adopt_new_cells $netlist_cells]
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
-incr adopted [adopt_new_cells $before]
+incr adopted [adopt_new_cells $netlist_cells]
 
 # SCAN CHAINS
 # Chains 0 to 4 take the core flops on core_clk, chain 5 the apb_clk flops, 6 and 7 the link flops.
@@ -227,7 +227,6 @@ close $scandef
 # REPAIR
 # buffer_ports passes over inputs under case analysis, so scan_en and test_mode get their buffers by hand
 estimate_parasitics -placement
-set before [cell_names]
 buffer_ports -buffer_cell sg13g2_buf_2
 foreach name {scan_en test_mode} {
     set net [[$block findBTerm $name] getNet]
@@ -240,12 +239,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {$::env(PLACE_REPAIR_TIMING)} {
     repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 }
-incr adopted [adopt_new_cells $before]
+incr adopted [adopt_new_cells $netlist_cells]
 
 # DETAILED PLACEMENT
 # Timing is repaired once, before legalizing: a second round afterwards strung chains of rebuffer
 # cells along the counter paths
-detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+legalize place
 optimize_mirroring
 check_placement -verbose
 global_connect
