@@ -76,6 +76,11 @@ output_ns = [0.0, 10.0]
 # feed points; the grid stage writes their places.
 [power]
 mode = "func"
+# Each macro's power at one read and one write every cycle (make macro_power, typical Liberty, data at
+# 0.5 toggles a cycle), added on top of its simulated power. This counts the simulated part twice
+# until the lowest simulated power per type is taken off, as the specification's drop budget says.
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 8.11
+macro_mw.RM_IHPSG13_2P_256x16_c2_bm_bist = 4.41
 sources.VDD_CORE = [["TopMetal1", 396.28, 515.09], ["TopMetal1", 943.48, 515.09], ["TopMetal1", 1445.08, 515.09], ["TopMetal1", 396.28, 1545.26], ["TopMetal1", 943.48, 1545.26], ["TopMetal1", 1445.08, 1545.26]]
 sources.VDD_LINK = [["TopMetal1", 33.88, 515.09], ["TopMetal1", 125.08, 515.09], ["TopMetal1", 33.88, 1545.26], ["TopMetal1", 125.08, 1545.26]]
 sources.VSS = [["TopMetal1", 102.28, 515.09], ["TopMetal1", 510.28, 515.09], ["TopMetal1", 1331.08, 515.09], ["TopMetal1", 102.28, 1545.26], ["TopMetal1", 510.28, 1545.26], ["TopMetal1", 1331.08, 1545.26]]
