@@ -101,7 +101,13 @@ $(grt_db): $(cts_db) flow/grt.tcl flow/common.tcl $(sdc_files) $(BUILD)/grt/sett
 $(route_db): $(grt_db) flow/drt.tcl flow/common.tcl $(sdc_files) $(BUILD)/route/settings.txt
 	$(call run_stage,route,$(OPENROAD) flow/drt.tcl)
 
-$(final_db): $(route_db) flow/final.tcl flow/common.tcl $(BUILD)/final/settings.txt
+# The kit's fill rules without TopMetal2, which belongs to the chip
+$(BUILD)/final/fill.json: $(PLATFORM_DIR)/fill.json
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) -c "import json, sys; rules = json.load(open(sys.argv[1])); del rules['layers']['TopMetal2']; \
+	    json.dump(rules, open(sys.argv[2], 'w'), indent=1)" $< $@
+
+$(final_db): $(route_db) $(BUILD)/final/fill.json flow/final.tcl flow/common.tcl $(BUILD)/final/settings.txt
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
 
 # The layout is streamed from the DEF with the kit's cell and macro GDS merged in. KLayout finds the

@@ -271,17 +271,23 @@ proc mean_arrival {branch} {
     return [expr {$sum / $count - [sta::time_sta_ui [[sta::find_clock core_clk] period]] / 2}]
 }
 
-# Delay buffers go in front of a branch, beside it and in its domain
+# Delay buffers go in front of a branch, beside it and in its domain. The resizer inserts them, so that
+# its parasitics stay consistent for the repairs that follow.
 proc pad_branch {branch stages} {
-    set input [input_of $branch]
     lassign [$branch getLocation] x y
-    set group [expr {[$branch getGroup] eq "NULL" ? "" : [[$branch getGroup] getName]}]
+    set group [$branch getGroup]
     for {set stage 0} {$stage < $stages} {incr stage} {
         set name clock_delay_[$branch getName]_[incr ::delay_count]
-        set delay [add_buffer $name $::env(CTS_DELAY_CELL) [um $x] [um $y] $group]
-        [input_of $delay] connect [$input getNet]
-        $input disconnect
-        $input connect [[$delay findITerm X] getNet]
+        insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins [get_pins [$branch getName]/A] \
+            -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
+        set delay [[ord::get_db_block] findInst $name]
+        if {$delay eq "NULL"} {
+            error "delay buffer $name was not inserted"
+        }
+        [[$delay findITerm X] getNet] setSigType CLOCK
+        if {$group ne "NULL"} {
+            $group addInst $delay
+        }
     }
     return $stages
 }

@@ -225,7 +225,7 @@ foreach pin [dict get $zones macro] {
 set macro_branches {}
 dict for {half hub} $hubs {
     lassign [$hub getLocation] x y
-    set buffer [add_buffer clock_branch_macro_$half $branch [expr {$corridor_x + 12}] [um $y]]
+    set buffer [add_buffer clock_branch_macro_$half $trunk [expr {$corridor_x + 12}] [um $y]]
     drive $hub [list [input_of $buffer]]
     dict set macro_branches $half $buffer
 }
@@ -256,6 +256,11 @@ clock_tree_synthesis -clk_nets $tree_nets \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
+
+# Long leaf wires of the builder's trees break the clock slew limit, so they get repeaters
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
 
 # DOMAINS OF THE NEW BUFFERS
 # Every buffer below the link clock gate joins the link domain, and those below the strip branch stay

@@ -28,7 +28,7 @@ connect_link_supply
 check_placement -verbose
 
 # METAL FILL
-density_fill -rules $::env(PLATFORM_DIR)/fill.json
+density_fill -rules $out/fill.json
 
 # VIEWS
 set handle [open $out/final.txt w]

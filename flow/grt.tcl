@@ -30,22 +30,20 @@ global_route -congestion_iterations 50 -congestion_report_file $out/congestion.r
 
 # CLOCK BALANCE ON ROUTED WIRES
 # The branches were balanced on estimated wires. Routed clock wires move their means apart, so each
-# early branch gets the delay buffers that the routes call for.
+# early branch gets the delay buffers that the routes call for, and the design is routed again.
 set balance [open $out/balance.txt w]
 estimate_parasitics -global_routing
 report_branch_means routed $balance
-global_route -start_incremental
 set delays [balance_branches -global_routing 1 $balance]
 legalize grt
 global_connect
 set moved [connect_link_supply]
-global_route -end_incremental -congestion_report_file $out/congestion_after_balance.rpt
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion_after_balance.rpt -verbose
 estimate_parasitics -global_routing
 report_branch_means balanced $balance
 puts $balance "delay_buffers $delays"
 close $balance
 
-estimate_parasitics -global_routing
 set handle [open $out/timing_before_repair.txt w]
 puts $handle "wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $handle "tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
