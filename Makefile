@@ -159,7 +159,7 @@ $(BUILD)/final/final.png: $(final_gds) flow/picture_gds.py
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the summary line counts them
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_OUT := build/ci
 .PHONY: ci ci_function ci_flow ci_early
 ci:

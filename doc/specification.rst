@@ -706,19 +706,41 @@ rows at one quarter and three quarters of the core height: three
 three ``VSS`` per row. ``build/flow/pdn/pdn.txt`` lists their positions for
 the drop analysis.
 
-Clock and drop budgets
-~~~~~~~~~~~~~~~~~~~~~~
+Clock tree
+~~~~~~~~~~
 
 The clock targets are at most 3.0 ns of insertion and 0.6 ns of skew at the
-slow corner over every clock pin, the 48 macro clock pins included. The tree
-is not built yet. Its plan: the root buffer sits in the clamp strip at
-mid-height, beside the link clock gate, and a trunk of strong buffers runs
-east along the central band. From the root at x = 155 um to the east edge at
-1706 um is 1.55 mm; on Metal5 with repeaters every 200 um we budget about
-0.9 ns for the trunk, 1.0 ns for the branches into the channels and corridor,
-and 0.6 ns for the leaf buffers and flop clock pins, which leaves 0.5 ns of
-the 3.0 ns. The macros are to be clocked about 0.25 ns ahead of the mean flop
-arrival, with one hold delay cell on each distinct macro input net.
+slow corner over every clock pin, the 48 macro clock pins included.
+``flow/cts.tcl`` builds the top of the tree by hand and lets the tree builder
+grow the branches:
+
+- The ``core_clk`` pin's net crosses the link region with no buffer to the
+  root buffer in the clamp strip. The link clock gate stands beside the root.
+- Below the gate, one buffer in the link region feeds a branch at the middle
+  of each of four slices of the region, so every cell below the gate is on
+  ``VDD_LINK`` and no core register is clocked through one.
+- Two ``sg13g2_buf_16`` carry the trunk east along the central band to the
+  corridor. There the trunk feeds the band's branch, one branch for each half
+  of the east column and two hubs, one at each end of the corridor's band
+  crossing.
+- Each hub feeds one branch for each side of the corridor in each channel of
+  its half, and the macro branch of its half. The macro branch drives one
+  leaf buffer for each pair of facing macros, in the channel in line with
+  their clock pins (eight pins a leaf).
+- The trunk, hub and spine nets route at double width and spacing. Clock
+  nets use Metal3 to Metal5.
+
+The builder balances each branch alone, so the script measures each branch's
+mean sink arrival and puts ``sg13g2_buf_2`` delay stages in front of the early
+branches until they meet the latest one; the macro branches are padded to
+0.25 ns ahead of it. This is done twice on placement parasitics after the
+tree, and once more on global-route parasitics, since routed clock wires
+move the means by up to 0.3 ns. Hold at the macro inputs is then met by the
+resizer's hold repair. ``check_clock_tree`` measures insertion, skew and
+slew on the routed layout (see Sign-off scripts below).
+
+Drop budget
+~~~~~~~~~~~
 
 The static drop limit is 2% at 1.25 times the peak workload, that is 1.6% at
 the peak (19 mV on a 1.2 V rail), on each of ``VDD_CORE``, ``VDD_LINK`` and

@@ -272,7 +272,7 @@ proc mean_arrival {branch} {
 }
 
 # Delay buffers go in front of a branch, beside it and in its domain. The resizer inserts them, so that
-# its parasitics stay consistent for the repairs that follow.
+# its parasitics stay consistent for the repairs that follow; it appends a number to the name.
 proc pad_branch {branch stages} {
     lassign [$branch getLocation] x y
     set group [$branch getGroup]
@@ -280,8 +280,8 @@ proc pad_branch {branch stages} {
         set name clock_delay_[$branch getName]_[incr ::delay_count]
         insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins [get_pins [$branch getName]/A] \
             -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
-        set delay [[ord::get_db_block] findInst $name]
-        if {$delay eq "NULL"} {
+        set delay [[[[input_of $branch] getNet] getFirstOutput] getInst]
+        if {![string match $name* [$delay getName]]} {
             error "delay buffer $name was not inserted"
         }
         [[$delay findITerm X] getNet] setSigType CLOCK

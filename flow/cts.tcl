@@ -262,6 +262,30 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
+# The builder can leave a root with more loads than the kit's fanout limit of 8 (the apb_clk root had
+# 16). Such loads are split, in order of place, under new buffers of eight loads each.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads [lsearch -all -inline -not [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : ""}}] {}]
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    if {[llength $loads] > 64} {
+        error "clock net [$net getName] has [llength $loads] loads, more than one level of splitting serves"
+    }
+    set keyed [lsort -real -index 0 [lmap pin $loads {list [um [lindex [[$pin getInst] getLocation] 0]] $pin}]]
+    for {set first 0} {$first < [llength $keyed]} {incr first 8} {
+        set group [lmap entry [lrange $keyed $first [expr {$first + 7}]] {lindex $entry 1}]
+        set names [lmap pin $group {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}]
+        lassign [centroid $group] x y
+        insert_buffer -buffer_cell $::env(CTS_BRANCH_CELL) -load_pins [get_pins $names] -location [list $x $y] \
+            -buffer_name clock_split_[$net getName] -net_name clock_split_[$net getName]_net
+    }
+    puts "split [$net getName]: [llength $loads] loads under [expr {([llength $loads] + 7) / 8}] buffers"
+}
+
 # DOMAINS OF THE NEW BUFFERS
 # Every buffer below the link clock gate joins the link domain, and those below the strip branch stay
 # in the clamp strip.

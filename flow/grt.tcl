@@ -34,6 +34,9 @@ global_route -congestion_iterations 50 -congestion_report_file $out/congestion.r
 set balance [open $out/balance.txt w]
 estimate_parasitics -global_routing
 report_branch_means routed $balance
+# The resizer legalizes each new buffer through the detailed placer, whose grid a first legalization
+# sets up; without it insert_buffer stopped on a division by zero
+legalize grt
 set delays [balance_branches -global_routing 1 $balance]
 legalize grt
 global_connect

@@ -24,6 +24,8 @@ package spfi_link_pkg;
   localparam int FAULT_ALIGN      = 10;
   localparam int FAULT_INIT       = 11;
   localparam int FAULT_FCT_SPARE  = 12;
+  localparam int FAULT_INIT_MIXED = 13;
+  localparam int FAULT_CODE_AND_K = 14;
 
   function automatic string fault_name(int kind);
     case (kind)
@@ -39,6 +41,8 @@ package spfi_link_pkg;
       FAULT_ALIGN:      return "lane alignment error";
       FAULT_INIT:       return "INIT in RUN";
       FAULT_FCT_SPARE:  return "FCT with spare bits";
+      FAULT_INIT_MIXED: return "INIT in a cycle with data";
+      FAULT_CODE_AND_K: return "code error and unknown K code in one cycle";
       default:          return "none";
     endcase
   endfunction
@@ -61,7 +65,7 @@ package spfi_link_pkg;
 
   // Damages one cycle. Returns the lanes that report a code error and the lane valid bits.
   function automatic void apply_fault(ref bit [63:0] chars, ref bit [7:0] flags, ref bit [3:0] code_error, ref bit [3:0] valid,
-                                      input int kind, input int position, input int num_vc);
+                                      input int kind, input int position, input int num_vc, input int unknown_code = -1);
     int vc = num_vc - 1;
     case (kind)
       FAULT_CODE: begin
@@ -70,7 +74,7 @@ package spfi_link_pkg;
       end
       FAULT_UNKNOWN_K: begin
         bit [7:0] unknown[5] = '{8'hBC, 8'h3C, 8'hF7, 8'hFB, 8'h00};
-        put_char(chars, flags, position, unknown[$urandom_range(4)], 1);
+        put_char(chars, flags, position, unknown_code >= 0 ? 8'(unknown_code) : unknown[$urandom_range(4)], 1);
       end
       FAULT_VCS_SPARE: begin
         put_char(chars, flags, 0, CODE_VCS, 1);
@@ -107,6 +111,14 @@ package spfi_link_pkg;
       end
       FAULT_ALIGN:
         valid[position % 4] = 0;
+      FAULT_INIT_MIXED: begin
+        put_char(chars, flags, 6, CODE_INIT, 1);
+        put_char(chars, flags, 7, 8'h00, 0);
+      end
+      FAULT_CODE_AND_K: begin
+        code_error[0] = 1;
+        put_char(chars, flags, 5, 8'hBC, 1);
+      end
       FAULT_INIT:
         handshake_cycle(chars, flags, CODE_INIT);
       default: ;
@@ -135,6 +147,8 @@ package spfi_link_pkg;
     spfi_packet recent[$];
     string errors[$];
 
+    int init_since = -1;        // cycle of the INIT that began the last restart from RUN or READY
+    int last_hold = -1;         // cycles from that INIT to the next READY
     int cycles = 0;
     int data_cycles = 0;
     int cycles_in_run = 0;
@@ -256,6 +270,7 @@ package spfi_link_pkg;
             error($sformatf("our port restarted at cycle %0d with no cause given by the bench", cycle));
           receive_cut_exact();
           transmit_restart(cycle);
+          init_since = cycle;
         end
         // Credit starts from zero whenever our port starts a handshake, from OFF too.
         zero_credit();
@@ -268,6 +283,11 @@ package spfi_link_pkg;
           error($sformatf("READY cycle %0d is not READY in slot 0 and FILL elsewhere (data %016x, K %02x)", cycle, chars, flags));
         if (state == STATE_RUN)
           error($sformatf("READY at cycle %0d while the port was running, with no INIT before it", cycle));
+        if (init_since >= 0 && cycle - init_since < INIT_HOLD - 16)
+          error($sformatf("the port sent READY %0d cycles after it restarted, inside the %0d-cycle INIT hold", cycle - init_since, INIT_HOLD));
+        if (init_since >= 0)
+          last_hold = cycle - init_since;
+        init_since = -1;
         state = STATE_READY;
         if (!rx_cut)
           rx_discard = 0;
@@ -370,20 +390,29 @@ package spfi_link_pkg;
     int armed_start = 0;
     int next_kind = 0;
     int next_position = 0;
+    int unknown_code = -1;          // K code of the next unknown K fault, or -1 for one of a few
     int pause_left = 0;
     bit lose_fct = 0;
     bit force_init = 0;
     int faults_applied = 0;
     bit omitted = 0;
 
+    // a far end that breaks the handshake rules
+    bit [71:0] script[$];           // cycles sent as they stand, ahead of the state machine
+    int deaf_cycles = 0;            // received cycles that are not acted on
+    bit vcs_every_cycle = 0;
+    bit first_run_fcts = 0;         // one FCT per VC in the first RUN cycle, up to four
+
     // statistics
     int invalid_run = 0;
     int restarts = 0;
     int packets_sent = 0;
+    int sent_per_vc[MAX_VC] = '{default: 0};
     int starved = 0;
     int data_cycles = 0;
     int fcts_sent = 0;
     int fcts_received = 0;
+    int ready_cycles = 0;           // READY cycles sent in the last handshake
     int last_data_cycle = 0;
     int longest_silence = 0;
     bit coverage[8][8] = '{default: '{default: 0}};
@@ -446,6 +475,32 @@ package spfi_link_pkg;
       next_position = char_position;
     endfunction
 
+    function void script_handshake(bit [7:0] code, int cycles);
+      bit [63:0] chars;
+      bit [7:0] flags;
+      handshake_cycle(chars, flags, code);
+      repeat (cycles)
+        script.push_back({flags, chars});
+    endfunction
+
+    // An FCT left over from an old run, which the monitor does not count as credit.
+    function void script_fct(int vc);
+      bit [63:0] chars;
+      bit [7:0] flags;
+      fill_cycle(chars, flags);
+      put_char(chars, flags, 0, CODE_FCT, 1);
+      put_char(chars, flags, 1, 8'(vc), 0);
+      script.push_back({flags, chars});
+    endfunction
+
+    function void script_fill(int cycles);
+      bit [63:0] chars;
+      bit [7:0] flags;
+      fill_cycle(chars, flags);
+      repeat (cycles)
+        script.push_back({flags, chars});
+    endfunction
+
     function void pause(int cycles);
       pause_left = cycles;
       if (cycles >= 64)
@@ -499,6 +554,11 @@ package spfi_link_pkg;
       state = STATE_RUN;
       cut_active = 0;
       vc_sent = 0;
+      if (first_run_fcts) begin
+        first_run_fcts = 0;
+        for (int v = 0; v < num_vc && v < 4; v++)
+          grant(v, 1);
+      end
     endfunction
 
     // Credit that the far end holds for our receive buffer, against the rule of the interface note.
@@ -534,6 +594,10 @@ package spfi_link_pkg;
             damaged = 1;
       end
       monitor.take(chars, flags, cycle, 0);
+      if (deaf_cycles > 0) begin
+        deaf_cycles--;
+        return;
+      end
       if (damaged) begin
         lose_fct = 0;
         faults_applied++;
@@ -552,14 +616,17 @@ package spfi_link_pkg;
           if (!cut_active && !expect_restart)
             error($sformatf("the port sent INIT at cycle %0d while both sides ran, with no cause given", cycle));
           restart("INIT received in RUN");
-        end else if (state == STATE_INIT)
+        end else if (state == STATE_INIT) begin
           state = STATE_READY;
+          ready_cycles = 0;
+        end
         return;
       end
       if (monitor.decoder.ready_seen) begin
-        if (state == STATE_INIT)
+        if (state == STATE_INIT) begin
           state = STATE_READY;
-        else if (state == STATE_READY)
+          ready_cycles = 0;
+        end else if (state == STATE_READY)
           enter_run();
         return;
       end
@@ -659,7 +726,7 @@ package spfi_link_pkg;
       vc = pick_vc();
 
       if (vc >= 0) begin
-        if (!vc_sent || vc != last_vc) begin
+        if (!vc_sent || vc != last_vc || vcs_every_cycle) begin
           if (omit_vcs) begin
             omit_vcs = 0;
             omitted = 1;
@@ -743,6 +810,7 @@ package spfi_link_pkg;
           position[vc] = 0;
           pad_sent[vc] = 0;
           packets_sent++;
+          sent_per_vc[vc]++;
           at++;
           if (!after_marker)
             break;
@@ -791,6 +859,11 @@ package spfi_link_pkg;
         pause_left--;
         return;
       end
+      if (script.size() > 0) begin
+        {flags, chars} = script.pop_front();
+        valid = 4'hF;
+        return;
+      end
       if (force_init) begin
         force_init = 0;
         if (state == STATE_RUN)
@@ -803,6 +876,7 @@ package spfi_link_pkg;
       end
       if (state == STATE_READY) begin
         handshake_cycle(chars, flags, CODE_READY);
+        ready_cycles++;
         return;
       end
       request_fcts();
@@ -819,7 +893,7 @@ package spfi_link_pkg;
         armed_start = -1;
       end
       if (kind != FAULT_NONE) begin
-        apply_fault(chars, flags, code_error, valid, kind, at, num_vc);
+        apply_fault(chars, flags, code_error, valid, kind, at, num_vc, unknown_code);
         faults_applied++;
       end
       commit(kind != FAULT_NONE || omitted);

@@ -447,6 +447,8 @@ module spfi_port_tb;
         for (int b = 0; b < 8; b++)
           if (m_axis_tkeep[b])
             sink_bytes.push_back(m_axis_tdata[8*b +: 8]);
+          else if (m_axis_tdata[8*b +: 8] != 0)
+            fail($sformatf("m_axis byte %0d beyond tkeep %02x is 0x%02x, not zero", b, m_axis_tkeep, m_axis_tdata[8*b +: 8]));
         sink_beats++;
         if (m_axis_tlast) begin
           string text;
@@ -523,8 +525,9 @@ module spfi_port_tb;
           lane_rx_valid <= valid;
           lane_rx_code_err <= code_error;
         end else begin
-          lane_rx_valid <= 0;
-          lane_rx_code_err <= 0;
+          // A cycle without valid may carry anything, code errors included.
+          lane_rx_valid <= 4'h0;
+          lane_rx_code_err <= paced ? 4'($urandom()) : 4'h0;
           lane_rx_data <= random_word();
           lane_rx_kflag <= 8'($urandom());
         end
@@ -538,12 +541,20 @@ module spfi_port_tb;
         bit [3:0] valid;
         bit [3:0] code_error;
         far.receive(taken, lane_tx_data, lane_tx_kflag, cycle);
-        far.transmit(chars, flags, valid, code_error);
-        lane_rx_data <= chars;
-        lane_rx_kflag <= flags;
-        lane_rx_valid <= valid;
-        lane_rx_code_err <= code_error;
-        lane_tx_ready <= 4'hF;
+        if (paced && cycle % 16 == 9) begin
+          lane_rx_valid <= 0;
+          lane_rx_code_err <= 0;
+        end else begin
+          far.transmit(chars, flags, valid, code_error);
+          lane_rx_data <= chars;
+          lane_rx_kflag <= flags;
+          lane_rx_valid <= valid;
+          lane_rx_code_err <= code_error;
+        end
+        if (paced && cycle % 16 == 3)
+          lane_tx_ready <= cycle % 48 == 3 ? 4'h0 : cycle % 48 == 19 ? 4'b1110 : 4'b1011;
+        else
+          lane_tx_ready <= 4'hF;
       end
       collect_model_errors();
     end

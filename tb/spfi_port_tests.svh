@@ -170,7 +170,9 @@
     wait_drained(80000, phase);
     far.one_at_a_time = 0;
 
-    both_ways_case();
+    both_ways_case(160, -1);
+    for (int v = 0; v < num_vc; v++)
+      both_ways_case(40, v);
 
     phase = "packets longer than the region";
     void'(far.send(1, 1000));
@@ -185,7 +187,9 @@
     end
     wait_drained(20000, phase);
 
-    phase = "m_axis back-pressure";
+    phase = "m_axis back-pressure, paced lanes, s_axis gaps";
+    paced = 1;
+    source_gap_percent = 30;
     ready_percent = 40;
     for (int i = 0; i < 300; i++)
       void'(far.send($urandom_range(num_vc - 1), random_length(1, 70), $urandom_range(9) == 0));
@@ -193,6 +197,8 @@
       queue_packet($urandom_range(num_vc - 1), random_length(1, 70));
     wait_drained(80000, phase);
     ready_percent = 100;
+    source_gap_percent = 0;
+    paced = 0;
 
     phase = "end of receive framing";
     wait_cycles(100);
@@ -338,10 +344,14 @@
     end
     format_checks(phase, -1);
 
-    phase = "mixed traffic";
+    phase = "mixed traffic with gaps and back-pressure";
+    source_gap_percent = 30;
+    ready_percent = 50;
     for (int i = 0; i < 200; i++)
       queue_packet($urandom_range(num_vc - 1), random_length(1, 90), $urandom_range(5) == 0);
     format_checks(phase, -1);
+    source_gap_percent = 0;
+    ready_percent = 100;
 
     phase = "counters";
     check_counters(phase);
@@ -385,7 +395,36 @@
     packet = far.send(vc, 64);
     far.arm(kind, packet.id, position);
     wait_fault(applied, what);
-    recover_and_check(vc, what, 1 << expected_bit, expected_bit == ERR_FRAMING ? 0 : 1 << ERR_FRAMING);
+    recover_and_check(vc, what, 1 << expected_bit, 0);
+  endtask
+
+  // Every K code one bit away from a valid code is a framing error, tried at each character position in turn.
+  task automatic unknown_code_sweep();
+    bit [7:0] codes[7] = '{CODE_EOP, CODE_EEP, CODE_FILL, CODE_VCS, CODE_FCT, CODE_INIT, CODE_READY};
+    bit tried[256] = '{default: 0};
+    int position = 0;
+    int count = 0;
+    foreach (codes[i])
+      tried[codes[i]] = 1;
+    foreach (codes[i])
+      for (int b = 0; b < 8; b++) begin
+        bit [7:0] code = codes[i] ^ (8'h01 << b);
+        int applied = far.faults_applied;
+        if (tried[code])
+          continue;
+        tried[code] = 1;
+        phase = $sformatf("unknown K code 0x%02x at character %0d", code, position);
+        far.unknown_code = code;
+        far.fault_next(FAULT_UNKNOWN_K, position);
+        wait_fault(applied, phase);
+        far.unknown_code = -1;
+        wait_cycles(20);
+        wait_link_run(4000);
+        restart_counts(1, 1 << ERR_FRAMING, phase);
+        position = (position + 1) % 8;
+        count++;
+      end
+    note($sformatf("%0d unknown K codes each gave one framing restart", count));
   endtask
 
   task automatic wait_far_position(int vc, int bytes);
@@ -400,13 +439,13 @@
   endtask
 
   // With the port stalled for credit inside a packet, nothing is in flight, so a restart must lose exactly that packet.
-  task automatic partly_sent_case(bit still_open);
-    int vc = still_open ? 2 : 1;
+  task automatic partly_sent_case(bit still_open, int length, int vc);
     int start;
     int aborted_before;
     int lost_before;
     int applied;
-    phase = still_open ? "restart with a partly sent packet still open on s_axis" : "restart with a partly sent packet";
+    phase = still_open ? $sformatf("restart with a partly sent packet still open on s_axis, VC %0d", vc) :
+                         $sformatf("restart with a partly sent %0d-byte packet on VC %0d", length, vc);
     far.hold[vc] = 1;
     far.force_init = 1;
     wait_cycles(20);
@@ -417,7 +456,7 @@
       for (int i = 0; i < 5; i++)
         queue_beat(random_word(), 8'hFF, 0, vc, 0);
     else begin
-      queue_packet(vc, 100);
+      queue_packet(vc, length);
       queue_packet(vc, 20);
       queue_packet(vc, 30, 1);
     end
@@ -453,6 +492,7 @@
   task automatic test_errors();
     int applied;
     int vc;
+    int partly_lengths[10] = '{64, 66, 70, 72, 79, 100, 100, 100, 100, 72};
     start_run(LANES_FAR_END);
     ready_percent = 100;
     far.power_on();
@@ -478,10 +518,13 @@
     error_case(FAULT_SECOND_END, 20, ERR_FRAMING, 1, "second end marker");
     for (int i = 0; i < 5; i++)
       error_case(FAULT_UNKNOWN_K, 16 + i, ERR_FRAMING, i % num_vc, $sformatf("unknown K code at character %0d", i));
+    unknown_code_sweep();
     error_case(FAULT_K_PARAM, 22, ERR_FRAMING, 2, "parameter byte with K flag");
     error_case(FAULT_FCT_SPARE, 23, ERR_FRAMING, 3, "FCT with spare bits");
     error_case(FAULT_ALIGN, 24, ERR_ALIGN, 1, "lane alignment error");
     error_case(FAULT_INIT, 25, ERR_INIT_RUN, 2, "INIT cycle in a packet");
+    error_case(FAULT_INIT_MIXED, 26, ERR_INIT_RUN, 3, "INIT in a cycle with data");
+    error_case(FAULT_CODE_AND_K, 27, ERR_CODE, 0, "code error and unknown K code in one cycle");
 
     phase = "lost FCT";
     for (int i = 0; i < 6; i++)
@@ -524,10 +567,16 @@
     far.pause(64);
     recover_and_check(vc, phase, 1 << ERR_TIMEOUT, 0);
 
-    partly_sent_case(0);
-    partly_sent_case(1);
+    foreach (partly_lengths[i])
+      partly_sent_case(0, partly_lengths[i], (i + 1) % num_vc);
+    partly_sent_case(1, 0, 2);
     reserved_word_case();
     link_off_credit_case();
+
+    vcs_during_init_case();
+    short_handshake_case();
+    stale_ready_fct_case();
+    first_run_fct_case();
 
     phase = "receive overflow";
     ready_percent = 0;
@@ -552,6 +601,145 @@
     end
     wait_drained(20000, phase);
     expect_err(0, 0, phase);
+  endtask
+
+  // CREDIT MODEL CASES
+  // The far end breaks the handshake as the counterexamples of the credit model did.
+
+  task automatic restart_counts(int restarts, bit [31:0] expected_err, string what);
+    expect_reg(REG_RESTARTS, 32'hFFFF, restarts, $sformatf("RESTARTS after %s", what));
+    expect_err(expected_err, 0, what);
+    clear_err();
+    reg_write(REG_RESTARTS, 0);
+  endtask
+
+  // The far end goes on sending data cycles that start with VCS for 10 cycles after our restart.
+  task automatic vcs_during_init_case();
+    int applied;
+    int data_before;
+    int restarts_before;
+    phase = "VCS from the far end during INIT";
+    wait_cycles(100);
+    clear_err();
+    reg_write(REG_RESTARTS, 0);
+    void'(far.send(1, 240));
+    wait_far_position(1, 24);
+    applied = far.faults_applied;
+    far.vcs_every_cycle = 1;
+    far.fault_next(FAULT_CODE, 4);
+    wait_fault(applied, phase);
+    far.deaf_cycles = 10;
+    data_before = far.data_cycles;
+    restarts_before = far.restarts;
+    repeat (200)
+      if (far.restarts == restarts_before)
+        @(posedge core_clk);
+    far.vcs_every_cycle = 0;
+    if (far.data_cycles - data_before < 10)
+      fail($sformatf("the far end sent only %0d data cycles with VCS after our restart, not 10", far.data_cycles - data_before));
+    wait_cycles(20);
+    wait_link_run(4000);
+    restart_counts(1, 1 << ERR_CODE, phase);
+    recover_and_check(1, phase, 0, 0);
+  endtask
+
+  // Right after our first FCTs of a run the far end sends INIT and READY with no hold of its own.
+  task automatic short_handshake_case();
+    int fcts_before;
+    int start;
+    phase = "INIT and READY from the far end without a hold";
+    wait_drained(8000, phase);
+    clear_err();
+    reg_write(REG_RESTARTS, 0);
+    fcts_before = far.fcts_received;
+    far.force_init = 1;
+    start = cycle;
+    while (far.fcts_received == fcts_before && cycle - start < 4000)
+      @(posedge core_clk);
+    if (far.fcts_received == fcts_before)
+      fail("the port sent no FCT after the restart");
+    far.expect_restart = 1;
+    far.script_handshake(CODE_INIT, 1);
+    far.script_handshake(CODE_READY, 24);
+    for (int v = 0; v < num_vc; v++)
+      queue_packet(v, 40 + v);
+    wait_cycles(40);
+    far.expect_restart = 0;
+    wait_link_run(4000);
+    note($sformatf("the port held INIT for %0d cycles", monitor.last_hold));
+    if (monitor.last_hold < INIT_HOLD - 16)
+      fail($sformatf("the port held INIT for %0d cycles, not %0d", monitor.last_hold, INIT_HOLD));
+    wait_cycles(150);
+    check_far_credit(1, phase);
+    wait_drained(8000, phase);
+    restart_counts(2, 1 << ERR_INIT_RUN, phase);
+  endtask
+
+  // A far end that entered RUN on our old READY sends READY and an FCT for VC 0 after our restart. It sees
+  // our INIT only some cycles later, so that a port without the hold would have time to spend the credit.
+  task automatic stale_ready_fct_case();
+    int applied;
+    phase = "stale READY and FCT after a restart";
+    far.hold[0] = 1;
+    far.force_init = 1;
+    wait_cycles(20);
+    wait_link_run(4000);
+    wait_cycles(100);
+    queue_packet(0, 40);
+    queue_packet(0, 64);
+    wait_cycles(200);
+    if (monitor.granted[0] != 0 || monitor.spent[0] != 0)
+      fail($sformatf("VC 0 had %0d words of credit and sent %0d before the case began", monitor.granted[0], monitor.spent[0]));
+    clear_err();
+    reg_write(REG_RESTARTS, 0);
+    applied = far.faults_applied;
+    far.fault_next(FAULT_CODE, 2);
+    wait_fault(applied, phase);
+    far.script_handshake(CODE_READY, 100);
+    far.script_fct(0);
+    far.script_fill(24);
+    far.script_handshake(CODE_INIT, 2);
+    wait_cycles(20);
+    wait_link_run(4000);
+    wait_cycles(300);
+    if (monitor.spent[0] != 0 || tx_expect.pending(0) != 2)
+      fail($sformatf("VC 0 sent %0d words on the stale FCT, and %0d of its 2 packets still wait", monitor.spent[0], tx_expect.pending(0)));
+    far.hold[0] = 0;
+    wait_drained(8000, phase);
+    restart_counts(1, 1 << ERR_CODE, phase);
+  endtask
+
+  // The far end advertises one FCT per VC in its first RUN cycle and nothing more. It restarts
+  // after our port, so that its hold ends later and its only READY cycle comes right before.
+  task automatic first_run_fct_case();
+    int funded;
+    int applied;
+    phase = "FCTs in the far end's first RUN cycle";
+    for (int v = 0; v < num_vc; v++)
+      far.hold[v] = 1;
+    far.first_run_fcts = 1;
+    applied = far.faults_applied;
+    far.fault_next(FAULT_CODE, 6);
+    wait_fault(applied, phase);
+    wait_cycles(20);
+    for (int v = 0; v < num_vc; v++) begin
+      queue_packet(v, 64);
+      queue_packet(v, 30);
+    end
+    wait_link_run(4000);
+    wait_cycles(400);
+    for (int v = 0; v < num_vc; v++) begin
+      funded = v < 4 ? FCT_WORDS : 0;
+      if (monitor.granted[v] != funded || monitor.spent[v] != funded)
+        fail($sformatf("VC %0d sent %0d words against %0d advertised in the far end's first RUN cycle, not %0d",
+                       v, monitor.spent[v], monitor.granted[v], funded));
+    end
+    if (far.ready_cycles != 1)
+      fail($sformatf("the far end sent %0d READY cycles before its first RUN cycle, not 1", far.ready_cycles));
+    for (int v = 0; v < num_vc; v++)
+      far.hold[v] = 0;
+    wait_drained(10000, phase);
+    restart_counts(1, 1 << ERR_CODE, phase);
   endtask
 
   // RESETS
@@ -661,9 +849,13 @@
         apb_access(0, REG_ID, 0, value, slave_error, waits, aborted);
         if (aborted || !slave_error || value != 0)
           fail($sformatf("an APB read during the core reset gave apb_pslverr %0d and 0x%08x", slave_error, value));
+        if (waits < 2)
+          fail($sformatf("an APB read during the core reset took %0d wait states, not at least 2", waits));
         apb_access(1, REG_CTRL, 32'h1, value, slave_error, waits, aborted);
         if (aborted || !slave_error)
           fail($sformatf("an APB write during the core reset gave apb_pslverr %0d", slave_error));
+        if (waits < 2)
+          fail($sformatf("an APB write during the core reset took %0d wait states, not at least 2", waits));
       end
     join
     first_access(phase, 0);
@@ -731,6 +923,8 @@
       join
       if (aborted)
         fail("the transfer did not complete");
+      else if (waits < 2)
+        fail($sformatf("the transfer took %0d wait states, not at least 2", waits));
       else if (asserted < completed && completed - asserted > 3 * apb_period && !slave_error)
         fail($sformatf("a transfer in flight %0.1f ns after the core reset was asserted completed without apb_pslverr", completed - asserted));
       else if (!slave_error && !write && value[31:16] != 16'h5346)
@@ -814,6 +1008,8 @@
     expect_reg(REG_STATUS, 32'hFF, 32'h9B, "STATUS with the link on (sequencer ON)");
 
     phase = "link off in traffic";
+    ready_percent = 70;
+    source_gap_percent = 10;
     traffic_burst(300);
     wait_delivered(60, 5000);
     reg_write(REG_CTRL, 32'h0);
@@ -846,6 +1042,8 @@
     end
 
     phase = "power good drops while on";
+    ready_percent = 100;
+    source_gap_percent = 0;
     power_rise_delay = 40;
     traffic_burst(300);
     wait_delivered(60, 5000);
@@ -881,11 +1079,47 @@
     traffic_burst(60);
     wait_drained(20000, phase);
 
+    // Power good falls in the link reset, in the wait after it, and just after the clamps open.
+    for (int delay = 14; delay <= 24; delay++) begin
+      int risen;
+      int dropped;
+      bit opened;
+      phase = $sformatf("power good falls %0d cycles into the power-up", delay);
+      link_off();
+      power_rise_delay = 30;
+      reg_write(REG_CTRL, 32'h1);
+      start = cycle;
+      while (!power_state && cycle - start < 2000)
+        @(posedge core_clk);
+      risen = cycle;
+      wait_cycles(delay);
+      power_force_low = 1;
+      dropped = cycle;
+      opened = iso_fall_cycle > risen;
+      wait_cycles(40);
+      if (!link_iso)
+        fail("the clamps are open 40 cycles after power good fell");
+      // Power good is seen through two synchronizer stages, so the clamps may still open a few cycles after it fell.
+      if (!opened && iso_fall_cycle > dropped + 5)
+        fail($sformatf("the clamps opened %0d cycles after power good fell in the power-up", iso_fall_cycle - dropped));
+      if (request_fall_cycle < dropped || request_fall_cycle - dropped > 20 || !link_pwr_req)
+        fail("link_pwr_req did not fall and rise again after power good fell");
+      power_force_low = 0;
+      wait_signal(0, 0, 1000, "link_iso falling after power good returned");
+      wait_cycles(2);
+      check_power_up(phase);
+    end
+    wait_link_run(4000);
+    traffic_burst(60);
+    wait_drained(20000, "traffic after the power good drops");
+
     phase = "LINK_ON 1 then 0 in the power-up";
     link_off();
     power_rise_delay = 200;
     reg_write(REG_CTRL, 32'h1);
+    wait_signal(1, 1, 100, "link_pwr_req rising after LINK_ON 1");
     reg_write(REG_CTRL, 32'h0);
+    wait_signal(1, 0, 8, "link_pwr_req falling at once after LINK_ON 0 in the power-up");
     wait_cycles(1500);
     expect_reg(REG_STATUS, 32'h0F, 32'h04, "STATUS after LINK_ON 1 then 0");
     if (!link_iso || link_pwr_req)
@@ -909,11 +1143,16 @@
   int tready_high = 0;
   int tvalid_high = 0;
   int request_high = 0;
+  int tready_rise_cycle = -1000;
+  bit tready_seen = 0;
 
   always @(posedge core_clk) begin
     tready_high += s_axis_tready;
     tvalid_high += m_axis_tvalid;
     request_high += link_pwr_req;
+    if (s_axis_tready && !tready_seen)
+      tready_rise_cycle = cycle;
+    tready_seen = s_axis_tready;
   end
 
   task automatic run_mbist(string what, bit link_on_during, bit offer);
@@ -926,15 +1165,13 @@
     int tvalid_start;
     int request_start;
     phase = what;
-    reg_write(REG_CTRL, 32'h2);
+    reg_write(REG_CTRL, link_on_during ? 32'h3 : 32'h2);
     started = cycle;
     tready_start = tready_high;
     tvalid_start = tvalid_high;
     request_start = request_high;
     if (offer)
       queue_packet(0, 40);
-    if (link_on_during)
-      reg_write(REG_CTRL, 32'h1);
     forever begin
       int tready_now = tready_high;
       int tvalid_now = tvalid_high;
@@ -959,6 +1196,9 @@
       end else if (status[11]) begin
         fail("MBIST was refused from a quiet port");
         break;
+      end else if (seen_busy) begin
+        fail($sformatf("STATUS reads 0x%08x after the start, neither busy nor done", status));
+        break;
       end
       if (cycle - started > 10000) begin
         fail($sformatf("MBIST not done after 10000 cycles (STATUS 0x%08x)", status));
@@ -976,6 +1216,106 @@
     end
     expect_reg(REG_MBIST_FAIL, 32'hFFF, 0, "MBIST_FAIL");
     expect_reg(REG_CTRL, 32'h2, 32'h0, "MBIST_START reads 0");
+
+    // The test ends when it lets s_axis go, and LINK_ON may act only from then on.
+    if (link_on_during) begin
+      wait_signal(1, 1, 200, "link_pwr_req rising after MBIST");
+      if (request_rise_cycle < tready_rise_cycle)
+        fail($sformatf("link_pwr_req rose %0d cycles before MBIST released s_axis_tready", tready_rise_cycle - request_rise_cycle));
+    end
+  endtask
+
+  // A beat offered in each cycle around the start is either kept and sent, or waits for the end of the test.
+  task automatic start_sweep();
+    bit [31:0] status;
+    int refused = 0;
+    int ran = 0;
+    int start;
+    for (int delay = 0; delay < 24; delay++) begin
+      phase = $sformatf("s_axis beat %0d cycles into the MBIST_START write", delay);
+      fork
+        reg_write(REG_CTRL, 32'h2);
+        begin
+          wait_cycles(delay);
+          queue_packet(delay % num_vc, 8);
+        end
+      join
+      start = cycle;
+      forever begin
+        reg_read(REG_STATUS, status);
+        if (!status[8] && (status[9] || status[11]))
+          break;
+        if (cycle - start > 3000) begin
+          fail($sformatf("MBIST neither done nor refused (STATUS 0x%08x)", status));
+          break;
+        end
+      end
+      if (status[9] && !status[10])
+        fail($sformatf("MBIST ended with STATUS 0x%08x, not pass", status));
+      if (status[11])
+        refused++;
+      else
+        ran++;
+      link_on();
+      wait_drained(10000, phase);
+      link_off();
+    end
+    note($sformatf("MBIST ran %0d times and was refused %0d times", ran, refused));
+  endtask
+
+  // One STATUS read a given number of APB cycles after a start. The clocks line up again every 3 APB
+  // cycles (60 ns), so the write begins at one of three phases of apb_clk against core_clk.
+  task automatic read_near_end(int phase_class, int edges, output bit [31:0] status);
+    bit [31:0] value;
+    int start;
+    while (apb_edges % 3 != phase_class)
+      @(posedge apb_clk);
+    reg_write(REG_CTRL, 32'h2);
+    repeat (edges) @(posedge apb_clk);
+    reg_read(REG_STATUS, status);
+    if (status[11] || status[8] == status[9])
+      fail($sformatf("STATUS reads 0x%08x %0d APB cycles after the start, not busy or done alone", status, edges));
+    start = cycle;
+    value = status;
+    while (!value[9] && cycle - start < 3000)
+      reg_read(REG_STATUS, value);
+  endtask
+
+  // Reads close in on the end of the test from each phase, so that the last busy read of some phase
+  // falls in the cycle before done is set. Busy must stay high until done is set.
+  task automatic status_at_end();
+    bit [31:0] status;
+    int begun;
+    int busy_edges = 0;
+    int done_edges = 0;
+    phase = "STATUS in the last cycles of MBIST";
+    reg_write(REG_CTRL, 32'h2);
+    begun = apb_edges;
+    forever begin
+      int asked = apb_edges - begun;
+      reg_read(REG_STATUS, status);
+      if (!status[8]) begin
+        done_edges = asked;
+        break;
+      end
+      busy_edges = asked;
+      if (asked > 3000) begin
+        fail("MBIST still busy after 3000 APB cycles");
+        break;
+      end
+    end
+    for (int phase_class = 0; phase_class < 3; phase_class++) begin
+      int low = busy_edges;
+      int high = done_edges;
+      while (high - low > 1) begin
+        int middle = (low + high) / 2;
+        read_near_end(phase_class, middle, status);
+        if (status[8])
+          low = middle;
+        else
+          high = middle;
+      end
+    end
   endtask
 
   task automatic refused_mbist(string what);
@@ -1025,6 +1365,9 @@
     wait_drained(10000, phase);
     link_off();
     run_mbist("MBIST after the open packet", 0, 0);
+
+    start_sweep();
+    status_at_end();
 
     phase = "MBIST with data in the receive buffer";
     link_on();
@@ -1115,7 +1458,15 @@
     foreach (unmapped[i])
       apb_access(1, unmapped[i], 32'hFFFF_FFFF, slave_value, slave_error, waits, aborted);
     compare_registers(addresses, values, "after writes to unmapped addresses");
-    for (int i = 2; i < addresses.size(); i++) begin
+    reg_write(REG_CTRL, values[0]);
+    reg_write(REG_ERR, 32'h0);
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_MBIST_FAIL, 32'hFFFF_FFFF);
+    compare_registers(addresses, values, "after writes to CTRL, ERR and the read-only registers");
+
+    // Counters first and RESTARTS last, so that every clear meets nonzero neighbours.
+    for (int i = addresses.size() - 1; i >= 2; i--) begin
       if (addresses[i] == REG_MBIST_FAIL)
         continue;
       reg_write(addresses[i], 32'h1);
@@ -1377,36 +1728,46 @@
         end
   endtask
 
-  task automatic both_ways_case();
+  // A VC starves when the far end holds packets for it but less than a word of credit per byte it needs next.
+  // With only_vc at -1 the packets go round robin over all VCs, else all on that VC. The port's packets then
+  // carry no VCS, so they are 2 bytes longer to leave no free slot either.
+  task automatic both_ways_case(int packets, int only_vc);
     int start;
-    int longest_gap;
-    int last_far_packets;
-    int last_change;
-    phase = "60-, 62- and 63-byte packets both ways";
-    far.max_fcts = 2;
-    for (int i = 0; i < 160; i++) begin
+    int longest;
+    int starved_vc;
+    int streak[MAX_VC];
+    int ahead;
+    phase = only_vc < 0 ? "60-, 62- and 63-byte packets both ways" : $sformatf("60-, 62- and 63-byte packets both ways on VC %0d", only_vc);
+    for (int i = 0; i < packets; i++) begin
       int lengths[3] = '{60, 62, 63};
-      void'(far.send(i % num_vc, lengths[i % 3]));
-      queue_packet(i % num_vc, 60 + i % 2);
+      int vc = only_vc < 0 ? i % num_vc : only_vc;
+      void'(far.send(vc, lengths[i % 3]));
+      queue_packet(vc, (only_vc < 0 ? 60 : 62) + i % 2);
     end
     start = cycle;
-    longest_gap = 0;
-    last_far_packets = far.packets_sent;
-    last_change = cycle;
+    longest = 0;
+    starved_vc = 0;
+    ahead = monitor.decoder.fcts_ahead_of_data;
+    for (int v = 0; v < MAX_VC; v++)
+      streak[v] = 0;
     while (!(far.idle() && beat_queue.size() == 0) && cycle - start < 20000) begin
       @(posedge core_clk);
-      if (far.packets_sent != last_far_packets) begin
-        last_far_packets = far.packets_sent;
-        last_change = cycle;
+      for (int v = 0; v < num_vc; v++) begin
+        streak[v] = far.queue[v].size() > 0 && far.credit[v] <= 0 && beat_queue.size() > 0 ? streak[v] + 1 : 0;
+        if (streak[v] > longest) begin
+          longest = streak[v];
+          starved_vc = v;
+        end
       end
-      if (cycle - last_change > longest_gap && beat_queue.size() > 0)
-        longest_gap = cycle - last_change;
     end
-    note($sformatf("the far end waited at most %0d cycles between packets while the port sent", longest_gap));
-    if (longest_gap > 150)
-      fail($sformatf("the far end sent nothing for %0d cycles while the port streamed packets", longest_gap));
+    ahead = monitor.decoder.fcts_ahead_of_data - ahead;
+    note($sformatf("while the port streamed, the far end waited at most %0d cycles for credit (VC %0d), and %0d FCTs came ahead of data",
+                   longest, starved_vc, ahead));
+    if (ahead == 0)
+      fail("the port placed no FCT ahead of data while its packets left no free slot");
+    if (longest > 100)
+      fail($sformatf("VC %0d of the far end waited %0d cycles for credit while the port streamed packets", starved_vc, longest));
     wait_drained(20000, phase);
-    far.max_fcts = 4;
   endtask
 
   task automatic reserved_word_case();

@@ -467,6 +467,7 @@ package spfi_ref_pkg;
     int word_starts[MAX_VC] = '{default: 0};
     spfi_packet done[$];
     int data_vc = 0;
+    int fcts_ahead_of_data = 0;   // running count of FCTs placed before the data of their cycle
 
     function new(int vc_count);
       num_vc = vc_count;
@@ -588,6 +589,7 @@ package spfi_ref_pkg;
         if (kind[i] == 3 && first < 0 && narrow == "")
           narrow = "VCS in a cycle without data";
       end
+      fcts_ahead_of_data += fcts_before;
       if (fcts_before > 1 && narrow == "")
         narrow = "two FCTs ahead of the data";
       if (fcts > 2 && narrow == "")
