@@ -177,7 +177,8 @@ rows marked "not yet built" have no check yet.
        INIT, so every restart caused a second one.
      - medium
      - VCS received in INIT and READY is dropped like data.
-     - credit model (fault variant fails, corrected model passes)
+     - credit model (fault variant fails, corrected model passes); ``errors``
+       (VCS-led data cycles during INIT give exactly one restart)
    * - M2
      - Descriptors and FCTs issued against the old run are still queued when
        the link runs again, and a far end's late READY and FCTs carry a side
@@ -185,13 +186,15 @@ rows marked "not yet built" have no check yet.
      - high
      - INIT is held for 1,024 cycles after a restart; queued descriptors are
        dropped in INIT and READY.
-     - credit model; bench case not yet written (listed in the pending list)
+     - credit model; ``errors`` (INIT then READY with no hold, and stale READY
+       and FCT after our restart: no credit counted until new FCTs arrive)
    * - M3
      - An FCT in the far end's first RUN cycle reaches the core before
        ``link_run`` and is lost.
      - medium
      - ``fct_rx_*`` are registered at R3 in step with ``link_run``.
-     - credit model
+     - credit model; ``errors`` (FCTs in the far end's first RUN cycle count
+       exactly)
    * - M4
      - After an error end marker fills the reserved word, ``R - 1 - stored``
        wraps in unsigned arithmetic and requests an FCT the buffer cannot
