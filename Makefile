@@ -25,13 +25,14 @@ place_db := $(BUILD)/place/$(DESIGN).place.odb
 cts_db := $(BUILD)/cts/$(DESIGN).cts.odb
 grt_db := $(BUILD)/grt/$(DESIGN).grt.odb
 route_db := $(BUILD)/route/$(DESIGN).route.odb
+eco_db := $(BUILD)/eco/$(DESIGN).eco.odb
 final_db := $(BUILD)/final/$(DESIGN).final.odb
 final_gds := $(BUILD)/final/$(DESIGN).gds
 sdc_files := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn place cts grt route final gds check_floorplan clean_flow FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco final gds check_floorplan clean_flow FORCE
 
 synth: $(synth_netlist)
 floorplan: $(floorplan_db)
@@ -41,6 +42,7 @@ place: $(place_db)
 cts: $(cts_db)
 grt: $(grt_db)
 route: $(route_db)
+eco: $(eco_db)
 final: $(final_db)
 gds: $(final_gds)
 
@@ -62,7 +64,8 @@ $(eval $(call settings_rule,pdn,PDN,$(KIT_SETTINGS) FLOORPLAN_LINK_INSTANCE))
 $(eval $(call settings_rule,place,PLACE,$(KIT_SETTINGS) ROUTE_MIN_LAYER ROUTE_MAX_LAYER FLOORPLAN_LINK_INSTANCE FLOORPLAN_CLAMP_INSTANCE SCAN_CHAINS_CORE SCAN_CHAINS_LINK SCAN_CHAIN_APB FUNC_SDC))
 $(eval $(call settings_rule,grt,GRT,$(KIT_SETTINGS) FAST_LIBS ROUTE_MIN_LAYER ROUTE_MAX_LAYER PLACE_DONT_USE PLACE_MAX_DISPLACEMENT CTS_CLOCK_LAYERS CTS_HOLD_MARGIN FUNC_SDC))
 $(eval $(call settings_rule,route,ROUTE,$(KIT_SETTINGS) FAST_LIBS FUNC_SDC ROUTE_MIN_LAYER ROUTE_MAX_LAYER CTS_CLOCK_LAYERS))
-$(eval $(call settings_rule,final,FINAL,$(KIT_SETTINGS) FAST_LIBS))
+$(eval $(call settings_rule,eco,ECO,$(KIT_SETTINGS) FAST_LIBS FUNC_SDC ROUTE_MIN_LAYER ROUTE_MAX_LAYER CTS_CLOCK_LAYERS PLACE_DONT_USE ROUTE_SEED))
+$(eval $(call settings_rule,final,FINAL,$(KIT_SETTINGS) FAST_LIBS FINAL_FROM))
 $(eval $(call settings_rule,cts,CTS,$(KIT_SETTINGS) FAST_LIBS ROUTE_MIN_LAYER ROUTE_MAX_LAYER PLACE_DONT_USE PLACE_MAX_DISPLACEMENT FLOORPLAN_MACRO_FLAG FLOORPLAN_CHANNEL FUNC_SDC))
 
 # Each stage logs to its folder and keeps its wall time in runtime.txt
@@ -107,7 +110,13 @@ $(BUILD)/final/fill.json: $(PLATFORM_DIR)/fill.json
 	$(PYTHON_EXE) -c "import json, sys; rules = json.load(open(sys.argv[1])); del rules['layers']['TopMetal2']; \
 	    json.dump(rules, open(sys.argv[2], 'w'), indent=1)" $< $@
 
-$(final_db): $(route_db) $(BUILD)/final/fill.json flow/final.tcl flow/common.tcl $(BUILD)/final/settings.txt
+$(eco_db): $(route_db) flow/eco.tcl flow/extract.tcl flow/common.tcl $(sdc_files) $(BUILD)/eco/settings.txt
+	@mkdir -p $(BUILD)/eco
+	EXTRACT_STAGE=route STAGE_DIR=$(abspath $(BUILD)/eco) $(OPENROAD) flow/extract.tcl > $(BUILD)/eco/extract.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/eco/extract.log; exit 1; }
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+
+$(final_db): $(BUILD)/$(FINAL_FROM)/$(DESIGN).$(FINAL_FROM).odb $(BUILD)/final/fill.json flow/final.tcl flow/common.tcl $(BUILD)/final/settings.txt
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
 
 # The layout is streamed from the DEF with the kit's cell and macro GDS merged in. KLayout finds the
@@ -116,7 +125,7 @@ $(final_gds): $(final_db)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	    --output $(BUILD)/final/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	    --reference-dir $(abspath $(BUILD)/final) --map-files $(PLATFORM_DIR)/sg13g2.map
-	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final/$(DESIGN).final.def \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final/$(DESIGN).final.def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(MACRO_GDS)" -rd seal_file="" \
 	    -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/final/gds.log 2>&1 || { tail -n 20 $(BUILD)/final/gds.log; rm -f $@; exit 1; }
@@ -149,6 +158,21 @@ $(BUILD)/place/place.png: $(place_db) flow/picture_boxes.tcl flow/picture.py
 	PICTURE_DB=$(abspath $(place_db)) PICTURE_BOXES=$(abspath $(BUILD)/place/boxes.txt) \
 	    $(OPENROAD) flow/picture_boxes.tcl > $(BUILD)/place/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/place/boxes.txt $@
+
+# The supply taps that the grid stage places, as the drop analysis's feed points. The file is
+# committed, so that the sign-off configuration reads without a build.
+SOURCES_TOML := signoff/$(DESIGN).sources.toml
+.PHONY: power_sources
+power_sources: $(pdn_db)
+	@{ echo "# Written by 'make power_sources' from the taps of the grid stage (build/flow/pdn/pdn.txt)."; \
+	   echo "[power]"; \
+	   for net in VDD_CORE VDD_LINK VSS; do \
+	       awk -v net=$$net 'BEGIN { printf "sources.%s = [", net; n = 0 } \
+	           $$1 == "tap" && $$2 == net { printf "%s[\"%s\", %s, %s]", (n++ ? ", " : ""), $$3, $$4, $$5 } \
+	           END { print "]"; if (n == 0) exit 1 }' $(BUILD)/pdn/pdn.txt || exit 1; \
+	   done; } > $(SOURCES_TOML).new
+	@mv $(SOURCES_TOML).new $(SOURCES_TOML)
+	@cat $(SOURCES_TOML)
 
 # The routed layout from its GDS
 .PHONY: picture_final

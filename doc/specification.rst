@@ -749,6 +749,67 @@ the analysis adds, per macro type, the full read and write power at 133 MHz
 less the lowest simulated power of an instance of that type. The drop has
 not been analysed yet.
 
+Sign-off scripts
+----------------
+
+``signoff`` is the project's sign-off. The scripts below cover the targets
+that it does not measure. ``make signoff`` rebuilds the layout, runs the
+command and then each script, and fails where one fails. Every script ends
+on a ``PASS`` or ``FAIL`` line, fails when it cannot run, and has a target
+with the ``_fails`` suffix that runs it on a planted fault and passes only
+if the script fails there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Planted fault
+   * - ``check_scan_shift``
+     - Icarus on the final netlist in shift mode: a numbered marker and a
+       0011 pattern appear at each ``scan_out`` after exactly the chain's
+       length in the scan description, for all eight chains
+     - one chain flop skipped
+   * - ``check_mbist``
+     - Icarus on the final netlist: MBIST started over APB passes on all 12
+       macros within 500 to 3,000 cycles
+     - a macro's BIST data bit tied low
+   * - ``check_isolation``
+     - Icarus on the final netlist: with the clamps on, every output of every
+       ``VDD_LINK`` cell is forced unknown while core traffic and register
+       accesses run; no core flop, macro output or output port other than
+       ``lane_tx_*`` is ever unknown, and the link comes back after power-up
+     - one clamp bypassed
+   * - ``check_x_after_reset``
+     - Icarus, final netlist and RTL: from unknown flops, both resets held for
+       the minimum length; every control output is known during reset and
+       for 200 cycles after it
+     - the reset of ``u_pwrctl.pwr_req`` removed
+   * - ``check_rx_latency``
+     - Icarus, final netlist and RTL: a word is written to a receive macro at
+       most 5 cycles after its last character was at the lane pins
+     - one extra lane register stage
+   * - ``check_clock_tree``
+     - each mode at the slow and fast corners, extracted wires: insertion at
+       most 3.0 ns and skew at most 0.6 ns over every clock pin (macros
+       included) for ``core_clk`` at the slow corner, and slew at every pin of
+       the tree at most ``clock_max_slew`` (0.40 ns) at every corner
+     - the trunk's centre buffer made the weakest buffer
+   * - ``check_link_clocking``
+     - no core register, gate or macro is clocked through a ``VDD_LINK`` cell,
+       and every link register is clocked through the link clock gate
+     - a core flop moved onto a link clock net
+   * - ``check_topmetal2``
+     - no shape on TopMetal2 in the GDS, and the kit's TM2.bR spacing measured
+     - two wide TopMetal2 lines 3 um apart
+   * - ``check_utilization``
+     - cells and macros over the core area
+     - a core cut by a tenth
+   * - ``check_link_diodes``
+     - no antenna diode on ``VDD_LINK`` sits on a net driven from the core
+       unless that net is held low while the link is off
+     - a diode on ``core_clk`` in the link region
+
 Models
 ------
 

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 
-load_stage route both
+load_stage $::env(FINAL_FROM) both
 set block [ord::get_db_block]
 
 # FILL CELLS
@@ -37,4 +37,4 @@ close $handle
 write_db $out/$design.final.odb
 write_def $out/$design.final.def
 write_verilog -remove_cells [list {*}$::env(FINAL_FILL_CELLS)] $out/$design.final.v
-file copy -force $build/route/$design.scandef $out/$design.scandef
+file copy -force $build/$::env(FINAL_FROM)/$design.scandef $out/$design.scandef

@@ -8,6 +8,8 @@ export CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export MACRO_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 export MACRO_LEFS = $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lef/$(m).lef)
 export MACRO_GDS = $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/gds/$(m).gds)
+# Cells that the SRAM LEFs name but whose layout lies inside the macros' own GDS
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 export SLOW_CORNER = slow_1p08V_125C
 export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
@@ -122,5 +124,14 @@ export ROUTE_THREADS = 8
 export ROUTE_SEED = 42
 export ROUTE_ANTENNA_ROUNDS = 3
 
+# ECO
+# A round of repair on the routed, extracted database, with only new and resized cells moving
+# Sign-off extracts the slow corner at maximum RC, about 11% above the nominal rules that the ECO reads,
+# which cost the long nets up to 0.8 ns on r06, so setup is repaired with margin
+export ECO_SETUP_MARGIN = 0.3
+export ECO_HOLD_MARGIN = 0.03
+
 # FINISHING
+# The stage whose database is filled and streamed: route, or eco once a round of repair is wanted
+export FINAL_FROM = eco
 export FINAL_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

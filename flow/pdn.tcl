@@ -97,12 +97,42 @@ foreach swire [$vss getSWires] {
         }
     }
 }
-set bridge [odb::dbSWire_create $vss ROUTED]
+# A bridge that would touch a Metal5 shape of another net, within the layer's spacing, is left out:
+# near the bottom of the core the two grids' straps are not in step, and a bridge there shorted VSS
+# to a VDD_LINK strap.
+set others {}
+foreach name {VDD_CORE VDD_LINK} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5"} {
+                lappend others [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
 set metal5 [[ord::get_db_tech] findLayer Metal5]
+set gap [$metal5 getSpacing]
+proc clear_of {x0 y0 x1 y1} {
+    upvar others others gap gap
+    foreach other $others {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$x0 < $ox1 + $gap && $ox0 < $x1 + $gap && $y0 < $oy1 + $gap && $oy0 < $y1 + $gap} {
+            return 0
+        }
+    }
+    return 1
+}
+set bridge [odb::dbSWire_create $vss ROUTED]
 set bridges 0
+set skipped 0
 dict for {y x0} $left {
     if {[dict exists $right $y]} {
-        odb::dbSBox_create $bridge $metal5 [expr {$x0 - [dbu 1.0]}] $y [expr {[dict get $right $y] + [dbu 1.0]}] [expr {$y + [dbu $m5_width]}] STRIPE
+        set box [list [expr {$x0 - [dbu 1.0]}] $y [expr {[dict get $right $y] + [dbu 1.0]}] [expr {$y + [dbu $m5_width]}]]
+        if {![clear_of {*}$box]} {
+            incr skipped
+            continue
+        }
+        odb::dbSBox_create $bridge $metal5 {*}$box STRIPE
         incr bridges
     }
 }
@@ -114,7 +144,7 @@ if {$bridges == 0} {
 # Cells are not placed yet, so only the grid shapes are held together here
 set handle [open $out/pdn.txt w]
 puts $handle "link_supply_moved $moved"
-puts $handle "vss_bridges $bridges"
+puts $handle "vss_bridges $bridges skipped $skipped"
 foreach name {VDD_CORE VDD_LINK VSS} {
     set failed [catch {check_power_grid -net $name -floorplanning -dont_require_terminals -error_file $out/$name.rpt} message]
     puts $handle "$name [expr {$failed ? "FAIL $message" : "connected"}]"

@@ -1,4 +1,4 @@
-include = "signoff/spfi_port.limits.toml"
+include = ["signoff/spfi_port.limits.toml", "signoff/spfi_port.sources.toml"]
 design = "design.json"
 
 [files]
@@ -73,7 +73,7 @@ output_ns = [0.0, 10.0]
 
 # POWER
 # The supply taps on TopMetal1, in the rows at one quarter and three quarters of the height, are the
-# feed points; the grid stage writes their places.
+# feed points, in the included sources file that the grid stage's tap list gives.
 [power]
 mode = "func"
 # Each macro's power at one read and one write every cycle (make macro_power, typical Liberty, data at
@@ -81,9 +81,17 @@ mode = "func"
 # until the lowest simulated power per type is taken off, as the specification's drop budget says.
 macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 8.11
 macro_mw.RM_IHPSG13_2P_256x16_c2_bm_bist = 4.41
-sources.VDD_CORE = [["TopMetal1", 396.28, 515.09], ["TopMetal1", 943.48, 515.09], ["TopMetal1", 1445.08, 515.09], ["TopMetal1", 396.28, 1545.26], ["TopMetal1", 943.48, 1545.26], ["TopMetal1", 1445.08, 1545.26]]
-sources.VDD_LINK = [["TopMetal1", 33.88, 515.09], ["TopMetal1", 125.08, 515.09], ["TopMetal1", 33.88, 1545.26], ["TopMetal1", 125.08, 1545.26]]
-sources.VSS = [["TopMetal1", 102.28, 515.09], ["TopMetal1", 510.28, 515.09], ["TopMetal1", 1331.08, 515.09], ["TopMetal1", 102.28, 1545.26], ["TopMetal1", 510.28, 1545.26], ["TopMetal1", 1331.08, 1545.26]]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field lies above bit 10 (ERR is the widest, bits 10:0)"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdest[2]"]
+reason = "with NUM_VC = 4 every VC number is below 4, so the top TDEST bit is always 0"
 
 # CROSSINGS
 [[crossing]]

@@ -62,9 +62,19 @@ puts [format "%d standard cells %.0f um2, %d macros %.0f um2, left out: %s" $cel
 puts [join [lmap kind {clock delay diodes other} {
     format "%s %.0f um2" $kind [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0.0}]
 }] ", "]
-set figure [format "%.2f%% (target %.0f%%, window %.0f%% to %.0f%%)" [expr {100 * $utilization}] [expr {100 * $target}] \
-    [expr {100 * ($target - $tolerance)}] [expr {100 * ($target + $tolerance)}]]
-if {$macros != 12 || abs($utilization - $target) > $tolerance} {
+# The core was sized for 52% counted after placement with scan flops. The clock tree, hold delay cells
+# and antenna diodes come later, so they are left out of the judged figure and shown beside it.
+set later 0.0
+foreach kind {clock delay diodes} {
+    if {[dict exists $kinds $kind]} {
+        set later [expr {$later + [dict get $kinds $kind]}]
+    }
+}
+set placed [expr {($cell_area - $later + $macro_area) / $core_area}]
+set figure [format "%.2f%% without the tree, delay cells and diodes (target %.0f%%, window %.0f%% to %.0f%%), %.2f%% with them" \
+    [expr {100 * $placed}] [expr {100 * $target}] [expr {100 * ($target - $tolerance)}] [expr {100 * ($target + $tolerance)}] \
+    [expr {100 * $utilization}]]
+if {$macros != 12 || abs($placed - $target) > $tolerance} {
     puts "FAIL utilization $figure, $macros macros"
     exit 1
 }

@@ -1,0 +1,89 @@
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage route both
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) -clock $::env(CTS_CLOCK_LAYERS)
+set_dont_use $::env(PLACE_DONT_USE)
+set_thread_count $::env(ROUTE_THREADS)
+
+# PARASITICS
+# The routed wires, extracted in a session of their own, are read at both corners; the resizer
+# estimates only the nets that it adds
+read_spef -corner slow $out/$design.route.spef
+read_spef -corner fast $out/$design.route.spef
+proc summary {label} {
+    upvar #0 out out
+    set handle [open $out/timing_$label.txt w]
+    puts $handle "wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+    puts $handle "tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+    puts $handle "hold_wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+    puts $handle "hold_tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
+    close $handle
+}
+summary before
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $out/worst_paths_before.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $out/worst_hold_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before.rpt
+
+# REPAIR
+# Only new and resized cells may move, so every placed cell is locked around the legalization
+set before [cell_names]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+adopt_new_cells $before
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+legalize eco
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+set moved [connect_link_supply]
+
+# The wires of every net whose pins changed or moved are taken up, and the router lays them again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+detailed_route -output_drc $out/drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
+check_antennas -report_file $out/antennas.rpt
+
+# REPORTS
+set handle [open $out/eco.txt w]
+puts $handle "cells_added [expr {[llength [$block getInsts]] - [dict size $masters]}]"
+puts $handle "nets_rerouted [dict size $touched]"
+puts $handle "link_supply_moved $moved"
+close $handle
+write_db $out/$design.eco.odb
+file copy -force $build/route/$design.scandef $out/$design.scandef

@@ -8,71 +8,73 @@ the lanes against credit from the far end. It is one flat level of about
 30,000 cells with 12 two-port SRAM macros, and its lane-side logic sits on
 `VDD_LINK`, a supply that the board switches off for cold sparing.
 
-![Placed layout, run r04](runs/img/r04_place.png)
+![Routed layout, run r06](runs/img/r06_final.png)
 
-The picture is the placed design of run r04: link region (green) on the
-west, clamp strip beside it, the twelve macros in facing rows with the
-channels and corridor between them, core cells in blue.
+The picture is the routed and filled layout of run r06: the link region on
+the west, the clamp strip beside it, the twelve macros in facing rows with
+the channels, the corridor and the central band between them, and the
+Metal5 and TopMetal1 grid over everything.
 
-**Not signed off.** The design is placed but has no clock tree or routing
-yet, so most sign-off checks have not run. The open items stand in
-`signoff/pending`.
+**Not signed off.** The layout is routed and filled and the whole sign-off
+has run on it (r06), but setup, hold, slew and capacitance still miss after
+routing, the run found one supply short, and one gate-level start state
+fails. Each open item stands in `signoff/pending` with its figure. The
+design is one flat level, so the sign-off's flat timing across a hierarchy
+does not apply to it.
 
 ## Targets and results
 
-Figures from commit 7ec7dad (runs r04 and the bench of that commit), except
-where a row says otherwise.
-
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, 64-byte packets on all VCs | at most 900 (100 x cycles per packet) | 900 | bench run `workload` |
 | Logic cells (buffers aside), `NUM_VC` nearest 30,000 | planned 30,000; sign-off allows 90,000 | 37,091 at `NUM_VC` = 4 | r02, r04 |
-| Utilization after placement with scan | 52% | 51.3% | r04 |
-| Die height over width | 1.2 | 1.2000 (1716.5 x 2059.8 um) | r04 |
-| Placed WNS at the slow corner, scan and OCV in | -0.375 ns or better | -0.006 ns (TNS -0.006 ns) | r04 |
-| Floorplan and scan targets | as specified | all items pass | `make check_floorplan`, r04 |
-| Constraints (`signoff --early`) | sdc, constrained, exceptions pass | pass, 3 modes, 2 corners | CI |
-| Bench | every run passes | 13 of 13 runs pass | CI |
-| Murphi models | no error, under 5 minutes each | no error (138 s, 199 s, 126 s) | `make model` |
-| Clock insertion and skew | 3.0 ns, 0.6 ns | not built | open |
-| Lane pins to receive-buffer write | at most 5 cycles | 5 by construction (R1 to R4 and the write edge); no own check yet | open |
-| Static IR drop per rail | 1.6% at peak | not run | open |
-| Setup and hold, all modes, extracted | no negative slack | not run (no routing) | open |
-| Isolation four-state simulation, MBIST on the final netlist | pass | not run (no final netlist) | open |
-
-A clean clone of commit ad0b5b8 ran `.ci/run` with an empty HOME and no
-kit variables set in about 12 minutes: bench 13 of 13 items, mutants 26 of 30 over all modules and 16 of
-20 in control logic, the flow through detailed placement with the floorplan
-check, and the early sign-off of the placed database all passed. The
-Murphi models' `make model_faults` target runs each rule as first written
-and five broken models, and fails unless each reports an error.
+| Utilization after placement with scan | 52% | 51.3% (51.5% in the final layout without the clock tree, delay cells and diodes; 53.4% with them) | r06 |
+| Die height over width | 1.2 | 1.2000 (1716.96 x 2060.35 um) | r06 |
+| Clock insertion, slow corner | at most 3.0 ns | 2.169 ns | r06, `check_clock_tree` |
+| Clock skew over every clock pin, macros included | at most 0.6 ns | 0.341 ns (macros 0.143 ns ahead of the mean) | r06, `check_clock_tree` |
+| Clock slew at every tree pin, all corners and modes | at most 0.40 ns (SDC) | 0.289 ns | r06, `check_clock_tree` |
+| Setup and hold, three modes, slow and fast corners, extracted | no negative slack | setup -2.277 ns, hold -0.140 ns | r06, `signoff` |
+| Slew, capacitance, fanout | Liberty and SDC limits | 132 slew and 21 capacitance misses | r06, `signoff` |
+| Lane pins to receive-buffer write | at most 5 cycles | 5 | r06, `check_rx_latency` |
+| Isolation, four-state simulation of the final netlist | no unknown in the core | pass | r06, `check_isolation` |
+| MBIST on all 12 macros, final netlist | pass | pass | r06, `check_mbist` |
+| Scan shift through every chain | pass | 8 chains pass | r06, `check_scan_shift` |
+| Static IR drop per rail | 1.6% at peak | not measured (stale tap places) | r06 |
+| DRC and LVS | clean | LVS: one Metal5 short between `VSS` and `VDD_LINK` | r06, `signoff` |
+| Line and branch coverage | 90% | 100% and 100% | CI |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | CI |
 
 ## What is closed and what is open
 
 Closed: the specification, interface note and review table; both Murphi
-models; all units with the 12 macros in RTL; the testbench with its
-reference model, passing every run with the throughput figure; constraints
-for the three modes and the UPF; the flow from synthesis to detailed
-placement on the planned floorplan; `NUM_VC` set from the cell count.
+models; the RTL with its 12 macros; the testbench with its reference model
+at full line and branch coverage; constraints for the three modes and the
+UPF; the flow from synthesis to a routed, filled GDS with the planned clock
+tree; the project's own sign-off scripts, each seen to fail on a planted
+fault.
 
-Open: clock tree, routing, GDS and the whole sign-off run; the project's own
-scripts for scan shift, the four-state isolation run, X after reset, receive
-latency, clock insertion, skew and slew, TopMetal2 and the antenna-diode
-check of core nets on `VDD_LINK`; coverage; RTL freeze, which is not
-declared. Each is listed in `signoff/pending`.
+Open: setup, hold and electrical misses after routing; the Metal5 supply
+short; the drop analysis; one gate-level start state of the `linkoff` run;
+the hand-off views other than the GDS and netlist. Each is listed in
+`signoff/pending`.
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS
 counts as signed off. No check of the project stands in for one of its
-checks.
+checks; the project's own scripts cover only targets that it does not
+measure.
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (run by `.ci/run`): `signoff run --only lock,design,bench,mutants`, the flow through detailed placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command (run by `.ci/run`): `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make signoff` | the layout from the committed files to GDS, then `signoff run` whole and every own check (`make own_checks`); fails unless all pass |
+| `make gds` | the flow to the routed, filled GDS under `build/flow/final/` |
 | `make model` | the two Murphi models (outside CI); `make model_faults` runs the broken variants |
-| `make picture` | the placed layout picture |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow, one stage each, databases under `build/flow/` |
+| `make picture`, `picture_final` | the placed and the routed layout pictures |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, one stage each, databases under `build/flow/` |
+| `make power_sources` | rewrites `signoff/spfi_port.sources.toml` from the grid stage's taps |
+| `make macro_power` | each macro type's power at one read and one write a cycle |
 
 `build/` is a scratch folder (a link to a cache folder on the development
 machines). Every result is rebuilt from the committed files.
@@ -91,6 +93,8 @@ Icarus Verilog, and the IHP SG13G2 kit with its SRAMs under `$PDK_ROOT`.
 | `model/` | Murphi models of the credit protocol and the transmit scheduler |
 | `constraints/` | SDC per mode and the UPF |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration, locked limits, tap places and the pending list |
+| `checks/` | the project's own sign-off scripts and their benches |
+| `tests/cases/` | planted faults for the own scripts |
 | `doc/` | specification, interface, design review |
 | `runs/` | the run table and a record of each run that decided something |
