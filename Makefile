@@ -159,6 +159,24 @@ $(BUILD)/place/place.png: $(place_db) flow/picture_boxes.tcl flow/picture.py
 	    $(OPENROAD) flow/picture_boxes.tcl > $(BUILD)/place/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/place/boxes.txt $@
 
+# HAND-OFF VIEWS
+# GDS, abstract LEF, a timing model per corner, SPEF, the functional SDC as read and the netlist, under
+# build/flow/views/. The SPEF is extracted from the final database at the rules' nominal corner.
+views_dir := $(BUILD)/views
+.PHONY: views
+views: $(final_gds)
+	@mkdir -p $(views_dir)
+	EXTRACT_STAGE=final STAGE_DIR=$(abspath $(views_dir)) $(OPENROAD) flow/extract.tcl > $(views_dir)/extract.log 2>&1 \
+	    || { tail -n 20 $(views_dir)/extract.log; exit 1; }
+	mv $(views_dir)/$(DESIGN).final.spef $(views_dir)/$(DESIGN).spef
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner STAGE_DIR=$(abspath $(views_dir)) $(OPENROAD) flow/views.tcl > $(views_dir)/views_$$corner.log 2>&1 \
+	        || { tail -n 20 $(views_dir)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(final_gds) $(views_dir)/
+	cp constraints/spfi_port.upf $(BUILD)/final/$(DESIGN).scandef $(views_dir)/
+	ls -l $(views_dir)
+
 # The supply taps that the grid stage places, as the drop analysis's feed points. The file is
 # committed, so that the sign-off configuration reads without a build.
 SOURCES_TOML := signoff/$(DESIGN).sources.toml

@@ -642,7 +642,10 @@ Eight chains: 0 to 4 in the core domain on ``core_clk``, 5 holds the
 ``apb_clk`` registers of the bridge, 6 and 7 are in the link domain. Each
 chain stays within one domain and one clock, so no lockup latch is needed.
 No chain ends on a synchronizer's first stage. The link chains enter and
-leave through ``u_iso``.
+leave through ``u_iso``. The placement stage threads each chain by location
+and writes the chains in shift order as the scan description
+(``spfi_port.scandef``, DEF ``SCANCHAINS`` with the clock as the partition),
+which the later stages carry to ``build/flow/final/``.
 
 Floorplan and clocking
 ----------------------
@@ -651,23 +654,23 @@ The floorplan follows the data flow: lanes enter on the west into the link
 region, words cross the clamp strip into the write stages in the macro
 channels, and packets leave through the east column. All sizes below are
 derived by ``flow/floorplan.tcl`` from the synthesized netlist, and the
-figures are those of run r04 (``NUM_VC`` = 4).
+figures are those of run r06 (``NUM_VC`` = 4).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Rule
-     - r04
+     - r06
    * - Core area
      - (placed cell area + macro area) / 0.52
-     - 1696 x 2037 um, 51.3% after placement with scan
+     - 1696.8 x 2037.4 um, 51.3% after placement with scan
    * - Die
      - core plus a 10 um margin, height 1.2 times the width
-     - 1716.5 x 2059.8 um
+     - 1716.96 x 2060.35 um
    * - Link region
-     - full height, wide enough for the link cells at 60% density
-     - 129.6 um, link rows at 54.7%
+     - full height, wide enough for the link cells at 36% density
+     - 215.5 um, link rows at 33.5%
    * - Clamp strip
      - just east of the link region, at least 20 um
      - 20.2 um, holds ``u_iso``, ``u_pwrctl`` and the link clock gate
@@ -676,13 +679,18 @@ figures are those of run r04 (``NUM_VC`` = 4).
      - 101.2 um
    * - Corridor
      - about 70 um through every macro row
-     - 70.5 um, x 887.6 to 958.1 um
+     - 70.5 um, x 973.6 to 1044.0 um
    * - Central band
      - between the transmit and receive pairs
-     - 505 um high
+     - 505.6 um high
    * - East column
      - what remains east of the macros, at least 100 um
-     - 320 um
+     - 234.9 um
+
+The plan put the link cells at up to 60% density, which gave a region 130 um
+wide (r04). Its nets then routed at 1.9 times their half perimeter and
+detoured over the macros (run r05), so the region is sized for 36%, close to
+the plan's 200 um.
 
 The transmit buffer's macros are in the north half and the receive buffer's
 in the south half, each as two pairs of facing rows: bank 0 (orientation R0,

@@ -11,8 +11,10 @@ set_dont_use $::env(PLACE_DONT_USE)
 set_thread_count $::env(ROUTE_THREADS)
 
 # PARASITICS
-# The routed wires, extracted in a session of their own, are read at both corners; the resizer
-# estimates only the nets that it adds
+# The routed wires, extracted in a session of their own, are read at both corners. The global routes'
+# estimate comes first, so that the resizer has Steiner trees to buffer along and estimates the nets
+# that it changes; on extracted wires alone it fell back to wire load models and could not rebuffer.
+estimate_parasitics -global_routing
 read_spef -corner slow $out/$design.route.spef
 read_spef -corner fast $out/$design.route.spef
 proc summary {label} {
