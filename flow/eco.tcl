@@ -72,13 +72,34 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Nets under the trunk's non-default rule are laid again whole: left as they were, the router's
+# incremental pass broke seven of them open (r07)
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set touched [$net getName] $net
+    }
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
-detailed_route -output_drc $out/drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
+set route_args [list -output_drc $out/drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# The rerouted nets break the ratio again (16 nets on r07), so diodes and a route follow as in routing
+set before [cell_names]
+set rounds 0
+while {[check_antennas -report_file $out/antennas_round$rounds.rpt] && $rounds < $::env(ROUTE_ANTENNA_ROUNDS)} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    adopt_new_cells $before
+    global_connect
+    incr moved [connect_link_supply]
+    detailed_route {*}$route_args
+    incr rounds
+}
 check_antennas -report_file $out/antennas.rpt
 
 # REPORTS
@@ -86,6 +107,7 @@ set handle [open $out/eco.txt w]
 puts $handle "cells_added [expr {[llength [$block getInsts]] - [dict size $masters]}]"
 puts $handle "nets_rerouted [dict size $touched]"
 puts $handle "link_supply_moved $moved"
+puts $handle "antenna_rounds $rounds"
 close $handle
 write_db $out/$design.eco.odb
 file copy -force $build/route/$design.scandef $out/$design.scandef

@@ -3,12 +3,37 @@ source $::env(FLOW_DIR)/common.tcl
 load_stage $::env(FINAL_FROM) both
 set block [ord::get_db_block]
 
+# DIODE DOMAINS
+# The last antenna round places its diodes without regard to the regions, so each diode takes the
+# domain of the region it stands in. A diode on VDD_CORE on a link net draws nothing while the link
+# is off, and the link nets that reach a diode on VDD_LINK from the core are all held low then.
+set link_box [lindex [[$block findRegion LINK] getBoundaries] 0]
+set regrouped 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$link_box xMin] && [$box xMax] <= [$link_box xMax]}]
+    if {$inside != [in_link $inst]} {
+        if {[$inst getGroup] ne "NULL"} {
+            [$inst getGroup] removeInst $inst
+        }
+        if {$inside} {
+            [$block findGroup LINK] addInst $inst
+        }
+        set pin [$inst findITerm VDD]
+        $pin disconnect
+        $pin connect [$block findNet [expr {$inside ? "VDD_LINK" : "VDD_CORE"}]]
+        incr regrouped
+    }
+}
+
 # FILL CELLS
 # Filler only, with no decap cells, which break Metal1 spacing beside routed pins. Fill in the link
 # region takes its rail from VDD_LINK like the cells around it.
 filler_placement $::env(FINAL_FILL_CELLS)
 global_connect
-set link_box [lindex [[$block findRegion LINK] getBoundaries] 0]
 set link_supply [$block findNet VDD_LINK]
 set link_fill 0
 foreach inst [$block getInsts] {
@@ -33,6 +58,7 @@ density_fill -rules $out/fill.json
 # VIEWS
 set handle [open $out/final.txt w]
 puts $handle "link_fill_cells $link_fill"
+puts $handle "diodes_regrouped $regrouped"
 close $handle
 write_db $out/$design.final.odb
 write_def $out/$design.final.def
