@@ -757,6 +757,14 @@ the analysis adds, per macro type, the full read and write power at 133 MHz
 less the lowest simulated power of an instance of that type. The drop has
 not been analysed yet.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit e70cb13, the RTL that runs r06 and r07 laid
+out. A later change to ``rtl/`` needs a reason from a sign-off report, a
+review or a failing test, and the reason is recorded with the change in the
+commit and in the design review table.
+
 Sign-off scripts
 ----------------
 

@@ -5,3 +5,4 @@ r03,2026-12-25,e6533cb+flow,place,8,44108,-0.256,-3.858,,,,3702476,51.5,counter 
 r04,2026-12-25,7ec7dad,place,4,37091,-0.006,-0.006,,,,3456116,51.3,NUM_VC 4; clamp enable to scan_out[6]
 r05,2026-12-25,3e6ab64,grt,4,37091,-0.861,-14.484,0.032,0,,3456116,51.3,link region 130 um; link nets routed at 1.9x half perimeter; clock skew 1.06 ns on routed estimate
 r06,2026-12-25,9987c70,signoff,4,37091,-2.277,-52.41,-0.140,0,0,3457094,51.3,first routed layout; whole sign-off; M5 VSS-VDD_LINK short; clock insertion 2.169 skew 0.341 ns
+r07,2026-12-25,c94b5cf,signoff,4,37078,-0.296,-1.499,0.007,0,0,3457094,51.3,grid bridge fix; ECO round; whole sign-off OPEN: setup 12 endpoints; 40 slew misses; clock slew 0.528 ns at two macro leaves

@@ -7,8 +7,8 @@ package spfi_link_pkg;
   // Cycles that a side stays in INIT after a restart from OFF, READY or RUN, dropping all it receives
   localparam int INIT_HOLD = 1024;
 
-  // Characters that the transmit pipeline may hold at a restart: 8 cycles and the VCS of each packet.
-  localparam int PIPELINE_CHARACTERS = 96;
+  // Cycles that the transmit pipeline may hold at a restart
+  localparam int PIPELINE_CYCLES = 8;
 
   // INJECTED FAULTS
   localparam int FAULT_NONE       = 0;
@@ -186,7 +186,7 @@ package spfi_link_pkg;
         if (text != "")
           error(text);
       end
-      tx_expect.restart(exact_restart ? 0 : PIPELINE_CHARACTERS);
+      tx_expect.restart(exact_restart ? 0 : PIPELINE_CYCLES);
       exact_restart = 0;
       zero_credit();
     endfunction

@@ -268,7 +268,9 @@ package spfi_ref_pkg;
   // EXPECTED PACKETS ON THE LINK
   class spfi_tx_expect;
     spfi_packet queue[MAX_VC][$];
-    int loss_budget = 0;            // characters that may vanish in the transmit pipeline at restarts
+    int loss_budget = 0;            // cycles that may vanish in the transmit pipeline at restarts
+    int lost_cycles[MAX_VC];        // cycles of the packets lost since the restart, all but the last
+    int last_cycles[MAX_VC];        // cycles of the last packet lost, or 0
     int lost = 0;
     int aborted = 0;
     int sent[MAX_VC] = '{default: 0};
@@ -280,12 +282,26 @@ package spfi_ref_pkg;
     function void clear();
       for (int v = 0; v < MAX_VC; v++)
         queue[v].delete();
-      loss_budget = 0;
+      restart(0);
     endfunction
 
     // Each restart gives a fresh budget; losses are charged to the latest restart.
     function void restart(int budget);
       loss_budget = budget;
+      lost_cycles = '{default: 0};
+      last_cycles = '{default: 0};
+    endfunction
+
+    // A cycle carries the data of one packet at most, so a packet whose end marker was issued took a cycle
+    // for every 8 characters of data and end marker. A VC loses at most one packet that was still open at
+    // the restart, the last one that it loses, and only the first cycle of that one need have been in the
+    // pipeline.
+    function int charged();
+      int total = 0;
+      for (int v = 0; v < MAX_VC; v++)
+        if (last_cycles[v] > 0)
+          total += lost_cycles[v] + 1;
+      return total;
     endfunction
 
     function int pending(int vc);
@@ -310,11 +326,18 @@ package spfi_ref_pkg;
         void'(queue[vc].pop_front());
         return 1;
       end
-      if (head.closed && loss_budget >= head.data.size() + 3) begin
-        loss_budget -= head.data.size() + 3;
-        lost++;
-        void'(queue[vc].pop_front());
-        return 1;
+      if (head.closed) begin
+        int earlier = lost_cycles[vc];
+        int last = last_cycles[vc];
+        lost_cycles[vc] += last_cycles[vc];
+        last_cycles[vc] = packet_words(head.data.size());
+        if (charged() <= loss_budget) begin
+          lost++;
+          void'(queue[vc].pop_front());
+          return 1;
+        end
+        lost_cycles[vc] = earlier;
+        last_cycles[vc] = last;
       end
       return 0;
     endfunction

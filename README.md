@@ -8,55 +8,70 @@ the lanes against credit from the far end. It is one flat level of about
 30,000 cells with 12 two-port SRAM macros, and its lane-side logic sits on
 `VDD_LINK`, a supply that the board switches off for cold sparing.
 
-![Routed layout, run r06](runs/img/r06_final.png)
+![Routed layout, run r07](runs/img/r07_final.png)
 
-The picture is the routed and filled layout of run r06: the link region on
+The picture is the routed and filled layout of run r07: the link region on
 the west, the clamp strip beside it, the twelve macros in facing rows with
 the channels, the corridor and the central band between them, and the
 Metal5 and TopMetal1 grid over everything.
 
-**Not signed off.** The layout is routed and filled and the whole sign-off
-has run on it (r06), but setup, hold, slew and capacitance still miss after
-routing, the run found one supply short, and one gate-level start state
-fails. Each open item stands in `signoff/pending` with its figure. The
+**Not signed off.** The whole sign-off has run on the routed, filled layout
+of r07 and gives SIGNOFF OPEN: 23 checks pass, DRC and LVS included, and
+setup (-0.296 ns on 12 endpoints) and slew and capacitance on 40 and 15
+pins at the slow corner are still open, with the clock slew at two macro
+leaves. Each open item stands in `signoff/pending` with its figure. The
 design is one flat level, so the sign-off's flat timing across a hierarchy
 does not apply to it.
+
+**RTL freeze** is declared at commit e70cb13: the RTL of that commit is the
+one laid out in r06 and r07. A later RTL change needs a reason from a
+report, a review or a failing test, recorded with the change.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, 64-byte packets on all VCs | at most 900 (100 x cycles per packet) | 900 | bench run `workload` |
-| Logic cells (buffers aside), `NUM_VC` nearest 30,000 | planned 30,000; sign-off allows 90,000 | 37,091 at `NUM_VC` = 4 | r02, r04 |
-| Utilization after placement with scan | 52% | 51.3% (51.5% in the final layout without the clock tree, delay cells and diodes; 53.4% with them) | r06 |
-| Die height over width | 1.2 | 1.2000 (1716.96 x 2060.35 um) | r06 |
-| Clock insertion, slow corner | at most 3.0 ns | 2.169 ns | r06, `check_clock_tree` |
-| Clock skew over every clock pin, macros included | at most 0.6 ns | 0.341 ns (macros 0.143 ns ahead of the mean) | r06, `check_clock_tree` |
-| Clock slew at every tree pin, all corners and modes | at most 0.40 ns (SDC) | 0.289 ns | r06, `check_clock_tree` |
-| Setup and hold, three modes, slow and fast corners, extracted | no negative slack | setup -2.277 ns, hold -0.140 ns | r06, `signoff` |
-| Slew, capacitance, fanout | Liberty and SDC limits | 132 slew and 21 capacitance misses | r06, `signoff` |
-| Lane pins to receive-buffer write | at most 5 cycles | 5 | r06, `check_rx_latency` |
-| Isolation, four-state simulation of the final netlist | no unknown in the core | pass | r06, `check_isolation` |
-| MBIST on all 12 macros, final netlist | pass | pass | r06, `check_mbist` |
-| Scan shift through every chain | pass | 8 chains pass | r06, `check_scan_shift` |
-| Static IR drop per rail | 1.6% at peak | not measured (stale tap places) | r06 |
-| DRC and LVS | clean | LVS: one Metal5 short between `VSS` and `VDD_LINK` | r06, `signoff` |
-| Line and branch coverage | 90% | 100% and 100% | CI |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | CI |
+| Logic cells (buffers aside), `NUM_VC` nearest 30,000 | planned 30,000; sign-off allows 90,000 | 37,078 at `NUM_VC` = 4 | r07, `signoff` |
+| Utilization after placement with scan | 52% | 51.3% after placement; 51.5% in the final layout without the clock tree, delay cells and diodes, 53.5% with them | r07 |
+| Die height over width | 1.2 | 1.2000 (1716.96 x 2060.35 um) | r07 |
+| Clock insertion, slow corner | at most 3.0 ns | 2.168 ns | r07, `check_clock_tree` |
+| Clock skew over every clock pin, macros included | at most 0.6 ns | 0.372 ns (macros 0.134 ns ahead of the mean) | r07, `check_clock_tree` |
+| Clock slew at every tree pin, all corners and modes | at most 0.40 ns (SDC) | 0.528 ns at two macro leaves, open | r07, `check_clock_tree` |
+| Setup, three modes, slow and fast corners, extracted | no negative slack | -0.296 ns (12 endpoints), open | r07, `signoff` |
+| Hold, three modes, slow and fast corners, extracted | no negative slack | +0.007 ns | r07, `signoff` |
+| Slew, capacitance, fanout | Liberty and SDC limits | 40 slew and 15 capacitance misses at the slow corner, open | r07, `signoff` |
+| Static IR drop per rail at the peak workload | 1.6% | `VSS` 0.81%, `VDD_CORE` 0.74%, `VDD_LINK` 0.14% | r07, `signoff` |
+| DRC (kit deck) and LVS | clean | clean | r07, `signoff` |
+| Final netlist against the synthesized netlist and the RTL | equal | equiv and rtl pass | r07, `signoff` |
+| Lane pins to receive-buffer write | at most 5 cycles | 5 | r07, `check_rx_latency` |
+| Isolation, four-state simulation of the final netlist | no unknown in the core | pass | r07, `check_isolation` |
+| MBIST on all 12 macros, final netlist | pass | pass | r07, `check_mbist` |
+| Scan shift through every chain | pass | 8 chains pass | r07, `check_scan_shift` |
+| Line and branch coverage | 90% | 100% and 100% | r07, `signoff` |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | r07, `signoff` |
+
+Power at the peak workload is 189 mW (r07), 102 mW of it in the macros,
+with each macro's full read and write power added on top of its simulated
+power, which counts the simulated part twice.
 
 ## What is closed and what is open
 
 Closed: the specification, interface note and review table; both Murphi
-models; the RTL with its 12 macros; the testbench with its reference model
-at full line and branch coverage; constraints for the three modes and the
-UPF; the flow from synthesis to a routed, filled GDS with the planned clock
-tree; the project's own sign-off scripts, each seen to fail on a planted
-fault.
+models; the RTL with its 12 macros, frozen; the testbench with its reference
+model at full line and branch coverage; constraints for the three modes and
+the UPF; the flow from synthesis to a routed, filled GDS with the planned
+clock tree and one ECO round; the whole sign-off run; the project's own
+sign-off scripts, each seen to fail on a planted fault; the scan description
+(`build/flow/final/spfi_port.scandef`); the memory test as the
+specification's Memory test section describes it.
 
-Open: setup, hold and electrical misses after routing; the Metal5 supply
-short; the drop analysis; one gate-level start state of the `linkoff` run;
-the hand-off views other than the GDS and netlist. Each is listed in
-`signoff/pending`.
+Open: the last setup misses (the clamp enable into the receive write stage
+and the transmit parity check), slew and capacitance on long nets of small
+drivers, and the clock slew at the two macro leaves of the far transmit
+channel. Each is listed in `signoff/pending`. `make views` writes the
+hand-off views (LEF, a timing model per corner, SPEF, SDC, netlist) but was
+not run on r07.
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS
 counts as signed off. No check of the project stands in for one of its
