@@ -753,9 +753,13 @@ Drop budget
 The static drop limit is 2% at 1.25 times the peak workload, that is 1.6% at
 the peak (19 mV on a 1.2 V rail), on each of ``VDD_CORE``, ``VDD_LINK`` and
 ``VSS``. The simulated workload cannot access every macro in every cycle, so
-the analysis adds, per macro type, the full read and write power at 133 MHz
-less the lowest simulated power of an instance of that type. The drop has
-not been analysed yet.
+the analysis should add, per macro type, the full read and write power at
+133 MHz less the lowest simulated power of an instance of that type. For
+now it adds the full power (8.11 mW for a 256x32 and 4.41 mW for a 256x16
+macro, from ``make macro_power``) on top of the simulated power, which
+counts the simulated part twice and errs high. On run r07 the drop at that
+power was 0.81% on ``VSS``, 0.74% on ``VDD_CORE`` and 0.14% on
+``VDD_LINK``, fed at the tap rows, against the 1.6% limit.
 
 RTL freeze
 ----------
