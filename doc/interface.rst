@@ -273,7 +273,9 @@ seen, and every later cycle until RUN, write nothing.
 On the transmit side, a packet of which some characters left the port before
 the restart is not sent again. The characters that were still in the
 pipeline (at most 8 cycles) are lost, so a packet whose end marker was issued
-in the last 8 cycles before the restart may not arrive at the far end.
+in the last 8 cycles before the restart may not arrive at the far end. A
+packet whose first cycle was issued in those cycles may not arrive either,
+whatever its length, since the rest of it is discarded.
 
 User side
 ---------

@@ -71,7 +71,12 @@ and the transmit parity check), slew and capacitance on long nets of small
 drivers, and the clock slew at the two macro leaves of the far transmit
 channel. Each is listed in `signoff/pending`. `make views` writes the
 hand-off views (LEF, a timing model per corner, SPEF, SDC, netlist) but was
-not run on r07.
+not run on r07. A weakness found in simulation: from a random start in
+which the link reset is already low at time zero, the simulators see no
+falling edge and leave the link registers unreset until test mode releases
+the reset (bench run `regs`, one Verilator seed in 40; the sign-off's
+gate-level starts do not hit it). In silicon a reset held low clears the
+registers; the bench does not yet start from that case.
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS
 counts as signed off. No check of the project stands in for one of its
