@@ -15,11 +15,12 @@ the west, the clamp strip beside it, the twelve macros in facing rows with
 the channels, the corridor and the central band between them, and the
 Metal5 and TopMetal1 grid over everything.
 
-**Not signed off.** The whole sign-off has run on the routed, filled layout
-of r07 and gives SIGNOFF OPEN: 23 checks pass, DRC and LVS included, and
-setup (-0.296 ns on 12 endpoints) and slew and capacitance on 40 and 15
-pins at the slow corner are still open, with the clock slew at two macro
-leaves. Each open item stands in `signoff/pending` with its figure. The
+**Not signed off.** The whole sign-off ran on the routed, filled layout of
+r07: 23 checks passed, DRC and LVS included, and setup (-0.296 ns on 12
+endpoints) and slew and capacitance on 40 and 15 pins at the slow corner
+stayed open. The run ended SIGNOFF FAIL only on four rows of the pending
+list under which nothing failed any more, which are removed since; the
+clock slew at two macro leaves is open in the project's own check. Each open item stands in `signoff/pending` with its figure. The
 design is one flat level, so the sign-off's flat timing across a hierarchy
 does not apply to it.
 
