@@ -823,7 +823,9 @@ if the script fails there.
      - no shape on TopMetal2 in the GDS, and the kit's TM2.bR spacing measured
      - two wide TopMetal2 lines 3 um apart
    * - ``check_utilization``
-     - cells and macros over the core area
+     - cells and macros over the core area, without the clock tree, delay
+       cells and diodes that come after placement, within 52% +/- 1 point
+       (the figure with them is printed beside it)
      - a core cut by a tenth
    * - ``check_link_diodes``
      - no antenna diode on ``VDD_LINK`` sits on a net driven from the core
