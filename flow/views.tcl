@@ -22,5 +22,5 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $out/${des
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
     write_sdc -no_timestamp $out/$design.sdc
-    write_verilog $out/$design.v
+    write_verilog -remove_cells [list {*}$::env(FINAL_FILL_CELLS)] $out/$design.v
 }

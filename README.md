@@ -71,8 +71,9 @@ Open: the last setup misses (the clamp enable into the receive write stage
 and the transmit parity check), slew and capacitance on long nets of small
 drivers, and the clock slew at the two macro leaves of the far transmit
 channel. Each is listed in `signoff/pending`. `make views` writes the
-hand-off views (LEF, a timing model per corner, SPEF, SDC, netlist) but was
-not run on r07. A weakness found in simulation: from a random start in
+hand-off views of r07 (GDS, abstract LEF, a timing model per corner, SPEF,
+SDC, netlist, UPF and the scan description) under `build/flow/views/`; no
+check of the project reads them back yet. A weakness found in simulation: from a random start in
 which the link reset is already low at time zero, the simulators see no
 falling edge and leave the link registers unreset until test mode releases
 the reset (bench run `regs`, one Verilator seed in 40; the sign-off's
