@@ -95,6 +95,7 @@ measure.
 | `make model` | the two Murphi models (outside CI); `make model_faults` runs the broken variants |
 | `make picture`, `picture_final` | the placed and the routed layout pictures |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, one stage each, databases under `build/flow/` |
+| `make views` | the hand-off views of the final layout under `build/flow/views/` |
 | `make power_sources` | rewrites `signoff/spfi_port.sources.toml` from the grid stage's taps |
 | `make macro_power` | each macro type's power at one read and one write a cycle |
 
