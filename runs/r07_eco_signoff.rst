@@ -66,6 +66,21 @@ Sign-off
      - unread ``apb_pwdata`` bits and one constant output unlisted
      - pass, both listed with reasons
 
+Lines of the sign-off report::
+
+    OPEN  slack        55 of 57 items passed
+      fail setup/func/slow_1p08V_125C: -0.29595 ns, u_pwrctl.clamp_on/Q to
+           u_rxbuf.bank1_wr_flag[15]/D; 12 of 14737 endpoints miss, by 1.499 ns in all
+      fail setup/linkoff/slow_1p08V_125C: -0.19729 ns, u_txbuf.capture_data1[49]/Q to
+           u_txbuf.evt_tx_parity/D; 3 of 11780 endpoints miss
+    OPEN  electrical   13 of 28 items passed
+      fail slew/func/slow_1p08V_125C: 40 pins over; worst _15540_/A0 3.557 ns (at most 2.507)
+      fail capacitance/func/slow_1p08V_125C: 15 pins over; worst place20227/X 347.2 fF (at most 300)
+    PASS  clocks       24 of 24 items passed
+    PASS  ir           3 of 3 items passed
+      drop/VSS 0.80942 % (at most 1.6), drop/VDD_CORE 0.74275 %, drop/VDD_LINK 0.13842 %
+    PASS  drc          3 of 3 items passed, 1290 s
+
 The remaining setup misses are the clamp enable of ``u_pwrctl`` through the
 clamps into the receive write stage, which crosses from the clamp strip to
 the channels, and the transmit parity check, whose capture registers sit

@@ -30,6 +30,11 @@ report, a review or a failing test, recorded with the change.
 
 ## Targets and results
 
+The figures come from run r07, the flow of commit c94b5cf on the RTL of
+commit e70cb13, with the own checks run by `make own_checks` on the same
+layout (record: `runs/r07_eco_signoff.rst`), except where a row names
+another source.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, 64-byte packets on all VCs | at most 900 (100 x cycles per packet) | 900 | bench run `workload` |
