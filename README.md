@@ -104,8 +104,8 @@ measure.
 | `make power_sources` | rewrites `signoff/spfi_port.sources.toml` from the grid stage's taps |
 | `make macro_power` | each macro type's power at one read and one write a cycle |
 
-A clean clone of commit 306ad44 ran `.ci/run` with an empty HOME and no kit
-variables set in 601 s: the function checks (bench 13 of 13, coverage,
+A clean clone of commit af07f29 ran `.ci/run` with an empty HOME and no kit
+variables set in 577 s: the function checks (bench 13 of 13, coverage,
 mutants), the flow through detailed placement with the floorplan check, and
 the early sign-off of the placed database all passed.
 
