@@ -61,12 +61,12 @@ $(eval $(call settings_rule,synth,SYNTH,$(KIT_SETTINGS) RTL_PATH))
 $(eval $(call settings_rule,floorplan,FLOORPLAN,$(KIT_SETTINGS) SCAN_EXCLUDE))
 $(eval $(call settings_rule,scan,SCAN,$(KIT_SETTINGS) FLOORPLAN_CLAMP_INSTANCE))
 $(eval $(call settings_rule,pdn,PDN,$(KIT_SETTINGS) FLOORPLAN_LINK_INSTANCE))
-$(eval $(call settings_rule,place,PLACE,$(KIT_SETTINGS) ROUTE_MIN_LAYER ROUTE_MAX_LAYER FLOORPLAN_LINK_INSTANCE FLOORPLAN_CLAMP_INSTANCE SCAN_CHAINS_CORE SCAN_CHAINS_LINK SCAN_CHAIN_APB FUNC_SDC))
-$(eval $(call settings_rule,grt,GRT,$(KIT_SETTINGS) FAST_LIBS ROUTE_MIN_LAYER ROUTE_MAX_LAYER PLACE_DONT_USE PLACE_MAX_DISPLACEMENT CTS_CLOCK_LAYERS CTS_HOLD_MARGIN FUNC_SDC))
+$(eval $(call settings_rule,place,PLACE,$(KIT_SETTINGS) ROUTE_MIN_LAYER ROUTE_MAX_LAYER FLOORPLAN_LINK_INSTANCE FLOORPLAN_CLAMP_INSTANCE SCAN_CHAINS_CORE SCAN_CHAINS_LINK SCAN_CHAIN_APB FUNC_SDC REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN))
+$(eval $(call settings_rule,grt,GRT,$(KIT_SETTINGS) FAST_LIBS ROUTE_MIN_LAYER ROUTE_MAX_LAYER PLACE_DONT_USE PLACE_MAX_DISPLACEMENT CTS_CLOCK_LAYERS CTS_HOLD_MARGIN FUNC_SDC REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN))
 $(eval $(call settings_rule,route,ROUTE,$(KIT_SETTINGS) FAST_LIBS FUNC_SDC ROUTE_MIN_LAYER ROUTE_MAX_LAYER CTS_CLOCK_LAYERS))
-$(eval $(call settings_rule,eco,ECO,$(KIT_SETTINGS) FAST_LIBS FUNC_SDC ROUTE_MIN_LAYER ROUTE_MAX_LAYER CTS_CLOCK_LAYERS PLACE_DONT_USE ROUTE_SEED))
+$(eval $(call settings_rule,eco,ECO,$(KIT_SETTINGS) FAST_LIBS FUNC_SDC ROUTE_MIN_LAYER ROUTE_MAX_LAYER CTS_CLOCK_LAYERS PLACE_DONT_USE ROUTE_SEED REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN))
 $(eval $(call settings_rule,final,FINAL,$(KIT_SETTINGS) FAST_LIBS FINAL_FROM))
-$(eval $(call settings_rule,cts,CTS,$(KIT_SETTINGS) FAST_LIBS ROUTE_MIN_LAYER ROUTE_MAX_LAYER PLACE_DONT_USE PLACE_MAX_DISPLACEMENT FLOORPLAN_MACRO_FLAG FLOORPLAN_CHANNEL FUNC_SDC))
+$(eval $(call settings_rule,cts,CTS,$(KIT_SETTINGS) FAST_LIBS ROUTE_MIN_LAYER ROUTE_MAX_LAYER PLACE_DONT_USE PLACE_MAX_DISPLACEMENT FLOORPLAN_MACRO_FLAG FLOORPLAN_CHANNEL FUNC_SDC REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN))
 
 # Each stage logs to its folder and keeps its wall time in runtime.txt
 define run_stage
@@ -92,16 +92,16 @@ $(scan_db): $(floorplan_db) flow/scan.tcl flow/common.tcl $(BUILD)/scan/settings
 $(pdn_db): $(scan_db) flow/pdn.tcl flow/common.tcl $(BUILD)/pdn/settings.txt
 	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(place_db): $(pdn_db) flow/place.tcl flow/common.tcl $(sdc_files) $(BUILD)/place/settings.txt
+$(place_db): $(pdn_db) flow/place.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/place/settings.txt
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
 
-$(cts_db): $(place_db) flow/cts.tcl flow/common.tcl $(sdc_files) $(BUILD)/cts/settings.txt
+$(cts_db): $(place_db) flow/cts.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/cts/settings.txt
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 
-$(grt_db): $(cts_db) flow/grt.tcl flow/common.tcl $(sdc_files) $(BUILD)/grt/settings.txt
+$(grt_db): $(cts_db) flow/grt.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/grt/settings.txt
 	$(call run_stage,grt,$(OPENROAD) flow/grt.tcl)
 
-$(route_db): $(grt_db) flow/drt.tcl flow/common.tcl $(sdc_files) $(BUILD)/route/settings.txt
+$(route_db): $(grt_db) flow/drt.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/route/settings.txt
 	$(call run_stage,route,$(OPENROAD) flow/drt.tcl)
 
 # The kit's fill rules without TopMetal2, which belongs to the chip
@@ -110,7 +110,7 @@ $(BUILD)/final/fill.json: $(PLATFORM_DIR)/fill.json
 	$(PYTHON_EXE) -c "import json, sys; rules = json.load(open(sys.argv[1])); del rules['layers']['TopMetal2']; \
 	    json.dump(rules, open(sys.argv[2], 'w'), indent=1)" $< $@
 
-$(eco_db): $(route_db) flow/eco.tcl flow/extract.tcl flow/common.tcl $(sdc_files) $(BUILD)/eco/settings.txt
+$(eco_db): $(route_db) flow/eco.tcl flow/extract.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/eco/settings.txt
 	@mkdir -p $(BUILD)/eco
 	EXTRACT_STAGE=route STAGE_DIR=$(abspath $(BUILD)/eco) $(OPENROAD) flow/extract.tcl > $(BUILD)/eco/extract.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/eco/extract.log; exit 1; }
@@ -158,24 +158,6 @@ $(BUILD)/place/place.png: $(place_db) flow/picture_boxes.tcl flow/picture.py
 	PICTURE_DB=$(abspath $(place_db)) PICTURE_BOXES=$(abspath $(BUILD)/place/boxes.txt) \
 	    $(OPENROAD) flow/picture_boxes.tcl > $(BUILD)/place/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/place/boxes.txt $@
-
-# HAND-OFF VIEWS
-# GDS, abstract LEF, a timing model per corner, SPEF, the functional SDC as read and the netlist, under
-# build/flow/views/. The SPEF is extracted from the final database at the rules' nominal corner.
-views_dir := $(BUILD)/views
-.PHONY: views
-views: $(final_gds)
-	@mkdir -p $(views_dir)
-	EXTRACT_STAGE=final STAGE_DIR=$(abspath $(views_dir)) $(OPENROAD) flow/extract.tcl > $(views_dir)/extract.log 2>&1 \
-	    || { tail -n 20 $(views_dir)/extract.log; exit 1; }
-	mv $(views_dir)/$(DESIGN).final.spef $(views_dir)/$(DESIGN).spef
-	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner STAGE_DIR=$(abspath $(views_dir)) $(OPENROAD) flow/views.tcl > $(views_dir)/views_$$corner.log 2>&1 \
-	        || { tail -n 20 $(views_dir)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(final_gds) $(views_dir)/
-	cp constraints/spfi_port.upf $(BUILD)/final/$(DESIGN).scandef $(views_dir)/
-	ls -l $(views_dir)
 
 # The supply taps that the grid stage places, as the drop analysis's feed points. The file is
 # committed, so that the sign-off configuration reads without a build.

@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set target_utilization 0.52
 set utilization_tolerance 0.01
 set target_aspect 1.2
+set die_area_max 3540000.0
 set link_density_max 0.60
 set target_channel 100.0
 set target_corridor 70.0
@@ -34,7 +35,8 @@ proc area {inst} {
 
 # SETTINGS
 result setting/utilization [near $::env(FLOORPLAN_UTILIZATION) $target_utilization 1e-6] "FLOORPLAN_UTILIZATION $::env(FLOORPLAN_UTILIZATION)"
-result setting/aspect [near $::env(FLOORPLAN_ASPECT) $target_aspect 1e-6] "FLOORPLAN_ASPECT $::env(FLOORPLAN_ASPECT)"
+result setting/die [expr {$::env(FLOORPLAN_DIE_WIDTH) * $::env(FLOORPLAN_DIE_HEIGHT) <= $die_area_max}] \
+    "FLOORPLAN_DIE_WIDTH $::env(FLOORPLAN_DIE_WIDTH), FLOORPLAN_DIE_HEIGHT $::env(FLOORPLAN_DIE_HEIGHT)"
 result setting/link_density [expr {$::env(FLOORPLAN_LINK_DENSITY) <= $link_density_max}] "FLOORPLAN_LINK_DENSITY $::env(FLOORPLAN_LINK_DENSITY)"
 result setting/channel [near $::env(FLOORPLAN_CHANNEL) $target_channel 10.0] "FLOORPLAN_CHANNEL $::env(FLOORPLAN_CHANNEL)"
 result setting/corridor [near $::env(FLOORPLAN_CORRIDOR) $target_corridor 10.0] "FLOORPLAN_CORRIDOR $::env(FLOORPLAN_CORRIDOR)"
@@ -48,6 +50,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
+result outline/die [expr {$die_width * $die_height <= $die_area_max}] [format "die area %.0f um2" [expr {$die_width * $die_height}]]
 result outline/aspect [near [expr {$die_height / $die_width}] $target_aspect 0.002] \
     [format "die %.2f x %.2f um, height/width %.4f" $die_width $die_height [expr {$die_height / $die_width}]]
 set used 0.0

@@ -146,7 +146,53 @@ proc adopt_new_cells {before} {
             set changed 1
         }
     }
+
+    # A new core cell that the resizer dropped on a route through the link region would be legalized
+    # out of it over the macros' reach, so it starts just east of the clamp strip at the same height.
+    # Diodes stay beside their pins; the finishing stage gives them their region's domain.
+    set link_box [lindex [[$block findRegion LINK] getBoundaries] 0]
+    set east [expr {[[lindex [[$block findRegion CLAMPS] getBoundaries] 0] xMax] + [dbu 1.0]}]
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] || [in_group $inst LINK]
+            || [[$inst getMaster] getName] eq "sg13g2_antennanp" || [$inst getPlacementStatus] eq "NONE"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$link_box xMin] && $x < [$link_box xMax]} {
+            $inst setLocation $east $y
+        }
+    }
     return $adopted
+}
+
+# DIODE DOMAINS
+# Antenna repair places its diodes without regard to the regions, so each diode takes the domain of
+# the region it stands in. A diode on VDD_CORE on a link net draws nothing while the link is off, and
+# the link nets that reach a diode on VDD_LINK from the core are all held low then.
+proc regroup_diodes {} {
+    set block [ord::get_db_block]
+    set link_box [lindex [[$block findRegion LINK] getBoundaries] 0]
+    set regrouped 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set inside [expr {[$box xMin] >= [$link_box xMin] && [$box xMax] <= [$link_box xMax]}]
+        if {$inside != [in_link $inst] || (!$inside && [$inst getGroup] ne "NULL")} {
+            if {[$inst getGroup] ne "NULL"} {
+                [$inst getGroup] removeInst $inst
+            }
+            if {$inside} {
+                [$block findGroup LINK] addInst $inst
+            }
+            set pin [$inst findITerm VDD]
+            $pin disconnect
+            $pin connect [$block findNet [expr {$inside ? "VDD_LINK" : "VDD_CORE"}]]
+            incr regrouped
+        }
+    }
+    return $regrouped
 }
 
 # Ties and other cells that joined the link group under another name get VDD_LINK by hand

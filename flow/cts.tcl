@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 load_stage place both
 set block [ord::get_db_block]
 read_sdc $::env(FUNC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) -clock $::env(CTS_CLOCK_LAYERS)
 set_dont_use $::env(PLACE_DONT_USE)
 
@@ -229,6 +229,18 @@ dict for {half hub} $hubs {
     drive $hub [list [input_of $buffer]]
     dict set macro_branches $half $buffer
 }
+# The far channel of each half gets a relay in the corridor, so that its leaves hang on a short net of
+# their own. On one net with the near leaf, the far leaves read 0.53 ns of slew (r07).
+set near_channels {}
+foreach key [dict keys $leaves] {
+    lassign $key column bottom top
+    set half [expr {$bottom > $band_top ? "north" : "south"}]
+    set distance [expr {$half eq "north" ? $bottom - $band_top : $band_bottom - $top}]
+    if {![dict exists $near_channels $half] || $distance < [lindex [dict get $near_channels $half] 1]} {
+        dict set near_channels $half [list $bottom $distance]
+    }
+}
+set relays {}
 set index 0
 dict for {key pins} $leaves {
     lassign $key column bottom top
@@ -239,10 +251,22 @@ dict for {key pins} $leaves {
     set x [um [expr {$sum / [llength $pins]}]]
     set half [expr {$bottom > $band_top ? "north" : "south"}]
     set leaf [add_buffer clock_macro_leaf$index $branch $x [expr {($bottom + $top) / 2}]]
-    drive [dict get $macro_branches $half] [list [input_of $leaf]]
+    set feed [dict get $macro_branches $half]
+    if {$bottom != [lindex [dict get $near_channels $half] 0]} {
+        if {![dict exists $relays $half]} {
+            set relay [add_buffer clock_macro_relay_$half $branch [expr {$corridor_x + 12}] [expr {($bottom + $top) / 2 + 7.56}]]
+            drive $feed [list [input_of $relay]]
+            dict set relays $half $relay
+        }
+        set feed [dict get $relays $half]
+    }
+    drive $feed [list [input_of $leaf]]
     drive $leaf $pins
     puts "macro leaf $index $column channel $bottom-$top: [llength $pins] clock pins"
     incr index
+}
+if {[dict size $relays] != 2} {
+    error "expected a macro relay in each half, found [dict size $relays]"
 }
 if {[llength [dict get $zones macro]] != 48 || $index != 6} {
     error "expected 48 macro clock pins on 6 leaves, one per facing pair, found [llength [dict get $zones macro]] on $index"
@@ -352,7 +376,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $out/latency_before_repair.rpt
 set repair_before [cell_names]
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 adopt_new_cells $repair_before

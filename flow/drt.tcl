@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 set_thread_count $::env(ROUTE_THREADS)
 
 # DETAILED ROUTING
@@ -20,6 +20,7 @@ set rounds 0
 while {[check_antennas -report_file $out/antennas_round$rounds.rpt] && $rounds < $::env(ROUTE_ANTENNA_ROUNDS)} {
     repair_antennas sg13g2_antennanp -iterations 3
     adopt_new_cells $before
+    regroup_diodes
     global_connect
     connect_link_supply
     detailed_route -output_drc $out/drc.rpt {*}$route_args

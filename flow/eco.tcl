@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) -clock $::env(CTS_CLOCK_LAYERS)
 set_dont_use $::env(PLACE_DONT_USE)
 set_thread_count $::env(ROUTE_THREADS)
@@ -15,8 +15,8 @@ set_thread_count $::env(ROUTE_THREADS)
 # estimate comes first, so that the resizer has Steiner trees to buffer along and estimates the nets
 # that it changes; on extracted wires alone it fell back to wire load models and could not rebuffer.
 estimate_parasitics -global_routing
-read_spef -corner slow $out/$design.route.spef
-read_spef -corner fast $out/$design.route.spef
+read_spef -corner slow $out/$design.route.slow.spef
+read_spef -corner fast $out/$design.route.fast.spef
 proc summary {label} {
     upvar #0 out out
     set handle [open $out/timing_$label.txt w]
@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 adopt_new_cells $before
@@ -95,6 +95,7 @@ set rounds 0
 while {[check_antennas -report_file $out/antennas_round$rounds.rpt] && $rounds < $::env(ROUTE_ANTENNA_ROUNDS)} {
     repair_antennas sg13g2_antennanp -iterations 1
     adopt_new_cells $before
+    regroup_diodes
     global_connect
     incr moved [connect_link_supply]
     detailed_route {*}$route_args

@@ -49,17 +49,15 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Core area from the cells with their scan twins and placement growth, plus the macros, at the
-# target utilization. The die is 1.2 times as high as wide, and the core sits a fixed margin inside it.
-set aspect $::env(FLOORPLAN_ASPECT)
+# The die is a fixed figure, since the chip top plans with it. It is the outline that the cells with
+# their scan twins and placement growth, plus the macros, gave at the target utilization for the
+# frozen design. The utilization check keeps measuring against that target.
 set margin $::env(FLOORPLAN_DIE_MARGIN)
+set die_width $::env(FLOORPLAN_DIE_WIDTH)
+set die_height $::env(FLOORPLAN_DIE_HEIGHT)
 set core_target [expr {($cell_area + $macro_area) / $::env(FLOORPLAN_UTILIZATION)}]
-set a $aspect
-set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set die_width [expr {round($die_width / 0.48) * 0.48}]
-set die_height [expr {round($die_width * $aspect / 0.01) * 0.01}]
+puts [format "core area for %.0f%% utilization %.0f um2, die %.2f x %.2f um" \
+    [expr {100.0 * $::env(FLOORPLAN_UTILIZATION)}] $core_target $die_width $die_height]
 
 foreach lib [$libs getLibs] {
     if {[$lib findSite CoreSite] ne "NULL"} {

@@ -31,7 +31,10 @@ export SYNTH_KEEP_MODULES = spfi_link spfi_iso spfi_pwrctl
 
 # FLOORPLAN
 export FLOORPLAN_UTILIZATION = 0.52
-export FLOORPLAN_ASPECT = 1.2
+# The outline that 52% gave for the frozen design (run r07), height 1.2 times the width; the chip top
+# plans with it, so it stays fixed
+export FLOORPLAN_DIE_WIDTH = 1716.96
+export FLOORPLAN_DIE_HEIGHT = 2060.35
 # Ties, port and repair buffers that placement adds, as a share of the cell area with scan flops (as
 # measured on the first full placement)
 export FLOORPLAN_PLACE_GROWTH = 0.15
@@ -86,6 +89,12 @@ export PDN_TM1_PITCH = 45.6
 export ROUTE_MIN_LAYER = Metal2
 export ROUTE_MAX_LAYER = Metal5
 
+# REPAIR
+# Slew and capacitance are repaired with a margin on the limits at every stage that moves cells, so
+# that the extracted wires of long nets still meet them (r07 left 40 slew and 15 capacitance misses)
+export REPAIR_SLEW_MARGIN = 20
+export REPAIR_CAP_MARGIN = 20
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export PLACE_MAX_DISPLACEMENT = 200
@@ -126,10 +135,10 @@ export ROUTE_ANTENNA_ROUNDS = 3
 
 # ECO
 # A round of repair on the routed, extracted database, with only new and resized cells moving
-# Sign-off extracts the slow corner at maximum RC, about 11% above the nominal rules that the ECO reads,
-# which cost the long nets up to 0.8 ns on r06, so setup is repaired with margin
-export ECO_SETUP_MARGIN = 0.3
-export ECO_HOLD_MARGIN = 0.03
+# The extraction is scaled to the sign-off's slow and fast corners, so the margins only cover the
+# rerouted nets of the round
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.05
 
 # FINISHING
 # The stage whose database is filled and streamed: route, or eco once a round of repair is wanted

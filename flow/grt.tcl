@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) -clock $::env(CTS_CLOCK_LAYERS)
 set_dont_use $::env(PLACE_DONT_USE)
 
@@ -56,7 +56,7 @@ close $handle
 # REPAIR
 set before [cell_names]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 adopt_new_cells $before
@@ -76,6 +76,7 @@ foreach inst [$block getInsts] {
         incr diodes
     }
 }
+regroup_diodes
 check_placement -verbose
 global_connect
 incr moved [connect_link_supply]

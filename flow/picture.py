@@ -9,26 +9,54 @@ boxes_file, png_file = sys.argv[1], sys.argv[2]
 layout = db.Layout()
 layout.dbu = 0.01
 top = layout.create_cell("spfi_port")
-colours = {"core": 0x9db4d8, "link": 0x8fc98f, "clamp": 0xd0a040, "macro": 0x505050, "region": 0xd06010, "die": 0x000000}
+colours = {"core": 0xd8d8d8, "link_logic": 0xc8e6c8, "macro": 0x505050, "other_register": 0x9db4d8,
+           "rx_write": 0xe03030, "rx_map": 0xff9090, "rx_buffer": 0xa02060, "rx_out": 0xe080e0,
+           "tx_capture": 0x2040e0, "tx_map": 0x80c0ff, "tx_scheduler": 0x00a0a0, "tx_buffer": 0x6060a0,
+           "tx_pack": 0x40a0ff, "link": 0x30a030, "link_wordgen": 0x006000, "clamp": 0xd0a040,
+           "clock": 0xff8000, "region": 0xd06010, "die": 0x000000}
 layers = {kind: layout.layer(db.LayerInfo(number, 0, kind)) for number, kind in enumerate(colours)}
 with open(boxes_file) as handle:
     for line in handle:
         kind, *numbers = line.split()
+        if kind not in layers:
+            raise SystemExit(f"unknown kind {kind} in {boxes_file}")
         x0, y0, x1, y1 = (float(number) for number in numbers)
         top.shapes(layers[kind]).insert(db.DBox(x0, y0, x1, y1))
+
+# KEY
+# A square and a label for each colour, beside the die
+die = next(line.split()[1:] for line in open(boxes_file) if line.startswith("die "))
+key_x = float(die[2]) + 60.0
+key_y = float(die[3]) - 60.0
+texts = layout.layer(db.LayerInfo(99, 0, "text"))
+for kind in colours:
+    if kind in ("die", "region"):
+        continue
+    top.shapes(layers[kind]).insert(db.DBox(key_x, key_y, key_x + 50.0, key_y + 50.0))
+    top.shapes(texts).insert(db.DText(kind.replace("_", " "), key_x + 70.0, key_y + 10.0))
+    key_y -= 90.0
 
 # PICTURE
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("default-text-size", "40")
+view.set_config("text-font", "0")
 view.show_layout(layout, False)
 view.max_hier()
 view.add_missing_layers()
 for layer in view.each_layer():
     kind = layer.source_name
+    if kind == "text":
+        layer.frame_color = 0x000000
+        layer.fill_color = 0x000000
+        continue
     layer.fill_color = colours[kind]
     layer.frame_color = colours[kind]
     layer.dither_pattern = 1 if kind in ("region", "die") else 0
     layer.width = 2 if kind in ("region", "die") else 0
 view.zoom_fit()
-view.save_image(png_file, 750, 900)
+view.save_image(png_file, 1100, 900)
+
+

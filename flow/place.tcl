@@ -6,7 +6,7 @@ sta::redirect_string_begin
 read_sdc -echo $::env(FUNC_SDC)
 set sdc_report [sta::redirect_string_end]
 puts $sdc_report
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) -clock $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 set_dont_use $::env(PLACE_DONT_USE)
 
@@ -234,7 +234,7 @@ foreach name {scan_en test_mode} {
 }
 # The test pins are constant in the functional constraints, which would leave their trees unbuffered
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {$::env(PLACE_REPAIR_TIMING)} {
     repair_timing -setup -setup_margin 0.0 -skip_pin_swap

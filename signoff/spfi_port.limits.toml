@@ -74,3 +74,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_packet_cycles_x100"
 max = 900
+
+# The outline at 52% utilization of the frozen design (1716.96 x 2060.35 um, height 1.2 times the width)
+[[goal]]
+figure = "die_area_um2"
+max = 3540000

@@ -40,7 +40,7 @@ if {$routed} {
         }
     }
 } else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(FLOW_DIR)/rc.tcl
     estimate_parasitics -placement
     set parasitics "estimated from placement, the database is not routed"
 }
