@@ -39,9 +39,18 @@ too while ``VDD_LINK`` is on; with it off the lane outputs are unknown, as
 they are whenever the link is unpowered.
 An APB transfer that starts while the core is in reset completes with
 ``apb_pslverr`` high and ``apb_prdata`` zero. A transfer that is in flight when
-the core reset is asserted also completes with ``apb_pslverr`` high.
-The first access after the core reset ends is served normally once the APB
-side has seen the release, which takes at most 3 ``apb_clk`` cycles.
+the core reset is asserted also completes with ``apb_pslverr`` high, unless
+the bridge had already taken its response.
+The bridge sees the release of the core reset through the core's reset
+synchronizer and then a two-stage synchronizer on ``apb_clk``. A transfer
+whose setup phase ends at the fourth rising edge of ``apb_clk`` after
+``core_rst_n`` rises, or later, is served normally. One that ends at the
+third edge is served or refused with ``apb_pslverr``, depending on where
+``core_rst_n`` rises against the two clocks, and one that ends earlier is
+refused. A synchronizer whose first stage resolves late adds one edge to
+these counts. The counts are read from the RTL. The bench run ``resets``
+checks that a transfer started in the first cycle after each reset
+completes, with the error allowed after a core reset.
 
 While ``apb_rst_n`` is low the bridge holds ``apb_pready`` low. The core
 domain keeps running and its traffic is not disturbed.
@@ -352,18 +361,34 @@ Transmit rules (``s_axis``)
 
 - Every beat but the last has ``tkeep`` 0xFF. The last beat has a nonzero
   ``tkeep`` whose ones are contiguous, and its bytes are moved down to byte 0.
-- ``tdest`` and ``tuser`` are read on every beat. ``tdest`` must stay the same
-  from a packet's first beat to its last.
-- A beat that breaks either rule ends the open packet with EEP, sets the
-  matching bit of ``ERR``, adds one to ``TX_FMT_ERR``, and the rest of the
-  packet up to and including the beat with ``tlast`` is taken and dropped.
+- ``tdest`` is read on every beat and must stay the same from a packet's
+  first beat to its last. ``tuser`` is read on the last beat only, and its
+  value on every other beat is ignored (read from the RTL, since the bench
+  drives it low there).
+- A beat that breaks either rule ends the open packet with EEP, whatever
+  ``tuser`` says, sets the matching bit of ``ERR``, adds one to
+  ``TX_FMT_ERR``, and the rest of the packet up to and including the beat
+  with ``tlast`` is taken and dropped. A beat that changes ``tdest`` and also
+  breaks the ``tkeep`` rule sets only the ``tdest`` change bit (read from the
+  RTL).
+- When the faulty beat is the first of its packet, the packet is written as
+  EEP alone and sent as a packet of zero bytes, which the far end drops.
+  ``TX_PKTS`` counts it. The bench run ``txrules`` sends such packets, and
+  the count is read from the RTL.
 - A packet whose first beat has ``tdest`` at or above ``NUM_VC`` is taken
   with ``s_axis_tready`` high, dropped up to ``tlast``, and counted in
   ``TX_DROPPED``.
 - A packet is kept in the transmit buffer until sent. Each VC's transmit
-  region holds ``2 * floor(256 / NUM_VC)`` words. ``s_axis_tready`` goes low
-  when the VC of the waiting beat lacks room for two words, and beats of
-  other VCs then wait behind it.
+  region holds ``2 * floor(256 / NUM_VC)`` words, and a beat enters it only
+  when the region has room for two words, so a region never overflows.
+- Beats pass a skid register of two entries on their way to the buffer.
+  ``s_axis_tready`` is low only while both entries are full, during the core
+  reset and while the memory test holds the port, and it does not follow the
+  room of a region. The port therefore takes up to two beats beyond the room
+  of a VC. They wait in the skid register until room appears, and every
+  later beat, of any VC, waits behind them. The bench run ``txrules`` checks,
+  with the link off, that a VC takes at most two words beyond its region
+  before ``s_axis_tready`` stays low.
 - Packets are accepted while the link is off. They are sent once the link
   runs.
 
@@ -385,11 +410,41 @@ APB and registers
 -----------------
 
 AMBA APB (no ``pprot`` or ``pstrb``) on ``apb_clk``, 12-bit addresses, 32-bit
-data. Every transfer takes at least 2 wait states, since it crosses into
-``core_clk``. A transfer to an address that is not in the table completes
-with ``apb_pslverr`` high, reads zero and writes nothing. An address with
-bits 1:0 not zero is not in the table. Writes to read-only registers are
-accepted and ignored.
+data. The bridge starts a transfer at the end of its setup phase and passes
+it to ``core_clk`` and back by a four-phase handshake, so ``apb_pready`` is
+low for several wait states. A transfer completes with ``apb_pslverr`` high,
+``apb_prdata`` zero and nothing written in two cases:
+
+- its address is not in the table below, that is, bits 1:0 are not zero, or
+  it lies in 0x020 to 0x0FC, at 0x10C + 16v, at a counter of a VC at or above
+  ``NUM_VC``, or at 0x180 and above,
+- the core is in reset, as given under "Clocks and resets".
+
+Writes to read-only registers are accepted and ignored, and no other access
+gives an error. Reads have no side effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Wait states
+   * - Read or write, after at least one idle ``apb_clk`` cycle, in the table
+       or not
+     - 4 or 5
+   * - Read or write whose setup phase follows the previous transfer's last
+       cycle directly
+     - 5 or 6
+   * - Any transfer while the bridge sees the core in reset
+     - 2
+
+The count within each row follows the phase of ``apb_clk`` against
+``core_clk``. A transfer that follows another directly waits one cycle more,
+because the bridge starts only once it has seen the previous acknowledge
+fall. In silicon each of the two synchronizers of the handshake can add a
+cycle when its first stage resolves late. These counts are read from the
+RTL. The bench runs ``regs`` and ``resets`` check only that every transfer
+has at least 2 wait states and that each case ends with or without
+``apb_pslverr`` as above.
 
 .. list-table::
    :header-rows: 1
@@ -472,10 +527,10 @@ accepted and ignored.
      - of those, packets with ``m_axis_tuser`` high
 
 Counters are 32 bits and wrap. A write of any value to a clear-on-write
-register clears it. An event in the same core cycle as the clear is lost. A
-read returns the value of the register in the core cycle in which the bridge
-samples it, and that value is held until the APB side has taken it. Counter
-addresses for v at or above ``NUM_VC`` are not in the table.
+register clears it, and no register clears on read. A read returns the value
+of the register in the core cycle in which the bridge samples it, and that
+value is held until the APB side has taken it. The outcome of a clear or a
+read that meets an event is given under "Where requests meet".
 
 Power and test
 --------------
@@ -488,8 +543,9 @@ Power and test
      - Description
    * - ``link_iso``
      - out
-     - High while the clamps are on. The board may switch ``VDD_LINK`` off
-       only while it is high and ``link_pwr_req`` is low.
+     - High while the clamps are on and ``test_mode`` is low. The board may
+       switch ``VDD_LINK`` off only while it is high and ``link_pwr_req`` is
+       low.
    * - ``link_pwr_req``
      - out
      - High while the port asks for ``VDD_LINK``.
@@ -517,8 +573,13 @@ close at once and the sequence continues as for an off request, while
 ``LINK_ON`` stays 1 and the port asks for power again. The clamps closing is
 a restart as seen from the core.
 
-``test_mode`` high forces the clamps open and ``link_iso`` low, since
-``VDD_LINK`` must be on for test.
+``test_mode`` high forces ``link_iso`` low at once, since ``VDD_LINK`` must
+be on for test. The clamps open, and a link reset that the power sequence
+holds is released, once ``test_mode`` has been high for 16 ``core_clk``
+cycles. Until then the link chains (6 and 7) shift nothing, so a scan test
+holds ``test_mode`` high for 16 cycles before its first shift. When
+``test_mode`` falls, the link reset and the clamps follow the power sequence
+again at once.
 
 Memory test
 ~~~~~~~~~~~
@@ -529,51 +590,132 @@ Otherwise ``MBIST refused`` is set and nothing else happens. While the test
 runs ``s_axis_tready`` and ``m_axis_tvalid`` are low, and ``LINK_ON`` is
 obeyed only after it ends. The test takes about 1,040 core cycles, sets
 ``MBIST done``, ``MBIST pass`` when every macro passed, and ``MBIST_FAIL``.
-The buffers are empty afterwards. A new start clears done, pass, refused and
-``MBIST_FAIL``.
+The buffers are empty afterwards. A start that is taken clears done, pass,
+refused and ``MBIST_FAIL``. A start refused at once changes only ``MBIST
+refused``, and one refused at the second check (below) has also cleared
+done, pass and ``MBIST_FAIL``.
 
 Where requests meet
 -------------------
 
+The last column names the bench run that shows the outcome, or says that it
+is read from the RTL alone.
+
 .. list-table::
    :header-rows: 1
+   :widths: 34 50 16
 
    * - Case
      - Outcome
+     - Shown by
    * - A read and a write of one buffer word in one cycle
      - Cannot happen. A word is read no earlier than the cycle after the one
        in which it was written.
+     - RTL
    * - Two VCs in one cycle on ``s_axis``, ``m_axis`` or the lanes
      - Each interface carries one VC per cycle. On the lanes a cycle's VC is
        fixed by its VCS.
+     - RTL
+   * - Beats of two VCs on ``s_axis`` when the first lacks room
+     - The second waits behind the first (see "Transmit rules").
+     - ``txrules``
+   * - Two VCs with data and credit for the same transmit cycle
+     - The VC of the last data cycle goes on while its packet is unfinished.
+       Otherwise the next VC with data and credit is taken round robin from
+       the one after it.
+     - RTL
+   * - FCT requests of several VCs in one cycle
+     - At most two FCTs leave per cycle, for different VCs. A request that
+       has waited 15 cycles goes first, then the others round robin from the
+       VC after the last FCT placed.
+     - RTL
+   * - An FCT received for a VC in the cycle in which its credit is spent
+     - Both count. The credit grows by 8 words for each FCT and falls by the
+       words that the cycle starts.
+     - RTL
    * - FCT and data in one received cycle
      - Both are taken. The credit applies to transmit decisions from the
        next cycle on, and the data belongs to the cycle's VC.
+     - ``rxframe``
    * - Two or more FCTs for one VC in one received cycle
      - Each adds 8 words.
+     - RTL
    * - An error in a cycle that also holds an end marker
      - The restart wins and the cycle writes nothing.
-   * - APB access during the core reset
-     - Completes with ``apb_pslverr`` high.
-   * - APB access during the APB reset
-     - Not served (``apb_pready`` low).
+     - ``errors``
+   * - A restart with open packets on several VCs
+     - Their EEP words are written one VC per cycle, lowest VC first.
+     - RTL
    * - Restart during a two-word write
      - The two words of one cycle are written together or not at all.
-   * - ``MBIST_START`` during traffic
-     - Refused, as above.
-   * - ``LINK_ON`` changed during a power sequence
-     - The sequence in progress finishes, then the new request is followed.
+     - RTL
+   * - INIT in a received cycle that also holds data, end markers or FCTs
+     - The cycle writes nothing and its FCTs are dropped.
+     - RTL
+   * - A code error and a framing fault in one received cycle
+     - Only the code error bit of ``ERR`` is set.
+     - RTL
+   * - APB access during the core reset
+     - Completes with ``apb_pslverr`` high. A write that reached the
+       registers before the reset is cleared by it.
+     - ``resets``
+   * - APB access during the APB reset
+     - Not served (``apb_pready`` low).
+     - ``resets``
+   * - APB reset while a write is already on its way into ``core_clk``
+     - The transfer is dropped, and the write may still be done.
+     - RTL
    * - Clear-on-write and a counter event in one cycle
-     - The clear wins.
+     - The clear wins and the event is lost. A write reaches the core
+       through the handshake, so software cannot choose its cycle, and an
+       event close to a clear may be counted and cleared, lost, or counted
+       after the clear.
+     - RTL
+   * - A read of a register and an event on it in one cycle
+     - The read returns the value before the event, and the event is
+       counted.
+     - RTL
+   * - Two events of one kind for the counters in one cycle
+     - Cannot happen. At most one packet ends in a cycle on each side.
+     - RTL
    * - A write of 1 to an ``ERR`` bit and a new error of that kind in one
        cycle
      - The bit stays set.
-   * - INIT in a received cycle that also holds data, end markers or FCTs
-     - The cycle writes nothing and its FCTs are dropped.
-   * - A code error and a framing fault in one received cycle
-     - Only the code error bit of ``ERR`` is set.
+     - RTL
+   * - ``MBIST_START`` during traffic, with data in either buffer, with an
+       open ``s_axis`` packet, or with the link not OFF
+     - Refused, as above.
+     - ``mbist``
+   * - ``MBIST_START`` in the cycle in which ``s_axis`` takes a beat
+     - The start is taken, and the conditions are checked a second time 8
+       cycles later, which the beat fails. The test is refused,
+       ``s_axis_tready`` is low for those cycles, and the beat is then sent
+       as usual.
+     - ``mbist``, the cycle count from the RTL
+   * - ``MBIST_START`` while a test runs
+     - Ignored, and ``MBIST refused`` is not set.
+     - RTL
    * - ``MBIST_START`` and ``LINK_ON`` in one write
      - The test runs first, and the sequencer follows ``LINK_ON`` once it
        has ended.
+     - ``mbist``
+   * - ``LINK_ON`` written during a memory test
+     - The link is OFF throughout the test. A 0 changes nothing, and a 1 is
+       followed once the test has ended.
+     - ``mbist`` for a 1, RTL for a 0
+   * - ``link_pwr_good`` changing during a memory test
+     - Ignored, since the sequencer stays in OFF.
+     - RTL
    * - ``LINK_ON`` written 0 while the sequencer waits for power good
      - The wait ends and ``link_pwr_req`` falls.
+     - ``linkoff``
+   * - ``LINK_ON`` written 0 in RESET or RELEASE
+     - The sequence goes on to ON, the clamps open for one core cycle, and
+       the power-down follows.
+     - RTL
+   * - ``LINK_ON`` changed during the power-down
+     - The power-down finishes, then the new request is followed.
+     - ``linkoff``
+   * - ``link_pwr_good`` falling in RESET or RELEASE
+     - The power-down starts at once and the clamps never open.
+     - ``linkoff``

@@ -1,0 +1,548 @@
+spfi_port integration
+=====================
+
+``spfi_port`` is one port of the router chip's SpaceFibre virtual-channel
+interface, a flat block with 12 SRAM macros. The chip top places it four
+times. Each copy has its own lane supply ``VDD_LINK``, which the board
+switches together with that port's PHYs, while ``VDD_CORE`` and ``VSS`` come
+from the chip grid. This note gives what the chip top needs to place, feed,
+clock and test the block. The ports and registers are specified in the
+interface note (spfi_port interface), and every figure below names the run
+that gave it. All figures are from run r07, the routed and filled layout of
+the frozen RTL, unless a row says otherwise.
+
+Outline and pins
+----------------
+
+The die is 1716.96 um wide and 2060.35 um high (r07). The outline is fixed
+in the flow settings, so that later runs keep it. The core area, with the
+rows, lies 10.08 um inside the west and east edges, 11.34 um inside the
+south edge and 11.59 um inside the north edge. The block uses Metal1 to
+Metal5 for signals and Metal5 and TopMetal1 for its grid. Its abstract view
+obstructs Metal1 to TopMetal1 over the whole outline but the bottom 10.71 um,
+where the block has no shape.
+
+Every signal pin is a 0.8 by 0.2 um rectangle at the die edge. The pins of
+an interface are spread evenly over their own stretch of one edge, in bus
+order, and the lane pins go lane by lane (data, K flags, valid, then code
+error or ready of each lane). Lanes are on the west edge, transmit in the
+north half and receive in the south half, with ``core_clk`` between them.
+The streams are on the east edge, ``s_axis`` north and ``m_axis`` south. APB,
+power control, resets and test are on the north edge above the core
+corridor, alternating between Metal2 and Metal4. No pin is on the south
+edge.
+
+The table is printed by ``doc/pin_map.tcl`` from the final database of run
+r07 (``make openroad_script SCRIPT=doc/pin_map.tcl``). Positions are pin
+centres in um from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Pins
+     - Layers
+     - Span along the edge (um)
+   * - north
+     - ``apb_*``
+     - in, out
+     - 83
+     - Metal2, Metal4
+     - 965.28 to 1033.92
+   * - north
+     - ``core_rst_n``
+     - in
+     - 1
+     - Metal4
+     - 1034.88
+   * - north
+     - ``link_*``
+     - in, out
+     - 3
+     - Metal2, Metal4
+     - 1035.84 to 1037.28
+   * - north
+     - ``test_mode``
+     - in
+     - 1
+     - Metal4
+     - 1038.24
+   * - north
+     - ``scan_*``
+     - in, out
+     - 17
+     - Metal2, Metal4
+     - 1039.20 to 1052.64
+   * - west
+     - ``lane_tx_*``
+     - in, out
+     - 80
+     - Metal3
+     - 1056.30 to 2044.14
+   * - west
+     - ``core_clk``
+     - in
+     - 1
+     - Metal3
+     - 1030.26
+   * - west
+     - ``lane_rx_*``
+     - in
+     - 80
+     - Metal3
+     - 16.38 to 1003.80
+   * - east
+     - ``s_axis_*``
+     - in, out
+     - 79
+     - Metal3
+     - 1056.30 to 2044.14
+   * - east
+     - ``m_axis_*``
+     - in, out
+     - 79
+     - Metal3
+     - 16.38 to 1003.80
+
+The lane pins connect to cells on ``VDD_LINK`` and every other pin to cells
+on ``VDD_CORE`` (r07 database). The lane wiring on the chip top must
+therefore stay between this port and PHYs on the same switched supply.
+
+Supplies and taps
+-----------------
+
+The block has three supply nets on 1.2 V rails: ``VDD_CORE``, ``VDD_LINK``
+(the link region, full height on the west, 10.08 to 225.6 um) and the
+shared ``VSS``. The grid ends in TopMetal1 straps, 4.0 um wide and running
+north to south, one of each net every 45.6 um. The chip connects to the
+block only at the taps, which are points on those straps in two rows near
+one quarter and three quarters of the core height. The drop analysis feeds
+each net at exactly these points, so the chip's TopMetal2 grid must reach
+every tap through TopVia2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - x of the taps (um)
+     - Rows, y (um)
+     - Taps
+   * - ``VDD_CORE``
+     - 482.20, 983.80, 1439.80
+     - 515.09, 1545.26
+     - 6
+   * - ``VDD_LINK``
+     - 79.48, 170.68
+     - 515.09, 1545.26
+     - 4
+   * - ``VSS``
+     - 147.88, 596.20, 1325.80
+     - 515.09, 1545.26
+     - 6
+
+The tap places come from the grid stage of r07 and are kept in the sign-off
+configuration, from which the drop analysis reads them.
+
+IR drop and what the taps must carry
+------------------------------------
+
+The requirements allow 2% of static drop on each rail at 1.25 times the peak
+workload. Static drop scales with current, so the block's limit is 1.6%
+(19 mV) at the peak itself, measured from ideal sources at the taps. This is
+the block's share of the chip's drop budget. Whatever the chip grid loses
+between its supply and the taps adds to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Power (mW)
+     - Current (mA)
+     - Per tap (mA)
+     - Worst drop in the block
+     - At 1.25 times
+   * - ``VDD_CORE``
+     - 172
+     - 143
+     - 21.3 to 26.1
+     - 8.9 mV (0.74%)
+     - 11.1 mV
+   * - ``VDD_LINK``
+     - 17.9
+     - 14.9
+     - 3.7 to 3.8
+     - 1.7 mV (0.14%)
+     - 2.1 mV
+   * - ``VSS``
+     - 189
+     - 158
+     - 19.9 to 30.4
+     - 9.7 mV (0.81%)
+     - 12.1 mV
+
+Power and drop are the sign-off's on r07 (power at the typical corner on the
+bench run ``workload``, drop per rail from ideal sources at the taps). The
+current per tap is summed from the current files of that drop analysis at
+each tap. The last column scales the drop linearly. Each macro's full read
+and write power (8.11 mW for a 256x32 and 4.41 mW for a 256x16 macro, from
+the typical Liberty) is added on top of its simulated power, which counts
+the simulated part twice, so all of these figures are estimates that err
+high. The worst drop on ``VSS`` lies in the clock tree near the corridor's
+north end and the worst on ``VDD_CORE`` at the north-west transmit macro.
+
+The chip grid must therefore:
+
+- carry these currents into every tap, 1.25 times them at the design point,
+  and four times the ``VDD_CORE`` and ``VSS`` figures for the four ports,
+- feed each port's four ``VDD_LINK`` taps from that port's own lane supply,
+- keep each supply less ``VSS`` at every tap at or above 1.08 V (the slow
+  corner at which the block is timed) plus the block's own drop on both
+  rails. For ``VDD_CORE`` that is 1.128 V with the block at its limit at
+  1.25 times the peak, or 1.103 V with the r07 figures.
+
+Power-up and power-down
+-----------------------
+
+``VDD_CORE`` stays on whenever the block runs, and the UPF has no state with
+it off. The board switches ``VDD_LINK``, handshaking with the port on three
+pins on the north edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Meaning for the board
+   * - ``link_pwr_req``
+     - out
+     - The port asks for ``VDD_LINK``.
+   * - ``link_pwr_good``
+     - in
+     - ``VDD_LINK`` is within its range. Asynchronous, taken by a two-stage
+       synchronizer on ``core_clk``.
+   * - ``link_iso``
+     - out
+     - The clamps are on. ``VDD_LINK`` may be removed only while
+       ``link_iso`` is high and ``link_pwr_req`` is low.
+
+After the core reset the link is off, with the clamps on, the link clock
+stopped, the link reset held and ``link_pwr_req`` low. Software starts the
+link by writing ``LINK_ON`` and the sequencer of ``spfi_pwrctl`` does the
+rest. The cycles below are ``core_clk`` cycles as the RTL has them. The
+bench run ``linkoff`` checks that the clamps open 20 to 45 cycles after
+power good rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+     - What happens
+   * - request
+     - 0
+     - ``LINK_ON`` is seen and ``link_pwr_req`` rises.
+   * - wait
+     - any
+     - The port waits for ``link_pwr_good``, seen 2 or 3 cycles after it
+       rises. ``LINK_ON`` written 0 here ends the wait and drops
+       ``link_pwr_req``.
+   * - link reset
+     - P
+     - Power good is seen. The link clock starts, with the link reset held
+       for 16 cycles.
+   * - release
+     - P + 16
+     - The link reset is released and the link starts its restart
+       handshake, holding INIT for 1,024 cycles. The clamps stay on for 4
+       cycles.
+   * - on
+     - P + 20
+     - The clamps open and ``link_iso`` falls.
+   * - isolate
+     - Q
+     - ``LINK_ON`` is seen at 0, or power good is seen low. The clamps close
+       and ``link_iso`` rises.
+   * - halt
+     - Q + 2
+     - The link reset is asserted, with the clock still running.
+   * - stop
+     - Q + 4
+     - The link clock stops.
+   * - off
+     - Q + 5
+     - ``link_pwr_req`` falls. The board may now remove ``VDD_LINK``.
+
+When power good falls while ``LINK_ON`` stays 1, the port powers down as
+above and asks again at once, so ``link_pwr_req`` is low for one cycle only.
+Power good falling during the link reset or the release starts the
+power-down without the clamps ever opening.
+
+``test_mode`` forces ``link_iso`` low and opens the link clock gate at once,
+and the sequencer takes no step while it is high. Where the sequencer holds
+the link reset, test mode releases it and opens the clamps only on the 16th
+``core_clk`` edge after ``test_mode`` rises, so that the link registers see
+their reset on a running clock. When ``test_mode`` falls, the link reset and
+the clamps return to the sequencer's state at once. This hold is an RTL
+change after r07, whose layout releases the reset and opens the clamps as
+soon as ``test_mode`` rises.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Pin
+     - Drives
+   * - ``core_clk``
+     - 7.5 ns (133 MHz), 40 ns in scan shift
+     - west, mid-height
+     - both domains, every port but APB
+   * - ``apb_clk``
+     - 20 ns (50 MHz), 40 ns in scan shift
+     - north
+     - the APB side of the bridge, asynchronous to ``core_clk``
+
+The ``core_clk`` pin feeds a root buffer in the clamp strip with no buffer on
+the way. The link subtree hangs below a clock gate beside the root, and the
+trunk runs east along the central band to the macros and the east column.
+The requirements hold the tree to 3.0 ns of insertion and 0.6 ns of skew at
+the slow corner over every clock pin, macros included, and both neighbours
+register their data on ``core_clk`` and balance to those figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r07)
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk`` mean arrival at the registers
+     - 2.109 ns
+     - 1.331 ns
+     - 0.893 ns
+   * - ``core_clk`` latest clock pin (insertion)
+     - 2.168 ns
+     -
+     - 1.049 ns
+   * - ``core_clk`` skew over all 6,795 clock pins
+     - 0.372 ns
+     -
+     - 0.254 ns
+   * - ``core_clk`` port registers from the mean, at most
+     - 0.123 ns
+     - 0.091 ns
+     - 0.088 ns
+   * - ``apb_clk`` mean arrival at the registers
+     - 0.509 ns
+     - 0.315 ns
+     - 0.206 ns
+
+The mean arrivals and the port registers' spread are the sign-off's
+(``clocks``, with its extracted parasitics), and insertion and skew are the
+project's clock tree check on its own extraction (``check_clock_tree``).
+The macros' clock pins lead the registers by 0.134 ns at the slow corner, by
+design. The port budgets below count from the mean arrival, so the chip's
+tree should deliver the neighbours' register clocks at the arrival of the
+``core_clk`` pin plus the mean arrival of the table, at each corner. In
+link-off the link subtree stops and the mean moves by 0.01 ns (2.099 ns at
+the slow corner).
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are active low, asserted asynchronously and
+released inside the block through two-stage synchronizers on their own
+clocks. ``core_rst_n`` resets the core and, through the sequencer, leaves
+the link off. ``apb_rst_n`` resets the APB side of the bridge alone. Each
+must be held low for at least 8 ``apb_clk`` cycles (160 ns) with both clocks
+running. The specification (spfi_port specification, section Minimum
+reset length) derives that figure from the synchronizers and the APB
+handshake that a reset must clear. Both resets are taken asynchronously, so
+the chip's reset tree needs no timing against either clock. The link reset
+is internal and follows the power sequence. In scan shift the tester
+holds both reset pins high, and ``test_mode`` also holds the synchronized
+resets off.
+
+Port budgets
+------------
+
+Every interface is registered at the pins on both sides, so each port path
+is one flop-to-flop transfer across the boundary. The requirements give the
+share of the period that lies outside the block, and the block keeps the
+rest less the 0.2 ns setup uncertainty, that is 4.3 ns for the lanes,
+3.9 ns for the streams and 9.8 ns for APB. The delays count from the mean
+clock arrival at the block's registers, and the minimum delays are zero.
+The SDC drives every input with ``sg13g2_buf_2`` and loads every output
+with 20 fF.
+
+For a neighbour this means:
+
+- its clock-to-output and the chip wire into an input may take the outside
+  budget, plus the setup slack of the table,
+- an input may change before the mean arrival by at most the hold slack of
+  the table,
+- the chip wire and its setup time after an output may take the outside
+  budget, plus the setup slack,
+- its hold time, plus the lateness of its clock against the block's mean
+  arrival, may reach the hold slack of an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, in and out
+     - Worst setup slack, slow
+     - Worst hold slack, fast
+   * - ``lane_rx_*``
+     - ``core_clk``
+     - 3.0 ns
+     - 2.740 ns
+     - 0.231 ns
+   * - ``lane_tx_ready``
+     - ``core_clk``
+     - 3.0 ns
+     - 0.704 ns
+     - 0.338 ns
+   * - ``lane_tx_*`` outputs
+     - ``core_clk``
+     - 3.0 ns
+     - 2.756 ns
+     - 0.139 ns
+   * - ``s_axis_*`` inputs
+     - ``core_clk``
+     - 3.4 ns
+     - 0.843 ns
+     - 0.120 ns
+   * - ``s_axis_tready``
+     - ``core_clk``
+     - 3.4 ns
+     - 3.156 ns
+     - 0.208 ns
+   * - ``m_axis_*`` outputs
+     - ``core_clk``
+     - 3.4 ns
+     - 2.865 ns
+     - 0.143 ns
+   * - ``m_axis_tready``
+     - ``core_clk``
+     - 3.4 ns
+     - 0.274 ns
+     - 0.200 ns
+   * - APB inputs
+     - ``apb_clk``
+     - 10 ns
+     - 7.068 ns
+     - 0.151 ns
+   * - APB outputs
+     - ``apb_clk``
+     - 10 ns
+     - 8.953 ns
+     - 0.165 ns
+
+The slacks are the worst path from or to each group in flat timing of the
+r07 final database with the sign-off's extracted parasitics (maximum RC at
+the slow corner, minimum at the fast one), the functional SDC and its 5%
+derates, read in an OpenROAD session of our own. The chip top may lend a
+neighbour what a group has spare, but ``lane_tx_ready`` and
+``m_axis_tready`` have little, since each fans out to every output register
+of its interface. ``link_iso``, ``link_pwr_req``, ``link_pwr_good`` and the
+reset pins have no budget and are bounded at 7.5 ns, being levels or
+synchronized. In scan shift the scan pins have 10 ns against the 40 ns
+shift clock.
+
+Scan and memory test
+--------------------
+
+The scan chains, their lengths and order, the shift settings and the memory
+test are described in the test access note (spfi_port test access). In
+short, ``test_mode`` and ``scan_en`` high select eight chains that are
+shifted at 25 MHz on both clocks, with both reset pins high and
+``VDD_LINK`` on, since two chains lie in the link domain. The tester holds
+``test_mode`` high for 16 ``core_clk`` cycles before the first shift, since
+the link chains are held in reset behind closed clamps until then. The
+memory test runs from APB while the link is off and tests all 12 macros in
+about 1,040 core cycles (``check_mbist`` on the r07 final netlist).
+``test_mode`` must be low in functional use.
+
+TopMetal2
+---------
+
+TopMetal2 belongs to the chip. The block draws nothing on it, the fill
+leaves it out, and the project's check found no shape on it in the r07 GDS
+(``check_topmetal2``). The chip may route TopMetal2 over the whole block.
+Its own straps there must keep the kit's TM2.bR rule (5 um between lines
+wider than 5 um that run side by side for more than 50 um), which the chip
+checks, and they reach the block only through TopVia2 at the taps.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final database into
+``build/flow/views/``, and ``check_views`` reads each of them back. Both
+have run on the final database of r07, where every read-back passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - layout
+     - ``spfi_port.gds``, the flow's GDS
+   * - abstract
+     - ``spfi_port.lef``, signal pins on their edges, supply pins at the 16
+       taps on TopMetal1
+   * - timing models
+     - ``spfi_port_{slow,typ,fast}.lib`` for ``func`` and
+       ``spfi_port_linkoff_{slow,typ,fast}.lib`` for ``linkoff``
+   * - parasitics
+     - ``spfi_port_{slow,typ,fast}.spef``, the nominal extraction, scaled
+       for the slow and fast corners by the spread of the kit's maximum and
+       minimum rule sets (about 17%)
+   * - constraints
+     - ``spfi_port_{func,linkoff,shift}.sdc``, as read on the final database
+   * - netlists
+     - ``spfi_port.v`` without fill cells, ``spfi_port.pwr.v`` with the
+       supply connections
+   * - power intent
+     - ``spfi_port.upf``
+   * - scan
+     - ``spfi_port.scandef`` and its chain table ``spfi_port_scan.rst``
+
+The link-off models carry the arcs of the ``linkoff`` mode, with the clamps
+on and the link clock stopped. The chip top times each mode with its own
+model.
+
+Known limits
+------------
+
+- The block is not signed off. On r07 setup misses by 0.296 ns on 12
+  endpoints in ``func`` and 0.197 ns on 3 in ``linkoff`` at the slow corner,
+  40 pins miss their slew limit and 15 their capacitance limit there, and
+  the clock slew at two macro leaves reads 0.528 ns against 0.40 ns. Each
+  stands in the pending list with its figure.
+- Power, drop and tap currents are estimates that count part of the macro
+  power twice. The SRAM internals are the kit's and were not checked by DRC
+  or LVS, and the sign-off DRC did not check density.
+- The extraction rules are nominal only. The sign-off forms the slow and
+  fast corners by scaling their capacitance by 1.12 and 0.88, and the views
+  scale resistance and capacitance by about 1.17 and 0.83, so flat timing
+  with the views' SPEF is somewhat more pessimistic than the sign-off.
+- When power good falls while ``LINK_ON`` stays 1, ``link_pwr_req`` is low
+  for one core cycle (7.5 ns) before the port asks again. A board that must
+  see the request fall before it restores the supply will miss it.
+- ``LINK_ON`` written 0 while the link reset runs lets the sequence reach
+  ON, so ``link_iso`` is low for one core cycle before the power-down.
+- The clamps close 2 or 3 cycles after ``link_pwr_good`` falls. The board
+  must drop power good before ``VDD_LINK`` leaves its range, or the core may
+  take wrong values from the link in those cycles.
+- The UPF has no state with ``VDD_CORE`` off, so ``VDD_LINK`` must never be
+  on without ``VDD_CORE``.
+- The restart hold of 1,024 cycles is correct only while the round trip
+  through the PCS, the lanes and the far end stays below about 1,000
+  cycles.
