@@ -4,30 +4,7 @@ load_stage $::env(FINAL_FROM) both
 set block [ord::get_db_block]
 
 # DIODE DOMAINS
-# The last antenna round places its diodes without regard to the regions, so each diode takes the
-# domain of the region it stands in. A diode on VDD_CORE on a link net draws nothing while the link
-# is off, and the link nets that reach a diode on VDD_LINK from the core are all held low then.
-set link_box [lindex [[$block findRegion LINK] getBoundaries] 0]
-set regrouped 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-        continue
-    }
-    set box [$inst getBBox]
-    set inside [expr {[$box xMin] >= [$link_box xMin] && [$box xMax] <= [$link_box xMax]}]
-    if {$inside != [in_link $inst]} {
-        if {[$inst getGroup] ne "NULL"} {
-            [$inst getGroup] removeInst $inst
-        }
-        if {$inside} {
-            [$block findGroup LINK] addInst $inst
-        }
-        set pin [$inst findITerm VDD]
-        $pin disconnect
-        $pin connect [$block findNet [expr {$inside ? "VDD_LINK" : "VDD_CORE"}]]
-        incr regrouped
-    }
-}
+set regrouped [regroup_diodes]
 
 # FILL CELLS
 # Filler only, with no decap cells, which break Metal1 spacing beside routed pins. Fill in the link
