@@ -1,0 +1,146 @@
+# HAND-OFF VIEWS
+# Written from the final layout (VIEWS_FROM) into VIEWS_DIR: GDS, abstract LEF, a timing model per
+# corner for the functional and the link-off mode, SPEF per corner, SDC per mode, the netlist with and
+# without supply pins, the UPF and the scan description with its summary
+VIEWS_FROM ?= $(BUILD)/final
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_CORNERS := slow typ fast
+VIEWS_MODEL_MODES := func linkoff
+VIEWS_SDC_MODES := func linkoff shift
+VIEWS_OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+
+export VIEWS_FROM
+export CONSTRAINTS_DIR := $(CURDIR)/constraints
+export VIEWS_UPF := $(CURDIR)/constraints/$(DESIGN).upf
+export VIEWS_SOURCES := $(CURDIR)/signoff/$(DESIGN).sources.toml
+export VIEWS_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export VIEWS_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Resistance, coupling and ground capacitance against the nominal rules. The kit's maximum and minimum
+# rule sets for OpenRCX lie 17% above and below the nominal set in the sheet resistance of Metal2 to
+# Metal5, 15% in coupling and 17% in ground capacitance (median over their tables).
+export VIEWS_RC_SLOW = 1.17 1.15 1.17
+export VIEWS_RC_FAST = 0.83 0.85 0.83
+
+# The other final files come with the database
+views_inputs := $(addprefix $(VIEWS_FROM)/$(DESIGN),.gds .final.odb)
+views_sources := $(wildcard flow/views*.tcl) flow/common.tcl $(wildcard constraints/*.sdc) $(VIEWS_UPF) $(VIEWS_SOURCES)
+views_manifest := $(VIEWS_DIR)/manifest.txt
+
+# A session logs to the views folder and leaves its last lines on the screen when it fails
+define views_session
+	@echo "== $(1)"
+	@mkdir -p $(VIEWS_DIR)/logs; $(2) STAGE_DIR=$(abspath $(VIEWS_DIR)) $(VIEWS_OPENROAD) $(3) > $(VIEWS_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
+endef
+
+# The folder is written anew when the layout or a script changes. Each part can be rerun alone into an
+# existing folder.
+VIEWS_PARTS := views_extract views_models views_sdc views_layout views_scan
+.PHONY: views $(VIEWS_PARTS)
+views: $(views_manifest)
+
+$(views_manifest): $(views_inputs) $(views_sources)
+	@rm -rf $(VIEWS_DIR); mkdir -p $(VIEWS_DIR)/logs
+	@started=$$(date +%s); \
+	for part in $(VIEWS_PARTS); do $(MAKE) --no-print-directory $$part || exit 1; done; \
+	echo "$$(( $$(date +%s) - started )) s" > $(VIEWS_DIR)/logs/runtime.txt
+	@cp $(VIEWS_FROM)/$(DESIGN).gds $(VIEWS_FROM)/$(DESIGN).scandef $(VIEWS_DIR)/
+	@cd $(VIEWS_DIR) && ls -l $(DESIGN)* | awk '{ printf "%12d  %s\n", $$5, $$NF }' > $(notdir $@).new \
+	    && mv $(notdir $@).new $(notdir $@) && cat $(notdir $@)
+	@echo "views written in $$(cat $(VIEWS_DIR)/logs/runtime.txt)"
+
+views_extract:
+	$(call views_session,extract,,flow/views_extract.tcl)
+
+views_models:
+	$(foreach mode,$(VIEWS_MODEL_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	    $(call views_session,model_$(mode)_$(corner),VIEW_WRITE=model VIEW_MODE=$(mode) VIEW_CORNER=$(corner),flow/views.tcl)$(newline)))
+
+views_sdc:
+	$(foreach mode,$(VIEWS_SDC_MODES),\
+	    $(call views_session,sdc_$(mode),VIEW_WRITE=sdc VIEW_MODE=$(mode) VIEW_CORNER=slow,flow/views.tcl)$(newline))
+
+views_layout:
+	$(call views_session,layout,,flow/views_layout.tcl)
+
+views_scan:
+	$(call views_session,scan,,flow/views_scan.tcl)
+
+define newline
+
+
+endef
+
+# READ-BACK CHECKS
+# Each reads the views in VIEWS (the hand-off folder by default) and ends on its own PASS or FAIL line
+VIEWS ?= $(VIEWS_DIR)
+VIEWS_CHECK_OUT ?= build/checks/views
+VIEWS_MODELS ?= $(foreach mode,$(VIEWS_MODEL_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode):$(corner)))
+# The models are written without the derates, so each group's slack through a model must lie within
+# 20 ps of the block timed without them. The setup and hold values are scalars and the output tables
+# are read between load points, which left at most 6 ps on r07.
+VIEWS_SLACK_TOLERANCE := 0.02
+
+.PHONY: check_views_liberty
+check_views_liberty:
+	@mkdir -p $(VIEWS_CHECK_OUT)/liberty
+	@tclsh checks/views/liberty.tcl $(VIEWS) $(VIEWS_CHECK_OUT)/liberty "$(VIEWS_MODELS)" $(VIEWS_SLACK_TOLERANCE) \
+	    | tee $(VIEWS_CHECK_OUT)/liberty/liberty.log; test $${PIPESTATUS[0]} -eq 0
+
+# The plan's pin windows and corridor, the north edge's two pin layers, and the layer of the taps
+VIEWS_PLAN ?= $(BUILD)/floorplan/floorplan.txt
+.PHONY: check_views_lef
+check_views_lef:
+	@mkdir -p $(VIEWS_CHECK_OUT)
+	@set -o pipefail; VIEWS=$(VIEWS) VIEWS_PLAN=$(VIEWS_PLAN) VIEWS_NORTH_PIN_LAYERS="$(FLOORPLAN_PIN_LAYER_V) Metal4" \
+	    VIEWS_SUPPLY_LAYER=TopMetal1 $(VIEWS_OPENROAD) checks/views/lef.tcl 2>&1 \
+	    | grep -v -e '^\[INFO' -e '^OpenROAD ' -e '^Features included' -e 'license' | tee $(VIEWS_CHECK_OUT)/lef.log
+
+.PHONY: check_views_netlists
+check_views_netlists:
+	@mkdir -p $(VIEWS_CHECK_OUT)/netlists
+	@set -o pipefail; CELL_MODELS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog \
+	    tclsh checks/views/netlists.tcl $(VIEWS) $(VIEWS_CHECK_OUT)/netlists | tee $(VIEWS_CHECK_OUT)/netlists.log
+
+.PHONY: check_views_upf
+check_views_upf:
+	@mkdir -p $(VIEWS_CHECK_OUT)
+	@set -o pipefail; VIEWS=$(VIEWS) $(VIEWS_OPENROAD) checks/views/upf.tcl 2>&1 \
+	    | grep -v -e '^\[INFO' -e '^\[WARNING ORD-2011' -e '^OpenROAD ' -e '^Features included' -e 'license' | tee $(VIEWS_CHECK_OUT)/upf.log
+
+.PHONY: check_views_present
+check_views_present:
+	@mkdir -p $(VIEWS_CHECK_OUT)
+	@set -o pipefail; tclsh checks/views/present.tcl $(VIEWS) "$(VIEWS_CORNERS)" "$(VIEWS_MODEL_MODES)" "$(VIEWS_SDC_MODES)" \
+	    | tee $(VIEWS_CHECK_OUT)/present.log
+
+VIEWS_READ_BACKS := present liberty lef netlists upf
+OWN_CHECKS += check_views
+.PHONY: check_views check_views_fails
+# The hand-off folder is brought up to date first; another folder is read as it stands
+check_views: $(if $(filter $(VIEWS_DIR),$(VIEWS)),$(views_manifest))
+	@failed=""; for part in $(VIEWS_READ_BACKS); do \
+	    echo "== $$part"; $(MAKE) --no-print-directory check_views_$$part || failed="$$failed $$part"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL check_views:$$failed"; exit 1; fi; \
+	echo "PASS check_views $(words $(VIEWS_READ_BACKS)) read-backs of $(VIEWS)"
+
+# DAMAGED VIEWS
+# Each read-back runs on a copy of the views with one view damaged, and must fail for that damage
+VIEWS_FAILS_OUT := build/checks/views_fails
+define views_failure
+	@echo "== $(2) on a damaged copy ($(1))"; \
+	tclsh tests/cases/views_damage.tcl $(1) $(VIEWS) $(VIEWS_FAILS_OUT)/$(1) || { echo "FAIL views_fails the $(1) damage could not be made"; exit 1; }; \
+	$(MAKE) --no-print-directory check_views_$(2) VIEWS=$(VIEWS_FAILS_OUT)/$(1) VIEWS_CHECK_OUT=$(VIEWS_FAILS_OUT)/$(1)/checks \
+	    VIEWS_MODELS=func:slow > $(VIEWS_FAILS_OUT)/$(1).log 2>&1; \
+	verdict=$$(grep -E '^(PASS|FAIL) views_' $(VIEWS_FAILS_OUT)/$(1).log | tail -n 1); echo "$$verdict"; \
+	if [[ "$$verdict" == "FAIL views_$(2) "*"$(3)"* ]]; then echo "PASS views_$(2)_fails the $(1) damage is caught"; \
+	else echo "FAIL views_$(2)_fails the check did not fail with '$(3)'"; exit 1; fi
+endef
+
+check_views_fails: $(if $(filter $(VIEWS_DIR),$(VIEWS)),$(views_manifest))
+	$(call views_failure,liberty,liberty,m_axis_tready in setup)
+	$(call views_failure,lef,lef,lane_rx_data[0] on the east edge)
+	$(call views_failure,netlist,netlists,spfi_port.v does not link)
+	$(call views_failure,domain,upf,not on VDD_LINK)
+	@echo "PASS check_views_fails each read-back fails on its damaged view"

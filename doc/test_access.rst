@@ -1,0 +1,208 @@
+spfi_port test access
+=====================
+
+``spfi_port`` has two test features: eight scan chains through every flip-flop
+but those of the power sequencer, and a memory test of the 12 buffer macros
+that runs from APB. The scan chains are stitched by the placement stage and
+described in DEF ``SCANCHAINS`` form. The memory test is the RTL unit
+``spfi_mbist`` and needs no test pin. The ports and registers named here are
+specified in the interface note (spfi_port interface).
+
+Scan
+----
+
+Pins and settings
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Shift
+     - Functional use
+   * - ``test_mode``
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1 while shifting, 0 for the capture cycle
+     - 0
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - chain i from ``scan_in[i]`` to ``scan_out[i]``
+     - unused
+   * - ``core_clk``, ``apb_clk``
+     - 25 MHz (40 ns) each
+     - 133 MHz and 50 MHz
+   * - ``core_rst_n``, ``apb_rst_n``
+     - 1
+     - as in the interface note
+   * - ``VDD_LINK``
+     - on
+     - either
+
+``test_mode`` opens the clamps and the link clock gate, releases the link
+reset, holds ``link_iso`` low and stops the power sequencer, so the link
+domain shifts like the core. ``VDD_LINK`` must be on for test, because two
+chains lie in the link domain and enter and leave it through the gates of
+``u_iso``. The timing of shift is the ``shift`` mode of the constraints: both
+clocks at 40 ns and 10 ns of budget on each side of the scan pins.
+
+Chains
+~~~~~~
+
+Each chain stays within one power domain and one clock, so the chains need no
+lockup latch. No chain ends on the first stage of a synchronizer. The order
+of the flip-flops along a chain follows their placement, so it changes with
+every layout and is read from the scan description of that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Clock
+     - Flip-flops on r07
+   * - 0 to 4
+     - core
+     - ``core_clk``
+     - 1,073, 1,074, 1,073, 1,074 and 1,074
+   * - 5
+     - core
+     - ``apb_clk`` (APB side of the bridge)
+     - 68
+   * - 6, 7
+     - link
+     - ``core_clk`` through the link clock gate
+     - 683 each
+
+The 13 flip-flops of ``u_pwrctl`` are on no chain. They hold the clamp
+enable, the link clock enable, the link reset and the power request, so
+shifting them would close the clamps or ask the board to switch the supply.
+
+The hand-off views hold two scan files:
+
+- ``spfi_port.scandef``, the scan description that the layout flow writes:
+  one chain per ``- chainN`` entry, with ``PARTITION`` naming the clock,
+  ``START PIN scan_in[N]``, the ``ORDERED`` flip-flops in shift order from
+  the scan input, each as ``(IN SCD) (OUT Q)``, and ``STOP PIN scan_out[N]``.
+- ``spfi_port_scan.rst``, the chain table of that layout, written by
+  ``flow/views_scan.tcl`` during ``make views``. For every chain it gives the
+  scan pins, the length, the first and last flip-flop, and the domain and
+  clock, which the script reads from the supply pin and the clock net of each
+  flip-flop of the chain in the final database. It lists the flip-flops that
+  are on no chain. The script stops the view build when a chain spans two
+  domains or two clocks.
+
+A shift of a marker through every chain of the final netlist is checked by
+``check_scan_shift``.
+
+Memory test
+-----------
+
+``spfi_mbist`` tests all 12 macros at once through their BIST ports, with
+the write side on port A and the reads on port B. Each macro gets four
+passes over its 256 addresses:
+
+1. write the background, 0x5555 on even and 0xAAAA on odd addresses,
+2. read and compare,
+3. write the complement,
+4. read and compare.
+
+The read data of every macro is captured in a register with no logic in
+front of it and compared two cycles after the read. A macro fails when any
+compare differs in any bit, and its ``MBIST_FAIL`` bit stays set until the
+next start.
+
+Starting and reading
+~~~~~~~~~~~~~~~~~~~~
+
+Software writes 1 to ``MBIST_START`` (``CTRL`` bit 1) and polls ``STATUS``
+until ``MBIST done`` is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``CTRL`` (0x004)
+     - 1 ``MBIST_START``
+     - write 1 to ask for a test; reads 0
+   * - ``STATUS`` (0x008)
+     - 8 busy, 9 done, 10 pass, 11 refused
+     - busy while the test runs; done and pass when it ends; refused when the
+       start was not taken
+   * - ``MBIST_FAIL`` (0x014)
+     - 11:0
+     - one bit per macro, 1 for a failing macro
+
+A new start clears done, pass, refused and ``MBIST_FAIL``. The bits of
+``MBIST_FAIL`` are in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Buffer
+     - Macros
+   * - 0, 1, 2
+     - transmit, bank 0
+     - ``u_txbuf.u_ram_b0_lo``, ``_hi``, ``_flag``
+   * - 3, 4, 5
+     - transmit, bank 1
+     - ``u_txbuf.u_ram_b1_lo``, ``_hi``, ``_flag``
+   * - 6, 7, 8
+     - receive, bank 0
+     - ``u_rxbuf.u_ram_b0_lo``, ``_hi``, ``_flag``
+   * - 9, 10, 11
+     - receive, bank 1
+     - ``u_rxbuf.u_ram_b1_lo``, ``_hi``, ``_flag``
+
+What must hold
+~~~~~~~~~~~~~~
+
+The start is taken only while the link is OFF with the clamps on, both
+buffers are empty and no ``s_axis`` packet is open. Otherwise ``MBIST
+refused`` is set and nothing else happens. The conditions are checked again
+after 8 cycles, since a beat taken in the cycle of the start still drains
+into the buffer. While the test runs:
+
+- ``core_clk`` runs and ``core_rst_n`` stays high. A core reset ends the test
+  without a result.
+- ``test_mode`` and ``scan_en`` stay low.
+- The port holds ``s_axis_tready`` and ``m_axis_tvalid`` low, and a write of
+  ``LINK_ON`` takes effect only after the test.
+
+At the end the pointers and end-word maps of both buffers are cleared, so
+the buffers are empty whatever the macros hold.
+
+Sequence and length
+~~~~~~~~~~~~~~~~~~~
+
+Every macro runs the same sequence in the same cycles, so the test takes as
+long for all 12 as for one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - start taken, user sides held
+     - 1
+   * - wait for the buffers to drain, conditions checked again
+     - 8
+   * - BIST enables raised, then one idle cycle with both memory enables low
+     - 2
+   * - four passes of 256 addresses
+     - 1,024
+   * - BIST enables dropped after an idle cycle, buffers cleared, done set
+     - 3
+   * - total
+     - 1,038
+
+We measured the length with the memory-test bench of ``check_mbist`` (a
+write of ``MBIST_START`` over APB, then ``STATUS`` polled until done): 1,040
+core cycles from the end of the write to the read that shows done, on the
+r07 final netlist, with all 12 macros passing. The same bench on the RTL,
+with a probe on ``spfi_mbist``, counted 1,038 cycles from the edge that took
+the start to the edge that set done. The 2 further cycles are the APB
+polling. At 133 MHz the test takes 7.8 us.

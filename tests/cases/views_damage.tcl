@@ -1,0 +1,72 @@
+lassign $argv damage views out
+# A copy of the views folder in which one view is damaged; the others are links to the originals
+file delete -force $out
+file mkdir $out
+foreach path [glob -directory $views -types f *] {
+    file link -symbolic $out/[file tail $path] [file normalize $path]
+}
+
+proc edit {file from to} {
+    set original [file readlink $::out/$file]
+    set handle [open $original]
+    set text [read $handle]
+    close $handle
+    set start [string first $from $text]
+    if {$start < 0} {
+        error "no '$from' in $file"
+    }
+    file delete $::out/$file
+    set handle [open $::out/$file w]
+    puts -nonewline $handle [string replace $text $start [expr {$start + [string length $from] - 1}] $to]
+    close $handle
+}
+
+switch $damage {
+    liberty {
+        # Both setup values of m_axis_tready, the one port of its group, grow by 0.1 ns
+        set handle [open $views/spfi_port_slow.lib]
+        set text [read $handle]
+        close $handle
+        set block [string range $text [string first {pin("m_axis_tready")} $text] end]
+        set setup [string first "timing_type : setup_rising;" $block]
+        set from [string range $block $setup [string first "\n      \}" $block $setup]]
+        set to $from
+        foreach {- value} [regexp -all -inline {values\("([\d.]+)"\)} $from] {
+            set to [string map [list "\"$value\"" "\"[format %.5f [expr {$value + 0.1}]]\""] $to]
+        }
+        edit spfi_port_slow.lib $from $to
+        puts "m_axis_tready setup [regexp -all -inline {[\d.]+(?=")} $from] ns made [regexp -all -inline {[\d.]+(?=")} $to] ns"
+    }
+    lef {
+        # lane_rx_data[0] is moved from the west edge to the east edge at the same height
+        set handle [open $views/spfi_port.lef]
+        set text [read $handle]
+        close $handle
+        regexp {SIZE ([\d.]+) BY} $text -> width
+        regexp {PIN lane_rx_data\[0\]\n.*?RECT\s+0 ([\d.]+) 0\.8 ([\d.]+) ;} $text -> y0 y1
+        edit spfi_port.lef "RECT  0 $y0 0.8 $y1 ;" "RECT  [expr {$width - 0.8}] $y0 $width $y1 ;"
+        puts "lane_rx_data\[0\] moved to x [expr {$width - 0.8}] um"
+    }
+    netlist {
+        # One cell names a master that the kit lacks
+        edit spfi_port.v " sg13g2_nand2_1 " " sg13g2_nand2_7 "
+        puts "the first sg13g2_nand2_1 made sg13g2_nand2_7"
+    }
+    domain {
+        # One cell of u_link is moved onto VDD_CORE in the supply netlist
+        set handle [open $views/spfi_port.pwr.v]
+        set text [read $handle]
+        close $handle
+        regexp -indices -line {^ sg13g2_\w+ (\\u_link\.\S+) } $text -> where
+        set cell [string range $text {*}$where]
+        set pin [string first ".VDD(VDD_LINK)" $text [lindex $where 1]]
+        file delete $out/spfi_port.pwr.v
+        set handle [open $out/spfi_port.pwr.v w]
+        puts -nonewline $handle [string replace $text $pin [expr {$pin + 13}] ".VDD(VDD_CORE)"]
+        close $handle
+        puts "$cell moved onto VDD_CORE"
+    }
+    default {
+        error "no damage $damage"
+    }
+}
