@@ -12,6 +12,7 @@ set regrouped [regroup_diodes]
 filler_placement $::env(FINAL_FILL_CELLS)
 global_connect
 set link_supply [$block findNet VDD_LINK]
+set link_box [lindex [[$block findRegion LINK] getBoundaries] 0]
 set link_fill 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
