@@ -30,43 +30,58 @@ add_pst_state LINK_OFF -pst spfi_port_states -state {ON OFF GND}
 
 # ISOLATION
 # The clamps stand in the RTL as AND cells of u_iso on VDD_CORE, one per bit, in the order of the
-# buses below (least significant bit first). iso_n comes from the always-on register of u_pwrctl and
-# is low while the clamps are on, so every clamped signal reads 0.
+# lists below (least significant bit first). Each group of clamps has its own enable iso_n[group]
+# from a copy of the always-on clamp register in u_pwrctl. All copies hold the same value, low while
+# the clamps are on, so every clamped signal reads 0. The groups are 0 receive words to the low data
+# and flag macros, 1 receive words to the high data macros with their valid bits and VC, 2 transmit
+# read data and 3 the rest. An entry gives a port, its first bit, its number of bits and its group.
 set link_outputs {
-    rxw_valid 2 rxw_vc 3 rxw_data0 64 rxw_data1 64 rxw_flag0 8 rxw_flag1 8 link_run 1 link_state 2
-    fct_rx_valid 4 fct_rx_vc 12 txq_pop 1 link_evt 6 scan_out 2
+    rxw_data0 0 32 0  rxw_data1 0 32 0  rxw_flag0 0 8 0  rxw_flag1 0 8 0
+    rxw_data0 32 32 1  rxw_data1 32 32 1  rxw_valid 0 2 1  rxw_vc 0 3 1
+    link_run 0 1 3  link_state 0 2 3  fct_rx_valid 0 4 3  fct_rx_vc 0 12 3  txq_pop 0 1 3
+    link_evt 0 6 3  scan_out 0 2 3
 }
 set link_inputs {
-    txd_valid 1 txd_vcs 1 txd_vc 3 txd_fct_valid 2 txd_fct_vc 6 txd_fct_slot 4 txd_data_pos 3
-    txd_data_len 4 txd_offset 3 txr_data0 64 txr_data1 64 txr_flag0 8 txr_flag1 8 scan_en 1 scan_in 2
+    txr_data0 0 64 2  txr_data1 0 64 2  txr_flag0 0 8 2  txr_flag1 0 8 2
+    txd_valid 0 1 3  txd_vcs 0 1 3  txd_vc 0 3 3  txd_fct_valid 0 2 3  txd_fct_vc 0 6 3
+    txd_fct_slot 0 4 3  txd_data_pos 0 3 3  txd_data_len 0 4 3  txd_offset 0 3 3  scan_en 0 1 3
+    scan_in 0 2 3
 }
+set scalar_ports {link_run txq_pop txd_valid txd_vcs scan_en}
 
-proc clamp_list {array ports} {
-    set cells {}
+# The port bits of one group, each with the index of its clamp in the array
+proc group_pins {ports group} {
+    set pins {}
     set index 0
-    foreach {port width} $ports {
-        for {set bit 0} {$bit < $width} {incr bit} {
-            set pin [expr {$width == 1 ? "u_link/$port" : "u_link/$port\[$bit\]"}]
-            lappend cells [list "u_iso/$array\[$index\]/u_cell" $pin]
+    foreach {port first width port_group} $ports {
+        for {set bit $first} {$bit < $first + $width} {incr bit} {
+            if {$port_group == $group} {
+                set pin [expr {$port in $::scalar_ports ? "u_link/$port" : "u_link/$port\[$bit\]"}]
+                lappend pins [list $index $pin]
+            }
             incr index
         }
     }
-    return $cells
+    return $pins
 }
 
-set_isolation link_outputs -domain PD_LINK -applies_to outputs \
-    -elements [lmap {port width} $link_outputs {string cat u_link/$port}] \
-    -isolation_power_net VDD_CORE -isolation_ground_net VSS -clamp_value 0 \
-    -isolation_signal iso_n -isolation_sense low -location parent \
-    -instance [clamp_list u_l2c $link_outputs]
+proc isolate {name ports array direction group} {
+    set pins [group_pins $ports $group]
+    set_isolation $name -domain PD_LINK -applies_to $direction \
+        -elements [lmap pair $pins {lindex $pair 1}] \
+        -isolation_power_net VDD_CORE -isolation_ground_net VSS -clamp_value 0 \
+        -isolation_signal iso_n\[$group\] -isolation_sense low -location parent \
+        -instance [lmap pair $pins {list "u_iso/$array\[[lindex $pair 0]\]/u_cell" [lindex $pair 1]}]
+}
+
+isolate link_outputs_rx_low $link_outputs u_l2c outputs 0
+isolate link_outputs_rx_high $link_outputs u_l2c outputs 1
+isolate link_outputs_rest $link_outputs u_l2c outputs 3
 
 # The gates on the core-to-link signals hold them at 0, so no core net stays high against an
 # unpowered domain
-set_isolation link_inputs -domain PD_LINK -applies_to inputs \
-    -elements [lmap {port width} $link_inputs {string cat u_link/$port}] \
-    -isolation_power_net VDD_CORE -isolation_ground_net VSS -clamp_value 0 \
-    -isolation_signal iso_n -isolation_sense low -location parent \
-    -instance [clamp_list u_c2l $link_inputs]
+isolate link_inputs_tx_read $link_inputs u_c2l inputs 2
+isolate link_inputs_rest $link_inputs u_c2l inputs 3
 
 # The lane pins meet PHYs on the same switched supply, and the link clock and reset are held low
 # by the core while the link is off, so these cross unclamped

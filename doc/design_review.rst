@@ -4,11 +4,14 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 reading of the plan against the requirements added cases R1 to R6, and the
-specification work added S1 to S3. Each row gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers it.
+specification work added S1 to S3. Rows P1 to P3 are changes to the frozen
+RTL, each made for a line of a sign-off report or a failing bench run. Each
+row gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it.
 A run named here is a run of the testbench (``+test=NAME``) unless it is a
-flow or sign-off run. Every bench run named here passed at commit e70cb13;
-rows marked "not yet built" have no check yet.
+flow or sign-off run. Every bench run named here passed at commit e70cb13,
+and those of rows P1 to P3 on the changed RTL; rows marked "not yet built"
+have no check yet.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +211,39 @@ rows marked "not yet built" have no check yet.
      - high
      - ``txd_data_len`` ends at the end marker.
      - scheduler model; ``rxframe`` (every length from 1 to 70)
+   * - P1
+     - Run r07, ``func`` at the slow corner: one always-on register in
+       ``u_pwrctl`` drives all 351 clamps along the 2 mm clamp strip, and
+       its path through the receive clamps and the write stage's parity
+       misses setup at ``u_rxbuf.bank1_wr_flag[15]`` by 0.296 ns (12
+       endpoints).
+     - high
+     - Four copies of the clamp register in ``u_pwrctl``, one per clamp
+       group, loaded under the same condition and kept apart in synthesis,
+       so that each can stand beside its group. No timing exception.
+     - four distinct copies in the synthesized netlist; ``linkoff``,
+       ``regs``; ``check_isolation``; setup of the next layout (not yet
+       run)
+   * - P2
+     - Run r07, ``linkoff`` at the slow corner: the parity compare of the
+       captured transmit read data is one cone from the capture registers
+       at the macro pins to ``u_txbuf.evt_tx_parity``, -0.197 ns (3
+       endpoints).
+     - medium
+     - Byte compares registered beside the capture registers; the event and
+       ``ERR`` bit 10 follow one cycle later.
+     - bench runs that read ``ERR`` find bit 10 clear (no bench run can
+       corrupt a macro, so a real error goes unexercised); setup of the
+       next layout (not yet run)
+   * - P3
+     - A simulation starts with the link reset already low, so it never
+       falls, and OFF keeps the link clock stopped. ``test_mode`` then
+       releases the reset, starts the clock and opens the clamps at once,
+       and the link's unreset output words reach the receive buffer
+       (``regs`` from random starts, 21 of 400 seeds).
+     - medium
+     - Test mode keeps the link reset and the clamps for 16 cycles of the
+       running link clock, as RESET does, so every release of the link
+       reset follows 16 clock edges with the reset held.
+     - ``regs`` from random starts (400 seeds pass); a bench case that starts
+       with the link reset low at time zero is still to be added

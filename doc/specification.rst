@@ -107,7 +107,8 @@ Units
      - memory test of all 12 macros through their BIST ports
    * - ``spfi_pwrctl``
      - core
-     - power sequencer, always-on clamp, link clock and link reset control
+     - power sequencer, always-on clamp registers, link clock and link reset
+       control
    * - ``spfi_sram_2p_256x32``, ``spfi_sram_2p_256x16``
      - core
      - macro wrappers (``A_DLY``, ``B_DLY`` and the write masks tied high)
@@ -347,6 +348,17 @@ bank mux after the capture registers (word n can lie in either bank) and
 1.1 ns of logic. The link's render register absorbs both. In INIT and READY the word generator
 renders INIT or READY cycles instead, whatever the descriptor says.
 
+Read parity check
+~~~~~~~~~~~~~~~~~
+
+The read stage checks the byte parity of every word that it captures from
+the transmit macros. The check of each byte, over its data, flag and parity
+bits, is registered beside the capture registers in the cycle after the
+capture, and the event for bit 10 of ``ERR`` is formed from those eight
+bits per word one cycle later. ``ERR`` bit 10 is therefore set on the third ``core_clk`` edge
+after the edge that captured the word. A failed check only sets the bit.
+The word is sent as read.
+
 Credit and FCT requests
 -----------------------
 
@@ -447,7 +459,7 @@ Inside the core:
        the raw read data of every macro back
    * - ``spfi_pwrctl``
      - ``u_iso``, ``spfi_clkgate``, ``u_link``
-     - clamp enable, link clock enable, link reset
+     - one clamp enable per clamp group, link clock enable, link reset
 
 Clocks and resets
 -----------------
@@ -489,6 +501,20 @@ The longest chain is 6 ``apb_clk`` cycles. With 2 cycles of margin for the
 reset's own asynchronous assertion and release we set 8 ``apb_clk`` cycles
 (160 ns), which is also 22 ``core_clk`` cycles, for both resets.
 
+The link reset is not a pin. ``spfi_pwrctl`` drives it, and it must clear
+every register of ``u_link``, which runs on the gated link clock. Every
+release of the link reset therefore follows 16 edges of the running link
+clock with the reset held: in RESET of the power sequence, and at the entry
+to test mode while the sequencer holds the reset (see "Power sequencer").
+A core reset, HALT, DOWN and OFF hold the link reset with the link clock
+stopped or about to stop, and none of them releases it.
+
+The link registers are reset asynchronously, so in silicon the reset level
+clears them without a clock. The clocked edges also make a simulation agree
+with that. A simulation that starts with the link reset already low sees no
+falling edge, and only a clock edge with the reset held resets the link
+registers there.
+
 Modes
 -----
 
@@ -502,15 +528,17 @@ Modes
      - ``test_mode`` 0, ``scan_en`` 0
      - clamps either way, lane budgets apply
    * - ``linkoff``
-     - as ``func``, clamp enable 1, link clock gate off
+     - as ``func``, every clamp on, link clock gate off
      - link-to-core paths cut at the clamps
    * - ``shift``
      - ``test_mode`` 1, ``scan_en`` 1, both clocks 40 ns
      - clock gates open, resets held off, clamps open
 
-``test_mode`` forces the clamps open and ``link_iso`` low. The flip-flops of
-``spfi_pwrctl`` stay off the scan chains, so shifting cannot toggle the
-clamps or ask the board to switch the supply.
+``test_mode`` forces ``link_iso`` low and opens the link clock gate at once.
+It opens the clamps and releases the link reset after 16 cycles, so the
+``shift`` mode holds from the 17th ``core_clk`` edge after ``test_mode``
+rises. The flip-flops of ``spfi_pwrctl`` stay off the scan chains, so
+shifting cannot toggle the clamps or ask the board to switch the supply.
 
 Memory test
 -----------
@@ -532,10 +560,53 @@ Power domains and isolation
 ``PD_LINK`` holds ``u_link``. Every link-to-core signal passes an AND clamp
 of ``u_iso`` on ``VDD_CORE``, which forces 0. Every core-to-link signal
 passes an AND gate of ``u_iso`` too, so that no core net stays high against
-an unpowered domain and back-powers it through a diode. The clamp enable
-comes from an always-on register of ``spfi_pwrctl`` that resets to clamps
-on. The lane outputs belong to the link domain and are the only outputs that
-may be unknown with the link off.
+an unpowered domain and back-powers it through a diode. The lane outputs
+belong to the link domain and are the only outputs that may be unknown with
+the link off.
+
+Clamp groups
+~~~~~~~~~~~~
+
+The clamps are split into four groups by where their signals go or come
+from, and each group has its own enable ``iso_n[g]`` (low for clamps on).
+Each enable comes from its own copy of the always-on clamp register in
+``spfi_pwrctl``, so that the placement can put each copy beside its group in
+the clamp strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Signals
+     - Clamps
+     - Far end
+   * - 0
+     - ``rxw_data0[31:0]``, ``rxw_data1[31:0]``, ``rxw_flag0``, ``rxw_flag1``
+     - 80
+     - write stage of the low data and flag macros of the receive buffer
+   * - 1
+     - ``rxw_data0[63:32]``, ``rxw_data1[63:32]``, ``rxw_valid``, ``rxw_vc``
+     - 69
+     - write stage of the high data macros, and the write stage's steering
+       and address logic at the corridor
+   * - 2
+     - ``txr_data0``, ``txr_data1``, ``txr_flag0``, ``txr_flag1``
+     - 144
+     - read capture registers of the transmit buffer
+   * - 3
+     - ``link_run``, ``link_state``, ``fct_rx_*``, ``txq_pop``, ``link_evt``,
+       ``scan_out[7:6]``, the cycle descriptor ``txd_*``, ``scan_en``,
+       ``scan_in[7:6]``
+     - 58
+     - scheduler, credit, registers and scan
+
+Every copy resets to clamps on and is loaded from the one sequencer state
+under the same condition, so all copies hold the same value in every cycle.
+``link_iso`` and ``link_up`` come from the copy of group 3. Synthesis would
+merge the equal copies into one register, so the RTL marks them to be kept.
+With one register for all 351 clamps, its net ran the full 2 mm of the
+strip, and its path through the receive clamps into the write stage missed
+setup (see "RTL freeze").
 
 The link clock and the link reset do not pass ``u_iso``. The sequence must
 release the link reset while the clamps are still on, and a gate would hold
@@ -628,12 +699,20 @@ We settled the cases that the interface note leaves open as follows.
   The clamps are still on there, so the core sees no restart.
 - With ``LINK_ON`` still 1, OFF moves on to POWER_UP in the next cycle, so
   ``link_pwr_req`` is low for one cycle between two attempts.
-- ``test_mode`` forces the clamps open, ``link_iso`` low, the link reset
-  released and the link clock gate open. The sequencer takes no step while
-  ``test_mode`` is high, because scan shifting changes ``CTRL`` and must not
-  move ``link_pwr_req``.
+- ``test_mode`` forces ``link_iso`` low and opens the link clock gate at
+  once. The sequencer takes no step while ``test_mode`` is high, because
+  scan shifting changes ``CTRL`` and must not move ``link_pwr_req``.
+- Test mode releases the link reset and opens every clamp only once
+  ``test_mode`` has been high for 16 cycles, with the link clock running
+  from the first. Where the sequencer holds the link reset (OFF, POWER_UP,
+  RESET, HALT and DOWN), the link registers thus see it on 16 clock edges,
+  as in RESET. A 16-stage shift register in ``spfi_pwrctl`` counts the
+  cycles. It fills with ones while ``test_mode`` is high and clears while
+  it is low, so it needs no reset, which test mode holds off. When
+  ``test_mode`` falls, the link reset and the clamps follow the sequencer's
+  registers again at once.
 - ``link_up`` tells the transmit scheduler that the clamps are open. It comes
-  from the clamp register itself and ignores ``test_mode``.
+  from the clamp register of group 3 and ignores ``test_mode``.
 
 Scan
 ----
@@ -646,6 +725,10 @@ leave through ``u_iso``. The placement stage threads each chain by location
 and writes the chains in shift order as the scan description
 (``spfi_port.scandef``, DEF ``SCANCHAINS`` with the clock as the partition),
 which the later stages carry to ``build/flow/final/``.
+
+A scan test holds ``test_mode`` high for 16 ``core_clk`` cycles before the
+first shift, because until then the link reset is held and the clamps and
+gates of ``u_iso`` are closed.
 
 Floorplan and clocking
 ----------------------
@@ -768,6 +851,57 @@ The RTL is frozen at commit e70cb13, the RTL that runs r06 and r07 laid
 out. A later change to ``rtl/`` needs a reason from a sign-off report, a
 review or a failing test, and the reason is recorded with the change in the
 commit and in the design review table.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r07 left two setup misses at the slow corner whose cause lies in the
+structure of the RTL, and a bench run from a random start showed the link
+leaving a reset that had never acted on it. We changed the RTL for each of
+them, and each has a row of the design review table (P1 to P3).
+
+1. **Copies of the clamp register** (``spfi_pwrctl``, ``spfi_iso``,
+   ``spfi_port`` and the UPF). From the r07 sign-off report::
+
+      fail setup/func/slow_1p08V_125C: -0.29595 ns, u_pwrctl.clamp_on/Q to
+           u_rxbuf.bank1_wr_flag[15]/D; 12 of 14737 endpoints miss, by 1.499 ns in all
+
+   One always-on register drove the enables of all 351 clamps along the
+   strip, and the clamped receive words then pass the write stage's parity
+   into the flag registers of bank 1. The register now has one copy per
+   clamp group (see "Clamp groups"), without a timing exception. The
+   synthesized netlist holds them as ``u_pwrctl.clamp_on[0]$_DFFE_PN1P_``
+   to ``u_pwrctl.clamp_on[3]$_DFFE_PN1P_``, copy g for group g.
+
+2. **Registered transmit parity check** (``spfi_txbuf``). From the same
+   report::
+
+      fail setup/linkoff/slow_1p08V_125C: -0.19729 ns, u_txbuf.capture_data1[49]/Q to
+           u_txbuf.evt_tx_parity/D; 3 of 11780 endpoints miss
+
+   The byte compares are now registered beside the capture registers, and
+   ``ERR`` bit 10 is set one cycle later than before (see "Read parity
+   check").
+
+3. **Link reset on a running clock when test mode starts**
+   (``spfi_pwrctl``). Bench run ``regs`` from a random start
+   (``+verilator+rand+reset+2``) failed for 21 of the Verilator seeds 1 to 400,
+   for example::
+
+      ERROR at 15963.8 ns, cycle 2129, in test_mode: m_axis delivered 4 bytes on
+      VC 0 with tuser 1, but nothing is expected there
+
+   In those seeds ``rst_release`` of ``u_pwrctl`` started at 0, so the link
+   reset was low from time zero and never fell, while OFF kept the link
+   clock stopped. No register of ``u_link`` was reset. ``test_mode`` then
+   opened the link clock gate, released the link reset and opened the clamps
+   in the same instant, and the random words of the realigner's output
+   registers were written into the receive buffer. Test mode now keeps the
+   reset and the clamps for 16 cycles of the running link clock (see
+   "Minimum reset length" and "Power sequencer"). With the change all 400
+   seeds pass. In 112 of them the link reset has no falling edge before test
+   mode, and a probe in a scratch copy of the RTL counted at least 16 link
+   clock edges with the reset held before its release in every seed.
 
 Sign-off scripts
 ----------------

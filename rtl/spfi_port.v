@@ -69,21 +69,27 @@ module spfi_port #(
     );
 
     // POWER CONTROL
-    wire       link_on;
-    wire       mbist_start;
-    wire       mbist_busy;
-    wire       iso_n;
-    wire       link_up;
-    wire       link_clk_en;
-    wire       link_rst_n;
-    wire       pwr_good;
-    wire       link_off;
-    wire [2:0] seq_state;
+    // Clamp groups: 0 receive words to the low data and flag macros, 1 receive words to the high data
+    // macros with their valid bits and VC, 2 transmit read data, 3 the rest
+    localparam ISO_GROUPS = 4;
+
+    wire                  link_on;
+    wire                  mbist_start;
+    wire                  mbist_busy;
+    wire [ISO_GROUPS-1:0] iso_n;
+    wire                  link_up;
+    wire                  link_clk_en;
+    wire                  link_rst_n;
+    wire                  pwr_good;
+    wire                  link_off;
+    wire [2:0]            seq_state;
 
     // A start that the memory test may still accept holds the sequencer in OFF for that cycle
     wire power_block = mbist_busy | mbist_start;
 
-    spfi_pwrctl u_pwrctl (
+    spfi_pwrctl #(
+        .GROUPS (ISO_GROUPS)
+    ) u_pwrctl (
         .clk           (core_clk),
         .rst_n         (core_rst_sync_n),
         .test_mode     (test_mode),
@@ -190,8 +196,20 @@ module spfi_port #(
     );
 
     // ISOLATION
-    localparam L2C_WIDTH = 2 + 3 + 64 + 64 + 8 + 8 + 1 + 2 + 4 + 12 + 1 + 6 + 2;
-    localparam C2L_WIDTH = 1 + 1 + 3 + 2 + 6 + 4 + 3 + 4 + 3 + 64 + 64 + 8 + 8 + 1 + 2;
+    // Each bus is ordered by clamp group, lowest group from bit 0
+    localparam L2C_RX_LOW  = 32 + 32 + 8 + 8;
+    localparam L2C_RX_HIGH = 32 + 32 + 2 + 3;
+    localparam L2C_REST    = 1 + 2 + 4 + 12 + 1 + 6 + 2;
+    localparam C2L_TX_READ = 64 + 64 + 8 + 8;
+    localparam C2L_REST    = 1 + 1 + 3 + 2 + 6 + 4 + 3 + 4 + 3 + 1 + 2;
+    localparam L2C_WIDTH   = L2C_RX_LOW + L2C_RX_HIGH + L2C_REST;
+    localparam C2L_WIDTH   = C2L_TX_READ + C2L_REST;
+
+    localparam [15:0] L2C_END0 = L2C_RX_LOW;
+    localparam [15:0] L2C_END1 = L2C_RX_LOW + L2C_RX_HIGH;
+    localparam [15:0] L2C_END3 = L2C_WIDTH;
+    localparam [15:0] C2L_END2 = C2L_TX_READ;
+    localparam [15:0] C2L_END3 = C2L_WIDTH;
 
     wire [1:0]  rxw_valid;
     wire [2:0]  rxw_vc;
@@ -223,17 +241,23 @@ module spfi_port #(
 
     wire [L2C_WIDTH-1:0] l2c_link = {link_scan_out, link_link_evt, link_txq_pop, link_fct_rx_vc,
                                      link_fct_rx_valid, link_link_state, link_link_run,
-                                     link_rxw_flag1, link_rxw_flag0, link_rxw_data1, link_rxw_data0,
-                                     link_rxw_vc, link_rxw_valid};
+                                     link_rxw_vc, link_rxw_valid,
+                                     link_rxw_data1[63:32], link_rxw_data0[63:32],
+                                     link_rxw_flag1, link_rxw_flag0,
+                                     link_rxw_data1[31:0], link_rxw_data0[31:0]};
     wire [L2C_WIDTH-1:0] l2c_core;
-    wire [C2L_WIDTH-1:0] c2l_core = {scan_in[7:6], scan_en, txr_flag1, txr_flag0, txr_data1, txr_data0,
-                                     txd_offset, txd_data_len, txd_data_pos, txd_fct_slot, txd_fct_vc,
-                                     txd_fct_valid, txd_vc, txd_vcs, txd_valid};
+    wire [C2L_WIDTH-1:0] c2l_core = {scan_in[7:6], scan_en, txd_offset, txd_data_len, txd_data_pos,
+                                     txd_fct_slot, txd_fct_vc, txd_fct_valid, txd_vc, txd_vcs, txd_valid,
+                                     txr_flag1, txr_flag0, txr_data1, txr_data0};
     wire [C2L_WIDTH-1:0] c2l_link;
 
+    // Group 2 takes no link output, and groups 0 and 1 take no link input
     spfi_iso #(
-        .L2C (L2C_WIDTH),
-        .C2L (C2L_WIDTH)
+        .GROUPS  (ISO_GROUPS),
+        .L2C     (L2C_WIDTH),
+        .C2L     (C2L_WIDTH),
+        .L2C_END ({L2C_END3, L2C_END1, L2C_END1, L2C_END0}),
+        .C2L_END ({C2L_END3, C2L_END2, 16'd0, 16'd0})
     ) u_iso (
         .iso_n   (iso_n),
         .l2c_in  (l2c_link),
@@ -243,10 +267,11 @@ module spfi_port #(
     );
 
     assign {link_chain_out, link_evt, txq_pop, fct_rx_vc, fct_rx_valid, link_state, link_run,
-            rxw_flag1, rxw_flag0, rxw_data1, rxw_data0, rxw_vc, rxw_valid} = l2c_core;
-    assign {link_scan_in, link_scan_en, link_txr_flag1, link_txr_flag0, link_txr_data1, link_txr_data0,
-            link_txd_offset, link_txd_data_len, link_txd_data_pos, link_txd_fct_slot, link_txd_fct_vc,
-            link_txd_fct_valid, link_txd_vc, link_txd_vcs, link_txd_valid} = c2l_link;
+            rxw_vc, rxw_valid, rxw_data1[63:32], rxw_data0[63:32],
+            rxw_flag1, rxw_flag0, rxw_data1[31:0], rxw_data0[31:0]} = l2c_core;
+    assign {link_scan_in, link_scan_en, link_txd_offset, link_txd_data_len, link_txd_data_pos,
+            link_txd_fct_slot, link_txd_fct_vc, link_txd_fct_valid, link_txd_vc, link_txd_vcs, link_txd_valid,
+            link_txr_flag1, link_txr_flag0, link_txr_data1, link_txr_data0} = c2l_link;
 
     // MEMORY TEST SIGNALS
     wire         mbist_hold;

@@ -614,7 +614,8 @@ module spfi_txbuf #(
     assign txr_flag1 = capture_swap ? capture_flag0[7:0] : capture_flag1[7:0];
 
     // PARITY CHECK
-
+    // The byte compares are registered beside the capture registers, and the event follows a cycle
+    // later. One cone from all 160 captured bits to the event register missed setup at the slow corner.
     wire [7:0] mismatch0;
     wire [7:0] mismatch1;
 
@@ -625,11 +626,19 @@ module spfi_txbuf #(
         end
     endgenerate
 
+    reg [7:0] byte_error0;                      // parity failed, per byte of the captured word
+    reg [7:0] byte_error1;
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
+            byte_error0   <= 8'd0;
+            byte_error1   <= 8'd0;
             evt_tx_parity <= 1'b0;
-        else
-            evt_tx_parity <= (capture_en0 & (mismatch0 != 8'd0)) | (capture_en1 & (mismatch1 != 8'd0));
+        end else begin
+            byte_error0   <= {8{capture_en0}} & mismatch0;
+            byte_error1   <= {8{capture_en1}} & mismatch1;
+            evt_tx_parity <= (byte_error0 != 8'd0) | (byte_error1 != 8'd0);
+        end
     end
 
 endmodule
