@@ -10,6 +10,21 @@ set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) -cloc
 set_dont_use $::env(PLACE_DONT_USE)
 set_thread_count $::env(ROUTE_THREADS)
 
+# The resizer counts antenna diodes as fanout, which the sign-off does not, and split a net of five
+# diodes with a buf_1 that then drove a macro's enables across a macro row at 2.05 ns of slew (trial
+# on the r07 RTL). The diodes leave their nets ahead of the parasitics, which the resizer would
+# otherwise find out of date, and come back after the repair.
+set diodes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        set pin [$inst findITerm A]
+        if {[$pin getNet] ne "NULL"} {
+            lappend diodes $pin [$pin getNet]
+            $pin disconnect
+        }
+    }
+}
+
 # PARASITICS
 # The routed wires, extracted in a session of their own, are read at both corners. The global routes'
 # estimate comes first, so that the resizer has Steiner trees to buffer along and estimates the nets
@@ -42,6 +57,11 @@ global_route -start_incremental
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set diode_nets {}
+foreach {pin net} $diodes {
+    $pin connect $net
+    dict set diode_nets [$net getName] $net
+}
 adopt_new_cells $before
 set locked {}
 foreach inst [$block getInsts] {
@@ -71,6 +91,10 @@ foreach inst [$block getInsts] {
             }
         }
     }
+}
+# The nets that the diodes left and rejoined are laid again too
+dict for {name net} $diode_nets {
+    dict set touched $name $net
 }
 # Nets under the trunk's non-default rule are laid again whole: left as they were, the router's
 # incremental pass broke seven of them open (r07)

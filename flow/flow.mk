@@ -100,6 +100,8 @@ export PLACE_DENSITY = 0.60
 export PLACE_MAX_DISPLACEMENT = 200
 export PLACE_SCAN_BAND = 30
 export PLACE_REPAIR_TIMING = 1
+# Copies of the always-on clamp register, one per clamp group
+export PLACE_CLAMP_COPIES = 4
 export PLACE_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
 
 # CLOCK TREE

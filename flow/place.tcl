@@ -224,6 +224,54 @@ dict for {index entry} $chain_order {
 puts $scandef "END SCANCHAINS\n\nEND DESIGN"
 close $scandef
 
+# CLAMP REGISTERS
+# Each copy of the always-on clamp register, with the gates between it and its clamps, stands in the
+# strip at the mean height of the clamps that it drives, so that the enable of each group stays short
+set strip_x [expr {([$clamps xMin] + [$clamps xMax]) / 2}]
+set copies 0
+foreach inst [$block getInsts] {
+    if {![string match u_pwrctl.clamp_on* [$inst getName]] || [$inst findITerm Q] eq "NULL"} {
+        continue
+    }
+    set gates {}
+    set clamp_ys {}
+    set front [list [[$inst findITerm Q] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $front] > 0} {incr depth} {
+        set next {}
+        foreach net $front {
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                if {![$load isInputSignal] || $cell eq $inst} {
+                    continue
+                }
+                if {[string match $::env(FLOORPLAN_CLAMP_INSTANCE).* [$cell getName]]} {
+                    lappend clamp_ys [lindex [centre $cell] 1]
+                } elseif {[string match u_pwrctl.* [$cell getName]] && [$cell findITerm CLK] eq "NULL"} {
+                    lappend gates $cell
+                    foreach pin [$cell getITerms] {
+                        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                            lappend next [$pin getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    if {[llength $clamp_ys] == 0} {
+        error "clamp register [$inst getName] reaches no clamp"
+    }
+    set y [dbu [expr {[tcl::mathop::+ {*}$clamp_ys] / [llength $clamp_ys]}]]
+    foreach cell [concat $inst $gates] {
+        $cell setLocation $strip_x $y
+    }
+    puts [format "clamp register %s: %d clamps, %d gates, at y %.1f um" [$inst getName] [llength $clamp_ys] [llength $gates] [um $y]]
+    incr copies
+}
+if {$copies != $::env(PLACE_CLAMP_COPIES)} {
+    error "found $copies clamp registers, expected $::env(PLACE_CLAMP_COPIES)"
+}
+
 # REPAIR
 # buffer_ports passes over inputs under case analysis, so scan_en and test_mode get their buffers by hand
 estimate_parasitics -placement

@@ -183,8 +183,25 @@ module scan_shift_tb;
              (seen == length[chain] && match_count == 1) ? "ok" : "wrong");
   endtask
 
+  // TEST MODE ENTRY
+  // Test mode releases the link reset and opens the clamps only after 16 clock edges with the reset
+  // held, so the chains through the clamps shift from the 17th edge on
+  localparam int ENTRY_CYCLES = 16;
+
+  task automatic enter_test_mode();
+    for (int k = 0; k < ENTRY_CYCLES; k++) begin
+      #(PERIOD_NS / 2);
+      core_clk = 1;
+      apb_clk = 1;
+      #(PERIOD_NS / 2);
+      core_clk = 0;
+      apb_clk = 0;
+    end
+  endtask
+
   initial begin
     read_chains();
+    enter_test_mode();
     shift_all();
     for (int c = 0; c < chains; c++)
       report_chain(c);
