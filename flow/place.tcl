@@ -225,32 +225,42 @@ puts $scandef "END SCANCHAINS\n\nEND DESIGN"
 close $scandef
 
 # CLAMP REGISTERS
-# Each copy of the always-on clamp register, with the gates between it and its clamps, stands in the
-# strip at the mean height of the clamps that it drives, so that the enable of each group stays short
+# Each copy of the always-on clamp register, with its gates on the way to its clamps, stands in the
+# strip at the mean height of the clamps that it drives, so that the enable of each group stays short.
+# The placer's buffers on the way are passed through and left to the repair. A clamp counts where the
+# enable (B) of its AND cell is reached.
 set strip_x [expr {([$clamps xMin] + [$clamps xMax]) / 2}]
 set copies 0
 foreach inst [$block getInsts] {
     if {![string match u_pwrctl.clamp_on* [$inst getName]] || [$inst findITerm Q] eq "NULL"} {
         continue
     }
-    set gates {}
     set clamp_ys {}
-    set front [list [[$inst findITerm Q] getNet]]
-    for {set depth 0} {$depth < 4 && [llength $front] > 0} {incr depth} {
+    set parent [dict create]
+    set on_path [dict create]
+    set front [list [list [[$inst findITerm Q] getNet] ""]]
+    for {set depth 0} {$depth < 8 && [llength $front] > 0} {incr depth} {
         set next {}
-        foreach net $front {
+        foreach entry $front {
+            lassign $entry net driver
             foreach load [$net getITerms] {
                 set cell [$load getInst]
                 if {![$load isInputSignal] || $cell eq $inst} {
                     continue
                 }
                 if {[string match $::env(FLOORPLAN_CLAMP_INSTANCE).* [$cell getName]]} {
-                    lappend clamp_ys [lindex [centre $cell] 1]
-                } elseif {[string match u_pwrctl.* [$cell getName]] && [$cell findITerm CLK] eq "NULL"} {
-                    lappend gates $cell
+                    if {[[$load getMTerm] getName] eq "B"} {
+                        lappend clamp_ys [lindex [centre $cell] 1]
+                        for {set gate $driver} {$gate ne ""} {set gate [dict get $parent $gate]} {
+                            dict set on_path $gate 1
+                        }
+                    }
+                } elseif {[$cell findITerm CLK] eq "NULL" && ![dict exists $parent $cell]
+                          && ([string match u_pwrctl.* [$cell getName]] || [string match sg13g2_buf_* [[$cell getMaster] getName]])} {
+                    dict set parent $cell $driver
                     foreach pin [$cell getITerms] {
                         if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-                            lappend next [$pin getNet]
+                            lappend next [list [$pin getNet] $cell]
                         }
                     }
                 }
@@ -258,6 +268,8 @@ foreach inst [$block getInsts] {
         }
         set front $next
     }
+    set gates [lsearch -all -inline -glob [lmap gate [dict keys $on_path] {$gate getName}] u_pwrctl.*]
+    set gates [lmap name $gates {$block findInst $name}]
     if {[llength $clamp_ys] == 0} {
         error "clamp register [$inst getName] reaches no clamp"
     }
