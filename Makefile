@@ -26,13 +26,14 @@ cts_db := $(BUILD)/cts/$(DESIGN).cts.odb
 grt_db := $(BUILD)/grt/$(DESIGN).grt.odb
 route_db := $(BUILD)/route/$(DESIGN).route.odb
 eco_db := $(BUILD)/eco/$(DESIGN).eco.odb
+eco2_db := $(BUILD)/eco2/$(DESIGN).eco2.odb
 final_db := $(BUILD)/final/$(DESIGN).final.odb
 final_gds := $(BUILD)/final/$(DESIGN).gds
 sdc_files := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn place cts grt route eco final gds check_floorplan clean_flow FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco eco2 final gds check_floorplan clean_flow FORCE
 
 synth: $(synth_netlist)
 floorplan: $(floorplan_db)
@@ -43,6 +44,7 @@ cts: $(cts_db)
 grt: $(grt_db)
 route: $(route_db)
 eco: $(eco_db)
+eco2: $(eco2_db)
 final: $(final_db)
 gds: $(final_gds)
 
@@ -65,6 +67,7 @@ $(eval $(call settings_rule,place,PLACE,$(KIT_SETTINGS) ROUTE_MIN_LAYER ROUTE_MA
 $(eval $(call settings_rule,grt,GRT,$(KIT_SETTINGS) FAST_LIBS ROUTE_MIN_LAYER ROUTE_MAX_LAYER PLACE_DONT_USE PLACE_MAX_DISPLACEMENT CTS_CLOCK_LAYERS CTS_HOLD_MARGIN FUNC_SDC REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN))
 $(eval $(call settings_rule,route,ROUTE,$(KIT_SETTINGS) FAST_LIBS FUNC_SDC ROUTE_MIN_LAYER ROUTE_MAX_LAYER CTS_CLOCK_LAYERS))
 $(eval $(call settings_rule,eco,ECO,$(KIT_SETTINGS) FAST_LIBS FUNC_SDC ROUTE_MIN_LAYER ROUTE_MAX_LAYER CTS_CLOCK_LAYERS PLACE_DONT_USE ROUTE_SEED REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN))
+$(eval $(call settings_rule,eco2,ECO,$(KIT_SETTINGS) FAST_LIBS FUNC_SDC ROUTE_MIN_LAYER ROUTE_MAX_LAYER CTS_CLOCK_LAYERS PLACE_DONT_USE ROUTE_SEED REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN))
 $(eval $(call settings_rule,final,FINAL,$(KIT_SETTINGS) FAST_LIBS FINAL_FROM))
 $(eval $(call settings_rule,cts,CTS,$(KIT_SETTINGS) FAST_LIBS ROUTE_MIN_LAYER ROUTE_MAX_LAYER PLACE_DONT_USE PLACE_MAX_DISPLACEMENT FLOORPLAN_MACRO_FLAG FLOORPLAN_CHANNEL FUNC_SDC REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN))
 
@@ -115,6 +118,13 @@ $(eco_db): $(route_db) flow/eco.tcl flow/extract.tcl flow/common.tcl flow/rc.tcl
 	EXTRACT_STAGE=route STAGE_DIR=$(abspath $(BUILD)/eco) $(OPENROAD) flow/extract.tcl > $(BUILD)/eco/extract.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/eco/extract.log; exit 1; }
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+
+# A second round on the first one's routed database, for what the first round's routing left
+$(eco2_db): $(eco_db) flow/eco.tcl flow/extract.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/eco2/settings.txt
+	@mkdir -p $(BUILD)/eco2
+	EXTRACT_STAGE=eco STAGE_DIR=$(abspath $(BUILD)/eco2) $(OPENROAD) flow/extract.tcl > $(BUILD)/eco2/extract.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/eco2/extract.log; exit 1; }
+	$(call run_stage,eco2,env ECO_FROM=eco $(OPENROAD) flow/eco.tcl)
 
 $(final_db): $(BUILD)/$(FINAL_FROM)/$(DESIGN).$(FINAL_FROM).odb $(BUILD)/final/fill.json flow/final.tcl flow/common.tcl $(BUILD)/final/settings.txt
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)

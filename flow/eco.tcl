@@ -1,6 +1,9 @@
 source $::env(FLOW_DIR)/common.tcl
 
-load_stage route both
+# A second round starts from the first one's database
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set stage [file tail $out]
+load_stage $from both
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -30,8 +33,8 @@ foreach inst [$block getInsts] {
 # estimate comes first, so that the resizer has Steiner trees to buffer along and estimates the nets
 # that it changes; on extracted wires alone it fell back to wire load models and could not rebuffer.
 estimate_parasitics -global_routing
-read_spef -corner slow $out/$design.route.slow.spef
-read_spef -corner fast $out/$design.route.fast.spef
+read_spef -corner slow $out/$design.$from.slow.spef
+read_spef -corner fast $out/$design.$from.fast.spef
 proc summary {label} {
     upvar #0 out out
     set handle [open $out/timing_$label.txt w]
@@ -72,7 +75,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-legalize eco
+legalize $stage
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -134,5 +137,5 @@ puts $handle "nets_rerouted [dict size $touched]"
 puts $handle "link_supply_moved $moved"
 puts $handle "antenna_rounds $rounds"
 close $handle
-write_db $out/$design.eco.odb
-file copy -force $build/route/$design.scandef $out/$design.scandef
+write_db $out/$design.$stage.odb
+file copy -force $build/$from/$design.scandef $out/$design.scandef

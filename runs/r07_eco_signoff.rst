@@ -97,3 +97,7 @@ diagnosed yet.
 Next steps, not run: a repeater on the far macro leaves, and a second ECO
 round, or a clamp-enable tree with a register stage in the strip, for the
 last setup misses.
+
+Later finding (r08 work): the 67 bridges left out were not straps out of
+step. The grid stage took the rail via pads on ``VSS`` for straps and drew
+bars from them; the 68 real strap bridges were all drawn in r06 and r07.

@@ -1,8 +1,9 @@
-run,date,commit,stage,num_vc,logic_cells,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,utilization_pct,note
-r01,2026-12-25,7d0c24c,place,8,43973,-0.386,-25.749,,,,3702476,51.6,first full netlist; counter increment path
-r02,2026-12-25,7d0c24c,synth,4 to 8,see record,,,,,,,,NUM_VC sweep of the cell count
-r03,2026-12-25,e6533cb+flow,place,8,44108,-0.256,-3.858,,,,3702476,51.5,counter events registered and Kogge-Stone adders
-r04,2026-12-25,7ec7dad,place,4,37091,-0.006,-0.006,,,,3456116,51.3,NUM_VC 4; clamp enable to scan_out[6]
-r05,2026-12-25,3e6ab64,grt,4,37091,-0.861,-14.484,0.032,0,,3456116,51.3,link region 130 um; link nets routed at 1.9x half perimeter; clock skew 1.06 ns on routed estimate
-r06,2026-12-25,9987c70,signoff,4,37091,-2.277,-52.41,-0.140,0,0,3457094,51.3,first routed layout; whole sign-off; M5 VSS-VDD_LINK short; clock insertion 2.169 skew 0.341 ns
-r07,2026-12-25,c94b5cf,signoff,4,37078,-0.296,-1.499,0.007,0,0,3457094,51.3,grid bridge fix; ECO round; whole sign-off OPEN: setup 12 endpoints; 40 slew misses; clock slew 0.528 ns at two macro leaves
+run,date,commit,stage,num_vc,logic_cells,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,utilization_pct,note,wns_place_ns,wns_cts_ns,wns_grt_ns,wns_route_ns,wns_eco_ns
+r01,2026-12-25,7d0c24c,place,8,43973,-0.386,-25.749,,,,3702476,51.6,first full netlist; counter increment path,,,,,
+r02,2026-12-25,7d0c24c,synth,4 to 8,see record,,,,,,,,NUM_VC sweep of the cell count,,,,,
+r03,2026-12-25,e6533cb+flow,place,8,44108,-0.256,-3.858,,,,3702476,51.5,counter events registered and Kogge-Stone adders,,,,,
+r04,2026-12-25,7ec7dad,place,4,37091,-0.006,-0.006,,,,3456116,51.3,NUM_VC 4; clamp enable to scan_out[6],,,,,
+r05,2026-12-25,3e6ab64,grt,4,37091,-0.861,-14.484,0.032,0,,3456116,51.3,link region 130 um; link nets routed at 1.9x half perimeter; clock skew 1.06 ns on routed estimate,,,,,
+r06,2026-12-25,9987c70,signoff,4,37091,-2.277,-52.41,-0.140,0,0,3457094,51.3,first routed layout; whole sign-off; M5 VSS-VDD_LINK short; clock insertion 2.169 skew 0.341 ns,,,,,
+r07,2026-12-25,c94b5cf,signoff,4,37078,-0.296,-1.499,0.007,0,0,3457094,51.3,grid bridge fix; ECO round; whole sign-off OPEN: setup 12 endpoints; 40 slew misses; clock slew 0.528 ns at two macro leaves,-0.006,-0.002,-0.107,-1.596,0.142
+r08,2026-12-25,9b177a0+fixes,signoff slack/electrical/clocks,4,37078,0.188,0,0.015,0,,3457094,,RC fitted to r07 extraction; frozen RTL; 2 slew misses at a flag macro enable,-0.082,0.002,-0.012,-0.458,0.157
