@@ -143,6 +143,7 @@ export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.05
 
 # FINISHING
-# The stage whose database is filled and streamed: route, or eco once a round of repair is wanted
-export FINAL_FROM = eco
+# The stage whose database is filled and streamed: route, eco after one round of repair, or eco2 after
+# two. One round left two slew misses at a flag macro's enables, which the second cleared (r08).
+export FINAL_FROM = eco2
 export FINAL_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
