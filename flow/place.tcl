@@ -117,6 +117,17 @@ proc first_stage {inst} {
     return 0
 }
 
+# Nor may it end on a flop without a reset, whose scan_out would stay unknown after reset (r09's
+# chain 0 ended on an MBIST capture register)
+proc unreset {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return 1
+    }
+    set driver [[$pin getNet] getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc q_net {inst} {
     set pin [$inst findITerm Q]
     if {[$pin getNet] eq "NULL"} {
@@ -160,9 +171,16 @@ foreach chain $chains {
     if {[llength $chain] == 0} {
         error "scan chain $index is empty"
     }
-    while {[first_stage [lindex $chain end]]} {
-        set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+    for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+        set flop [lindex $chain $last]
+        if {![first_stage $flop] && ![unreset $flop]} {
+            break
+        }
     }
+    if {$last < 0} {
+        error "scan chain $index has no flop to end on"
+    }
+    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
     set input [[$block findBTerm "scan_in\[$index\]"] getNet]
     set output_port [$block findBTerm "scan_out\[$index\]"]
     set link [in_link [lindex $chain 0]]
