@@ -32,7 +32,9 @@ foreach inst [$block getInsts] {
 # The routed wires, extracted in a session of their own, are read at both corners. The global routes'
 # estimate comes first, so that the resizer has Steiner trees to buffer along and estimates the nets
 # that it changes; on extracted wires alone it fell back to wire load models and could not rebuffer.
-estimate_parasitics -global_routing
+# A second round estimates from placement: the first round's global routes left a net whose tree
+# the resizer could not build (RSZ-0074 on r10).
+estimate_parasitics [expr {$from eq "route" ? "-global_routing" : "-placement"}]
 read_spef -corner slow $out/$design.$from.slow.spef
 read_spef -corner fast $out/$design.$from.fast.spef
 proc summary {label} {
@@ -48,6 +50,23 @@ summary before
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $out/worst_paths_before.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $out/worst_hold_before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before.rpt
+
+# A second round that finds nothing to repair passes the first round's database on unchanged
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [sta::redirect_string_end]
+if {$from ne "route" && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+    && ![string match *VIOLATED* $electrical]} {
+    foreach {pin net} $diodes {
+        $pin connect $net
+    }
+    set handle [open $out/eco.txt w]
+    puts $handle "repair skipped, no violation on the extracted wires"
+    close $handle
+    write_db $out/$design.$stage.odb
+    file copy -force $build/$from/$design.scandef $out/$design.scandef
+    exit
+}
 
 # REPAIR
 # Only new and resized cells may move, so every placed cell is locked around the legalization
