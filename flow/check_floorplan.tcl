@@ -302,7 +302,8 @@ proc clock_source {inst} {
     return ""
 }
 
-# From a net, search through buffers and clamps for the scan inputs and the scan_out pin that it reaches
+# From a net, search through buffers, clamps and the scan output gates for the scan inputs and the scan_out
+# pin that it reaches
 proc scan_reach {net index} {
     set seen [dict create [$net getName] 1]
     set queue [list $net]
@@ -319,7 +320,8 @@ proc scan_reach {net index} {
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend found $inst
             } elseif {[$iterm isInputSignal] && ([string match sg13g2_buf_* [[$inst getMaster] getName]]
-                      || [string match $::env(FLOORPLAN_CLAMP_INSTANCE).* [$inst getName]])} {
+                      || [string match $::env(FLOORPLAN_CLAMP_INSTANCE).* [$inst getName]]
+                      || ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"))} {
                 set next [[$inst findITerm X] getNet]
                 if {$next ne "NULL" && ![dict exists $seen [$next getName]]} {
                     dict set seen [$next getName] 1
