@@ -8,13 +8,16 @@ switches together with that port's PHYs, while ``VDD_CORE`` and ``VSS`` come
 from the chip grid. This note gives what the chip top needs to place, feed,
 clock and test the block. The ports and registers are specified in the
 interface note (spfi_port interface), and every figure below names the run
-that gave it. All figures are from run r07, the routed and filled layout of
-the frozen RTL, unless a row says otherwise.
+that gave it. All figures are from run r10, the routed and filled layout of
+the RTL with its changes after the freeze, unless a row says otherwise. The
+sign-off passed on r10, with 29 checks passed and five not applicable, a
+worst setup slack of 0.072 ns at the slow corner and a worst hold slack of
+0.050 ns at the fast corner.
 
 Outline and pins
 ----------------
 
-The die is 1716.96 um wide and 2060.35 um high (r07). The outline is fixed
+The die is 1716.96 um wide and 2060.35 um high (r10). The outline is fixed
 in the flow settings, so that later runs keep it. The core area, with the
 rows, lies 10.08 um inside the west and east edges, 11.34 um inside the
 south edge and 11.59 um inside the north edge. The block uses Metal1 to
@@ -33,8 +36,9 @@ corridor, alternating between Metal2 and Metal4. No pin is on the south
 edge.
 
 The table is printed by ``doc/pin_map.tcl`` from the final database of run
-r07 (``make openroad_script SCRIPT=doc/pin_map.tcl``). Positions are pin
-centres in um from the south-west corner of the die.
+r10 (``make openroad_script SCRIPT=doc/pin_map.tcl``, with ``PIN_MAP_ODB``
+naming that database). Positions are pin centres in um from the south-west
+corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -50,31 +54,31 @@ centres in um from the south-west corner of the die.
      - in, out
      - 83
      - Metal2, Metal4
-     - 965.28 to 1033.92
+     - 963.84 to 1032.48
    * - north
      - ``core_rst_n``
      - in
      - 1
      - Metal4
-     - 1034.88
+     - 1033.44
    * - north
      - ``link_*``
      - in, out
      - 3
      - Metal2, Metal4
-     - 1035.84 to 1037.28
+     - 1034.40 to 1035.84
    * - north
      - ``test_mode``
      - in
      - 1
      - Metal4
-     - 1038.24
+     - 1036.80
    * - north
      - ``scan_*``
      - in, out
      - 17
      - Metal2, Metal4
-     - 1039.20 to 1052.64
+     - 1037.76 to 1051.20
    * - west
      - ``lane_tx_*``
      - in, out
@@ -107,14 +111,14 @@ centres in um from the south-west corner of the die.
      - 16.38 to 1003.80
 
 The lane pins connect to cells on ``VDD_LINK`` and every other pin to cells
-on ``VDD_CORE`` (r07 database). The lane wiring on the chip top must
+on ``VDD_CORE`` (r10 database). The lane wiring on the chip top must
 therefore stay between this port and PHYs on the same switched supply.
 
 Supplies and taps
 -----------------
 
 The block has three supply nets on 1.2 V rails: ``VDD_CORE``, ``VDD_LINK``
-(the link region, full height on the west, 10.08 to 225.6 um) and the
+(the link region, full height on the west, 10.08 to 224.16 um) and the
 shared ``VSS``. The grid ends in TopMetal1 straps, 4.0 um wide and running
 north to south, one of each net every 45.6 um. The chip connects to the
 block only at the taps, which are points on those straps in two rows near
@@ -130,7 +134,7 @@ every tap through TopVia2.
      - Rows, y (um)
      - Taps
    * - ``VDD_CORE``
-     - 482.20, 983.80, 1439.80
+     - 480.76, 982.36, 1438.36
      - 515.09, 1545.26
      - 6
    * - ``VDD_LINK``
@@ -138,12 +142,12 @@ every tap through TopVia2.
      - 515.09, 1545.26
      - 4
    * - ``VSS``
-     - 147.88, 596.20, 1325.80
+     - 147.88, 594.76, 1324.36
      - 515.09, 1545.26
      - 6
 
-The tap places come from the grid stage of r07 and are kept in the sign-off
-configuration, from which the drop analysis reads them.
+The tap places come from the grid report of r10 and are kept in the
+sign-off configuration, from which the drop analysis reads them.
 
 IR drop and what the taps must carry
 ------------------------------------
@@ -166,31 +170,33 @@ between its supply and the taps adds to it.
    * - ``VDD_CORE``
      - 172
      - 143
-     - 21.3 to 26.1
-     - 8.9 mV (0.74%)
-     - 11.1 mV
+     - 21.8 to 26.0
+     - 8.9 mV (0.75%)
+     - 11.2 mV
    * - ``VDD_LINK``
      - 17.9
      - 14.9
      - 3.7 to 3.8
-     - 1.7 mV (0.14%)
-     - 2.1 mV
+     - 1.6 mV (0.13%)
+     - 2.0 mV
    * - ``VSS``
-     - 189
+     - 190
      - 158
-     - 19.9 to 30.4
-     - 9.7 mV (0.81%)
-     - 12.1 mV
+     - 18.8 to 31.2
+     - 10.0 mV (0.84%)
+     - 12.5 mV
 
-Power and drop are the sign-off's on r07 (power at the typical corner on the
-bench run ``workload``, drop per rail from ideal sources at the taps). The
-current per tap is summed from the current files of that drop analysis at
-each tap. The last column scales the drop linearly. Each macro's full read
-and write power (8.11 mW for a 256x32 and 4.41 mW for a 256x16 macro, from
-the typical Liberty) is added on top of its simulated power, which counts
-the simulated part twice, so all of these figures are estimates that err
-high. The worst drop on ``VSS`` lies in the clock tree near the corridor's
-north end and the worst on ``VDD_CORE`` at the north-west transmit macro.
+Power and drop are the sign-off's on r10 (189.9 mW in all at the typical
+corner on the bench run ``workload``, drop per rail from ideal sources at
+the taps). The current per tap is summed from the current files of that drop
+analysis over the grid segments that leave each tap, and the taps of a rail
+add up to its current. The last column scales the drop linearly. Each
+macro's full read and write power (8.11 mW for a 256x32 and 4.41 mW for a
+256x16 macro, from the typical Liberty) is added on top of its simulated
+power, which counts the simulated part twice, so all of these figures are
+estimates that err high. The worst drop on ``VSS`` lies in the clock tree
+near the corridor's north end and the worst on ``VDD_CORE`` at the transmit
+macro ``u_txbuf.u_ram_b0_lo`` in the north-west.
 
 The chip grid must therefore:
 
@@ -200,7 +206,7 @@ The chip grid must therefore:
 - keep each supply less ``VSS`` at every tap at or above 1.08 V (the slow
   corner at which the block is timed) plus the block's own drop on both
   rails. For ``VDD_CORE`` that is 1.128 V with the block at its limit at
-  1.25 times the peak, or 1.103 V with the r07 figures.
+  1.25 times the peak, or 1.104 V with the r10 figures.
 
 Power-up and power-down
 -----------------------
@@ -228,7 +234,10 @@ pins on the north edge:
        ``link_iso`` is high and ``link_pwr_req`` is low.
 
 After the core reset the link is off, with the clamps on, the link clock
-stopped, the link reset held and ``link_pwr_req`` low. Software starts the
+stopped, the link reset held and ``link_pwr_req`` low. The clamp enable is
+held in four copies of one always-on register, one beside each clamp group
+of the strip, and all copies hold the same value in every cycle.
+``link_iso`` comes from the copy of group 3. Software starts the
 link by writing ``LINK_ON`` and the sequencer of ``spfi_pwrctl`` does the
 rest. The cycles below are ``core_clk`` cycles as the RTL has them. The
 bench run ``linkoff`` checks that the clamps open 20 to 45 cycles after
@@ -284,9 +293,7 @@ and the sequencer takes no step while it is high. Where the sequencer holds
 the link reset, test mode releases it and opens the clamps only on the 16th
 ``core_clk`` edge after ``test_mode`` rises, so that the link registers see
 their reset on a running clock. When ``test_mode`` falls, the link reset and
-the clamps return to the sequencer's state at once. This hold is an RTL
-change after r07, whose layout releases the reset and opens the clamps as
-soon as ``test_mode`` rises.
+the clamps return to the sequencer's state at once.
 
 Clocks
 ------
@@ -310,6 +317,7 @@ Clocks
 The ``core_clk`` pin feeds a root buffer in the clamp strip with no buffer on
 the way. The link subtree hangs below a clock gate beside the root, and the
 trunk runs east along the central band to the macros and the east column.
+The macro leaves farthest from the trunk are driven through a relay buffer.
 The requirements hold the tree to 3.0 ns of insertion and 0.6 ns of skew at
 the slow corner over every clock pin, macros included, and both neighbours
 register their data on ``core_clk`` and balance to those figures.
@@ -317,40 +325,41 @@ register their data on ``core_clk`` and balance to those figures.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (r07)
+   * - Figure (r10)
      - Slow
      - Typical
      - Fast
    * - ``core_clk`` mean arrival at the registers
-     - 2.109 ns
-     - 1.331 ns
-     - 0.893 ns
+     - 2.022 ns
+     - 1.283 ns
+     - 0.863 ns
    * - ``core_clk`` latest clock pin (insertion)
-     - 2.168 ns
+     - 2.106 ns
      -
-     - 1.049 ns
-   * - ``core_clk`` skew over all 6,795 clock pins
-     - 0.372 ns
-     -
-     - 0.254 ns
-   * - ``core_clk`` port registers from the mean, at most
-     - 0.123 ns
-     - 0.091 ns
-     - 0.088 ns
-   * - ``apb_clk`` mean arrival at the registers
+     - 0.999 ns
+   * - ``core_clk`` skew over all 6,830 clock pins
      - 0.509 ns
-     - 0.315 ns
-     - 0.206 ns
+     -
+     - 0.279 ns
+   * - ``core_clk`` port registers from the mean, at most
+     - 0.121 ns
+     - 0.053 ns
+     - 0.052 ns
+   * - ``apb_clk`` mean arrival at the registers
+     - 0.515 ns
+     - 0.319 ns
+     - 0.209 ns
 
 The mean arrivals and the port registers' spread are the sign-off's
 (``clocks``, with its extracted parasitics), and insertion and skew are the
-project's clock tree check on its own extraction (``check_clock_tree``).
-The macros' clock pins lead the registers by 0.134 ns at the slow corner, by
-design. The port budgets below count from the mean arrival, so the chip's
-tree should deliver the neighbours' register clocks at the arrival of the
-``core_clk`` pin plus the mean arrival of the table, at each corner. In
-link-off the link subtree stops and the mean moves by 0.01 ns (2.099 ns at
-the slow corner).
+project's clock tree check on its own extraction (``check_clock_tree``, over
+6,782 register and 48 macro clock pins). The macros' clock pins lead the
+registers by 0.221 ns at the slow corner, by design, and the worst clock
+slew in the tree is 0.265 ns there. The port budgets below count from the
+mean arrival, so the chip's tree should deliver the neighbours' register
+clocks at the arrival of the ``core_clk`` pin plus the mean arrival of the
+table, at each corner. In link-off the link subtree stops and the mean moves
+by 0.006 ns (2.028 ns at the slow corner).
 
 Resets
 ------
@@ -402,51 +411,51 @@ For a neighbour this means:
    * - ``lane_rx_*``
      - ``core_clk``
      - 3.0 ns
-     - 2.740 ns
-     - 0.231 ns
+     - 2.674 ns
+     - 0.258 ns
    * - ``lane_tx_ready``
      - ``core_clk``
      - 3.0 ns
-     - 0.704 ns
-     - 0.338 ns
+     - 0.622 ns
+     - 0.407 ns
    * - ``lane_tx_*`` outputs
      - ``core_clk``
      - 3.0 ns
-     - 2.756 ns
-     - 0.139 ns
+     - 2.549 ns
+     - 0.105 ns
    * - ``s_axis_*`` inputs
      - ``core_clk``
      - 3.4 ns
-     - 0.843 ns
-     - 0.120 ns
+     - 1.377 ns
+     - 0.097 ns
    * - ``s_axis_tready``
      - ``core_clk``
      - 3.4 ns
-     - 3.156 ns
-     - 0.208 ns
+     - 3.057 ns
+     - 0.238 ns
    * - ``m_axis_*`` outputs
      - ``core_clk``
      - 3.4 ns
-     - 2.865 ns
-     - 0.143 ns
+     - 2.830 ns
+     - 0.169 ns
    * - ``m_axis_tready``
      - ``core_clk``
      - 3.4 ns
-     - 0.274 ns
-     - 0.200 ns
+     - 0.746 ns
+     - 0.225 ns
    * - APB inputs
      - ``apb_clk``
      - 10 ns
-     - 7.068 ns
-     - 0.151 ns
+     - 6.812 ns
+     - 0.132 ns
    * - APB outputs
      - ``apb_clk``
      - 10 ns
-     - 8.953 ns
-     - 0.165 ns
+     - 8.872 ns
+     - 0.154 ns
 
 The slacks are the worst path from or to each group in flat timing of the
-r07 final database with the sign-off's extracted parasitics (maximum RC at
+r10 final database with the sign-off's extracted parasitics (maximum RC at
 the slow corner, minimum at the fast one), the functional SDC and its 5%
 derates, read in an OpenROAD session of our own. The chip top may lend a
 neighbour what a group has spare, but ``lane_tx_ready`` and
@@ -467,14 +476,14 @@ shifted at 25 MHz on both clocks, with both reset pins high and
 ``test_mode`` high for 16 ``core_clk`` cycles before the first shift, since
 the link chains are held in reset behind closed clamps until then. The
 memory test runs from APB while the link is off and tests all 12 macros in
-about 1,040 core cycles (``check_mbist`` on the r07 final netlist).
+about 1,040 core cycles (``check_mbist`` on the r10 final netlist).
 ``test_mode`` must be low in functional use.
 
 TopMetal2
 ---------
 
 TopMetal2 belongs to the chip. The block draws nothing on it, the fill
-leaves it out, and the project's check found no shape on it in the r07 GDS
+leaves it out, and the project's check found no shape on it in the r10 GDS
 (``check_topmetal2``). The chip may route TopMetal2 over the whole block.
 Its own straps there must keep the kit's TM2.bR rule (5 um between lines
 wider than 5 um that run side by side for more than 50 um), which the chip
@@ -484,8 +493,11 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the final database into
-``build/flow/views/``, and ``check_views`` reads each of them back. Both
-have run on the final database of r07, where every read-back passed.
+``build/flow/views/``, with a manifest of the files and their sizes, and
+``check_views`` reads them back in five parts: all 19 files present, each
+timing model against the block timed flat without derates, the abstract's
+pins and taps, both netlists linked against the kit, and the UPF against the
+supply of every cell. On the views of r10 all five passed.
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +525,8 @@ have run on the final database of r07, where every read-back passed.
      - ``spfi_port.upf``
    * - scan
      - ``spfi_port.scandef`` and its chain table ``spfi_port_scan.rst``
+   * - list
+     - ``manifest.txt``, each view with its size in bytes
 
 The link-off models carry the arcs of the ``linkoff`` mode, with the clamps
 on and the link clock stopped. The chip top times each mode with its own
@@ -521,11 +535,17 @@ model.
 Known limits
 ------------
 
-- The block is not signed off. On r07 setup misses by 0.296 ns on 12
-  endpoints in ``func`` and 0.197 ns on 3 in ``linkoff`` at the slow corner,
-  40 pins miss their slew limit and 15 their capacitance limit there, and
-  the clock slew at two macro leaves reads 0.528 ns against 0.40 ns. Each
-  stands in the pending list with its figure.
+- The timing models carry no on-chip variation. Timed through the models,
+  the ``core_clk`` input groups show 0.25 to 0.36 ns more setup slack and
+  up to 0.26 ns more hold slack than the block timed flat with the 5%
+  derates of its constraints (``check_views`` on r10, slow corner). The top
+  must keep that margin on those groups or derate the models itself.
+- The models must be timed with propagated clocks, as the read-back times
+  them against neighbour registers clocked through a tree.
+- The ``scan_out`` gates of the test access note are not in the r10
+  layout. Its chain 0 ends on a transmit capture register that takes macro
+  data, so ``scan_out[0]`` is unknown after reset, and ``check_x_after_reset``
+  failed on the r10 netlist for it.
 - Power, drop and tap currents are estimates that count part of the macro
   power twice. The SRAM internals are the kit's and were not checked by DRC
   or LVS, and the sign-off DRC did not check density.

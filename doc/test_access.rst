@@ -21,7 +21,7 @@ Pins and settings
      - Shift
      - Functional use
    * - ``test_mode``
-     - 1
+     - 1, raised 16 ``core_clk`` cycles before the first shift
      - 0
    * - ``scan_en``
      - 1 while shifting, 0 for the capture cycle
@@ -39,20 +39,33 @@ Pins and settings
      - on
      - either
 
-``test_mode`` opens the clamps and the link clock gate, releases the link
-reset, holds ``link_iso`` low and stops the power sequencer, so the link
-domain shifts like the core. ``VDD_LINK`` must be on for test, because two
-chains lie in the link domain and enter and leave it through the gates of
-``u_iso``. The timing of shift is the ``shift`` mode of the constraints: both
-clocks at 40 ns and 10 ns of budget on each side of the scan pins.
+``test_mode`` drives ``link_iso`` low, opens the link clock gate and stops
+the power sequencer as soon as it rises. The link reset and the clamps are
+held for 16 ``core_clk`` edges more, so that the link registers see their
+reset on a running clock, and only on the 16th edge is the link reset
+released and every clamp opened. Until then chains 6 and 7 shift nothing,
+so the tester must clock 16 cycles with ``test_mode`` high before it starts
+to shift. From then on the link domain shifts like the core. ``VDD_LINK``
+must be on for test, because two chains lie in the link domain and enter
+and leave it through the gates of ``u_iso``. The timing of shift is the
+``shift`` mode of the constraints: both clocks at 40 ns and 10 ns of budget
+on each side of the scan pins.
+
+Each ``scan_out`` passes an AND gate with ``scan_en`` at its pin, so it holds
+0 whenever ``scan_en`` is low, in functional use and in the capture cycle
+alike. The tester must therefore compare ``scan_out`` only while
+``scan_en`` is high. The placement stage inserts the gates beside the pins.
+The r10 layout predates them, so its ``scan_out`` pins follow the last
+flip-flop of their chain at all times.
 
 Chains
 ~~~~~~
 
 Each chain stays within one power domain and one clock, so the chains need no
-lockup latch. No chain ends on the first stage of a synchronizer. The order
-of the flip-flops along a chain follows their placement, so it changes with
-every layout and is read from the scan description of that layout.
+lockup latch. Every chain ends on a flip-flop with a reset, and none on the
+first stage of a synchronizer. The order of the flip-flops along a chain
+follows their placement, so it changes with every layout and is read from the
+scan description of that layout.
 
 .. list-table::
    :header-rows: 1
@@ -60,11 +73,11 @@ every layout and is read from the scan description of that layout.
    * - Chains
      - Domain
      - Clock
-     - Flip-flops on r07
+     - Flip-flops on r10
    * - 0 to 4
      - core
      - ``core_clk``
-     - 1,073, 1,074, 1,073, 1,074 and 1,074
+     - 1,076, 1,077, 1,077, 1,077 and 1,077
    * - 5
      - core
      - ``apb_clk`` (APB side of the bridge)
@@ -74,9 +87,13 @@ every layout and is read from the scan description of that layout.
      - ``core_clk`` through the link clock gate
      - 683 each
 
-The 13 flip-flops of ``u_pwrctl`` are on no chain. They hold the clamp
-enable, the link clock enable, the link reset and the power request, so
-shifting them would close the clamps or ask the board to switch the supply.
+The 32 flip-flops of ``u_pwrctl`` are on no chain, and the 8 chains hold
+the other 6,818 (r10). The 32 are the four copies of the clamp register,
+the link clock enable, the link reset release, the power request, three
+bits of sequencer state, a four-bit wait counter, the two stages of the
+power good synchronizer and the 16 stages that count the cycles of test
+mode. Shifting them would close the clamps or ask the board to switch the
+supply.
 
 The hand-off views hold two scan files:
 
@@ -93,7 +110,8 @@ The hand-off views hold two scan files:
   domains or two clocks.
 
 A shift of a marker through every chain of the final netlist is checked by
-``check_scan_shift``.
+``check_scan_shift``, which saw every chain of r10 at the length that its
+scan description gives.
 
 Memory test
 -----------
@@ -202,7 +220,7 @@ long for all 12 as for one.
 We measured the length with the memory-test bench of ``check_mbist`` (a
 write of ``MBIST_START`` over APB, then ``STATUS`` polled until done): 1,040
 core cycles from the end of the write to the read that shows done, on the
-r07 final netlist, with all 12 macros passing. The same bench on the RTL,
+r10 final netlist, with all 12 macros passing. The same bench on the RTL,
 with a probe on ``spfi_mbist``, counted 1,038 cycles from the edge that took
 the start to the edge that set done. The 2 further cycles are the APB
 polling. At 133 MHz the test takes 7.8 us.

@@ -4,91 +4,116 @@ One port of a spacecraft router chip's SpaceFibre virtual-channel interface,
 in IHP SG13G2 at 133 MHz. It takes eight characters per cycle from four 2.5
 Gbaud lanes, sorts them into per-VC receive buffers and delivers packets on a
 64-bit AXI4-Stream, and in the other direction sends AXI4-Stream packets on
-the lanes against credit from the far end. It is one flat level of about
-30,000 cells with 12 two-port SRAM macros, and its lane-side logic sits on
-`VDD_LINK`, a supply that the board switches off for cold sparing.
+the lanes against credit from the far end. It is one flat level with 12
+two-port SRAM macros, and its lane-side logic sits on `VDD_LINK`, a supply
+that the board switches off for cold sparing.
 
-![Routed layout, run r07](runs/img/r07_final.png)
+The plan counted about 30,000 cells; the synthesized netlist has 37,211
+logic cells (buffers and ties aside, sign-off's `size` check on run r10) at
+`NUM_VC` = 4, the smallest count over the accepted VC numbers. Most of the
+logic does not scale with the VC count: the two end-word maps are held in
+flip-flops (about 9,000 cells), and the lane output queue, the read-data
+capture registers and the packet counters come on top (record
+`runs/r02_num_vc.rst`).
 
-The picture is the routed and filled layout of run r07: the link region on
+![Routed layout, run r10](runs/img/r10_final.png)
+
+The picture is the routed and filled layout of run r10: the link region on
 the west, the clamp strip beside it, the twelve macros in facing rows with
 the channels, the corridor and the central band between them, and the
-Metal5 and TopMetal1 grid over everything.
+Metal5 and TopMetal1 grid over everything. The placed picture of the same
+run, with registers coloured by unit, is `runs/img/r10_place.png`.
 
-**Not signed off.** The whole sign-off ran on the routed, filled layout of
-r07: 23 checks passed, DRC and LVS included, and setup (-0.296 ns on 12
-endpoints) and slew and capacitance on 40 and 15 pins at the slow corner
-stayed open. The run ended SIGNOFF FAIL only on four rows of the pending
-list under which nothing failed any more, which are removed since; the
-clock slew at two macro leaves is open in the project's own check. Each open item stands in `signoff/pending` with its figure. The
-design is one flat level, so the sign-off's flat timing across a hierarchy
-does not apply to it.
+**Signed off: run r10.** `signoff run signoff/spfi_port.toml` on the layout
+that `make gds` builds printed SIGNOFF PASS (29 checks, with DRC and LVS)
+on a clean checkout of commit d32f95d. Ten of the eleven own checks pass on
+the same layout; `check_x_after_reset` fails on `scan_out`, whose chain 0
+ended on a capture register that takes unknown macro data after reset. The
+stitching now puts an AND with `scan_en` at each `scan_out` pin (commit
+a2a37e5); the run with that change is described below when it lands.
 
-**RTL freeze** is declared at commit e70cb13: the RTL of that commit is the
-one laid out in r06 and r07. A later RTL change needs a reason from a
-report, a review or a failing test, recorded with the change.
+**RTL freeze** was declared at commit e70cb13. Three changes followed it,
+each for a report line or a failing test and each listed with its reason in
+the specification's RTL freeze section and in review rows P1 to P3: copies
+of the always-on clamp register by clamp group, the transmit parity check
+registered a cycle later, and the link reset held for 16 clock edges when
+test mode is entered.
 
 ## Targets and results
 
-The figures come from run r07, the flow of commit c94b5cf on the RTL of
-commit e70cb13, with the own checks run by `make own_checks` on the same
-layout (record: `runs/r07_eco_signoff.rst`), except where a row names
-another source.
+The figures come from run r10 (flow of commit d32f95d on the RTL of commit
+6b717f5; record `runs/r10_signoff.rst`), with the own checks run by `make
+own_checks` on the same layout, except where a row names another source.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 64-byte packets on all VCs | at most 900 (100 x cycles per packet) | 900 | bench run `workload` |
-| Logic cells (buffers aside), `NUM_VC` nearest 30,000 | planned 30,000; sign-off allows 90,000 | 37,078 at `NUM_VC` = 4 | r07, `signoff` |
-| Utilization after placement with scan | 52% | 51.3% after placement; 51.5% in the final layout without the clock tree, delay cells and diodes, 53.5% with them | r07 |
-| Die height over width | 1.2 | 1.2000 (1716.96 x 2060.35 um) | r07 |
-| Clock insertion, slow corner | at most 3.0 ns | 2.168 ns | r07, `check_clock_tree` |
-| Clock skew over every clock pin, macros included | at most 0.6 ns | 0.372 ns (macros 0.134 ns ahead of the mean) | r07, `check_clock_tree` |
-| Clock slew at every tree pin, all corners and modes | at most 0.40 ns (SDC) | 0.528 ns at two macro leaves, open | r07, `check_clock_tree` |
-| Setup, three modes, slow and fast corners, extracted | no negative slack | -0.296 ns (12 endpoints), open | r07, `signoff` |
-| Hold, three modes, slow and fast corners, extracted | no negative slack | +0.007 ns | r07, `signoff` |
-| Slew, capacitance, fanout | Liberty and SDC limits | 40 slew and 15 capacitance misses at the slow corner, open | r07, `signoff` |
-| Static IR drop per rail at the peak workload | 1.6% | `VSS` 0.81%, `VDD_CORE` 0.74%, `VDD_LINK` 0.14% | r07, `signoff` |
-| DRC (kit deck) and LVS | clean | clean | r07, `signoff` |
-| Final netlist against the synthesized netlist and the RTL | equal | equiv and rtl pass | r07, `signoff` |
-| Lane pins to receive-buffer write | at most 5 cycles | 5 | r07, `check_rx_latency` |
-| Isolation, four-state simulation of the final netlist | no unknown in the core | pass | r07, `check_isolation` |
-| MBIST on all 12 macros, final netlist | pass | pass | r07, `check_mbist` |
-| Scan shift through every chain | pass | 8 chains pass | r07, `check_scan_shift` |
-| Line and branch coverage | 90% | 100% and 100% | r07, `signoff` |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | r07, `signoff` |
+| Throughput, 64-byte packets on all VCs | at most 900 (100 x cycles per packet) | 900 | r10, bench run `workload` |
+| Logic cells (buffers aside), `NUM_VC` nearest 30,000 | planned 30,000; sign-off allows 90,000 | 37,211 at `NUM_VC` = 4 | r10, `signoff` |
+| Die area | at most 3,540,000 um2 | 3,537,539 um2 (1716.96 x 2060.35 um, height 1.2 times the width) | r10, `signoff` |
+| Utilization after placement with scan | 52% | 51.87% without the clock tree, delay cells and diodes, 53.78% with them | r10, `check_utilization` |
+| Clock insertion, slow corner | at most 3.0 ns | 2.106 ns | r10, `check_clock_tree` |
+| Clock skew over every clock pin, macros included | at most 0.6 ns | 0.509 ns | r10, `check_clock_tree` |
+| Clock slew at every tree pin, all corners and modes | at most 0.40 ns (SDC) | 0.265 ns | r10, `check_clock_tree` |
+| Setup, three modes, slow and fast corners, extracted | no negative slack | +0.072 ns | r10, `signoff` |
+| Hold, three modes, slow and fast corners, extracted | no negative slack | +0.050 ns | r10, `signoff` |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | r10, `signoff` |
+| Static IR drop per rail at the peak workload | 1.6% | `VSS` 0.84%, `VDD_CORE` 0.75%, `VDD_LINK` 0.13% | r10, `signoff` |
+| DRC (kit deck) and LVS | clean | clean | r10, `signoff` |
+| Final netlist against the synthesized netlist and the RTL | equal | equiv and rtl pass | r10, `signoff` |
+| Lane pins to receive-buffer write | at most 5 cycles | 5 | r10, `check_rx_latency` |
+| Isolation, four-state simulation of the final netlist | no unknown in the core | pass | r10, `check_isolation` |
+| No control output unknown after reset, final netlist | none | `scan_out` unknown after reset, open | r10, `check_x_after_reset` |
+| MBIST on all 12 macros, final netlist | pass | pass, 1,040 cycles | r10, `check_mbist` |
+| Scan shift through every chain | pass | 8 chains pass | r10, `check_scan_shift` |
+| Hand-off views read back | pass | 5 read-backs pass | r10, `check_views` |
+| Line and branch coverage | 90% | 100% and 100% | r10, `signoff` |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | r10, `signoff` |
 
-Power at the peak workload is 189 mW (r07), 102 mW of it in the macros,
-with each macro's full read and write power added on top of its simulated
-power, which counts the simulated part twice.
+Power is 189.9 mW on the 64-byte workload (r10), 102.3 mW of it in the
+macros, with each macro's full read and write power added on top of its
+simulated power, which counts the simulated part twice.
 
 ## What is closed and what is open
 
-Closed: the specification, interface note and review table; both Murphi
-models; the RTL with its 12 macros, frozen; the testbench with its reference
-model at full line and branch coverage; constraints for the three modes and
-the UPF; the flow from synthesis to a routed, filled GDS with the planned
-clock tree and one ECO round; the whole sign-off run; the project's own
-sign-off scripts, each seen to fail on a planted fault; the scan description
-(`build/flow/final/spfi_port.scandef`); the memory test as the
-specification's Memory test section describes it.
+Closed: the specification, interface note, review table and integration
+note; both Murphi models; the RTL with its 12 macros; the testbench with
+its reference model at full line and branch coverage; constraints for the
+three modes and the UPF; the flow from synthesis to a routed, filled GDS
+with the planned clock tree and two ECO rounds on the routed database; the
+whole sign-off; the project's own sign-off scripts, each seen to fail on a
+planted fault; the hand-off views with their read-back checks.
 
-Open: the last setup misses (the clamp enable into the receive write stage
-and the transmit parity check), slew and capacitance on long nets of small
-drivers, and the clock slew at the two macro leaves of the far transmit
-channel. Each is listed in `signoff/pending`. `make views` writes the
-hand-off views of r07 (GDS, abstract LEF, a timing model per corner, SPEF,
-SDC, netlist, UPF and the scan description) under `build/flow/views/`; no
-check of the project reads them back yet. A weakness found in simulation: from a random start in
-which the link reset is already low at time zero, the simulators see no
-falling edge and leave the link registers unreset until test mode releases
-the reset (bench run `regs`, one Verilator seed in 40; the sign-off's
-gate-level starts do not hit it). In silicon a reset held low clears the
-registers; the bench does not yet start from that case.
+Open: `check_x_after_reset` on r10 (see above). Each open item stands in
+`signoff/pending` with its figure, or in this list where it is the
+project's own.
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS
 counts as signed off. No check of the project stands in for one of its
 checks; the project's own scripts cover only targets that it does not
 measure.
+
+## Hand-off views
+
+`make views` writes the views of the final layout under `build/flow/views/`
+(`checks/views.mk`), and `make check_views` reads each one back:
+
+| View | Files |
+|---|---|
+| Layout | `spfi_port.gds`, abstract `spfi_port.lef` (pins on their planned edges, signals up to Metal5, the 16 supply taps on TopMetal1, nothing on TopMetal2) |
+| Timing models | `spfi_port_{slow,typ,fast}.lib` and the link-off models `spfi_port_linkoff_{slow,typ,fast}.lib`, one session per corner, written without the clock ports' driving cell |
+| Netlists | `spfi_port.v` (no fill or diodes) and `spfi_port.pwr.v` with `VDD_CORE`, `VDD_LINK` and `VSS` |
+| Parasitics and constraints | `spfi_port_{slow,typ,fast}.spef`, `spfi_port_{func,linkoff,shift}.sdc` |
+| Power intent | `spfi_port.upf`, with the cells that the flow put on `VDD_LINK` |
+| Test | `spfi_port.scandef` and the generated chain table `spfi_port_scan.rst`; scan and MBIST use are described in the test access note |
+
+The read-backs: OpenSTA times each Liberty model in a wrapper that registers
+every port, within 0.02 ns of the block's own timing without derates; the
+LEF's pins against the plan; both netlists linked against the kit and the
+macros; the UPF against the power-aware netlist. Each is seen to fail on a
+damaged view (`make check_views_fails`). The models carry no on-chip
+variation: against the block's own timing with its 5% derates they are
+about 0.3 ns optimistic on input setup and up to 0.25 ns on input hold, so
+the chip top keeps that margin. The integration note gives the rest.
 
 ## Building
 
@@ -99,8 +124,9 @@ measure.
 | `make gds` | the flow to the routed, filled GDS under `build/flow/final/` |
 | `make model` | the two Murphi models (outside CI); `make model_faults` runs the broken variants |
 | `make picture`, `picture_final` | the placed and the routed layout pictures |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, one stage each, databases under `build/flow/` |
-| `make views` | the hand-off views of the final layout under `build/flow/views/` |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `final` | the flow, one stage each, databases under `build/flow/` |
+| `make views`, `check_views` | the hand-off views of the final layout under `build/flow/views/`, and their read-back checks |
+| `make own_checks` | every own check on the final layout |
 | `make power_sources` | rewrites `signoff/spfi_port.sources.toml` from the grid stage's taps |
 | `make macro_power` | each macro type's power at one read and one write a cycle |
 
