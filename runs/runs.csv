@@ -8,3 +8,4 @@ r06,2026-12-25,9987c70,signoff,4,37091,-2.277,-52.41,-0.140,0,0,3457094,51.3,fir
 r07,2026-12-25,c94b5cf,signoff,4,37078,-0.296,-1.499,0.007,0,0,3457094,51.3,grid bridge fix; ECO round; whole sign-off OPEN: setup 12 endpoints; 40 slew misses; clock slew 0.528 ns at two macro leaves,-0.006,-0.002,-0.107,-1.596,0.142
 r08,2026-12-25,9b177a0+fixes,signoff slack/electrical/clocks,4,37078,0.188,0,0.015,0,,3457094,,RC fitted to r07 extraction; frozen RTL; 2 slew misses at a flag macro enable,-0.082,0.002,-0.012,-0.458,0.157
 r09,2026-12-25,3f6637d,signoff,4,37211,0.246,0,0.045,0,0,3457094,51.9,RTL after freeze; SIGNOFF PASS; own check x_after_reset fails (chain 0 ends on an unreset flop),-0.074,-0.013,0.008,-0.356,0.248
+r10,2026-12-25,d32f95d,signoff,4,37211,0.072,0,0.050,0,0,3457094,51.9,chains end on a flop with a reset; SIGNOFF PASS; x_after_reset fails on scan_out after reset,-0.074,-0.013,-0.089,-0.528,0.072
