@@ -130,10 +130,11 @@ the chip top keeps that margin. The integration note gives the rest.
 | `make power_sources` | rewrites `signoff/spfi_port.sources.toml` from the grid stage's taps |
 | `make macro_power` | each macro type's power at one read and one write a cycle |
 
-A clean clone of commit af07f29 ran `.ci/run` with an empty HOME and no kit
-variables set in 577 s: the function checks (bench 13 of 13, coverage,
-mutants), the flow through detailed placement with the floorplan check, and
-the early sign-off of the placed database all passed.
+A clean clone of commit a177c4e ran `.ci/run` with an empty HOME and no kit
+variables set in 619 s: the function checks (design, bench 13 of 13,
+mutants, coverage; the lock is not applicable in a clone outside the
+workspace), the flow through detailed placement with the floorplan check,
+and the early sign-off of the placed database: 3 passed, 0 failed.
 
 `build/` is a scratch folder (a link to a cache folder on the development
 machines). Every result is rebuilt from the committed files.
