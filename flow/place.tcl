@@ -222,27 +222,6 @@ foreach chain $chains {
 }
 close $report
 
-# SCAN OUTPUT GATES
-# Each scan_out passes an AND with scan_en at the pin, so that it holds 0 outside shift. Its chain
-# ends on whatever flop the stitching reaches last, which may capture unknown macro data after reset
-# (chain 0 ended on a transmit capture register in r10, and check_x_after_reset failed on it).
-set scan_enable [[$block findBTerm scan_en] getNet]
-set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
-for {set index 0} {$index < [dict size $chain_order]} {incr index} {
-    set port [$block findBTerm "scan_out\[$index\]"]
-    set chain_net [$port getNet]
-    $port disconnect
-    set gated [odb::dbNet_create $block scan_out_gated_$index]
-    $port connect $gated
-    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
-    [$gate findITerm A] connect $chain_net
-    [$gate findITerm B] connect $scan_enable
-    [$gate findITerm X] connect $gated
-    set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-    $gate setLocation [$pin_box xMin] [expr {min([$pin_box yMin], [[$block getCoreArea] yMax] - [dbu 5.0])}]
-    $gate setPlacementStatus PLACED
-}
-
 # SCAN DESCRIPTION
 # The chains in DEF SCANCHAINS form, in shift order, with the clock as the partition. Link chains enter
 # and leave through gates of the clamp array, which test_mode holds open.
