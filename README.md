@@ -26,11 +26,14 @@ run, with registers coloured by unit, is `runs/img/r10_place.png`.
 
 **Signed off: run r10.** `signoff run signoff/spfi_port.toml` on the layout
 that `make gds` builds printed SIGNOFF PASS (29 checks, with DRC and LVS)
-on a clean checkout of commit d32f95d. Ten of the eleven own checks pass on
-the same layout; `check_x_after_reset` fails on `scan_out`, whose chain 0
-ended on a capture register that takes unknown macro data after reset. The
-stitching now puts an AND with `scan_en` at each `scan_out` pin (commit
-a2a37e5); the run with that change is described below when it lands.
+on a clean checkout of commit d32f95d; the flow of the current commit is
+the same. Ten of the eleven own checks pass on the same layout;
+`check_x_after_reset` fails on `scan_out`, whose chain 0 ends on a capture
+register that takes unknown macro data after reset. Run r11 put an AND with
+`scan_en` at each `scan_out` pin and failed the sign-off on the link chains'
+pins (record `runs/r11_scan_out_gates.rst`), so the gates were taken out
+again and the item stays open in `signoff/pending`. Release 1.0 is not
+made.
 
 **RTL freeze** was declared at commit e70cb13. Three changes followed it,
 each for a report line or a failing test and each listed with its reason in
@@ -83,9 +86,25 @@ with the planned clock tree and two ECO rounds on the routed database; the
 whole sign-off; the project's own sign-off scripts, each seen to fail on a
 planted fault; the hand-off views with their read-back checks.
 
-Open: `check_x_after_reset` on r10 (see above). Each open item stands in
-`signoff/pending` with its figure, or in this list where it is the
-project's own.
+Open:
+- `check_x_after_reset` on r10 (above).
+- The peak workload (line rate both ways, all VCs interleaving
+  minimum-length packets) has no bench run yet, so power and drop come from
+  the 64-byte workload; the drop analysis adds each macro's full power on
+  top of its simulated power instead of less the lowest simulated instance
+  power of its type (r10's lowest: 1.204 mW for a 256x32 and 0.688 mW for a
+  256x16), which errs high.
+- Fault checks for MBIST (a stuck-at bit and an address fault in each macro
+  type) and for the byte parity check (a flipped stored parity bit), a
+  bench assertion on the FCT urgency bound, and a bench start with the link
+  reset already low at time zero have no check or bench run yet. The RTL
+  holds the link reset for 16 clock edges on test-mode entry, which the
+  bench run `regs` showed to clear the link registers from 400 random
+  starts (21 of them had failed before).
+- Placement is guided by region only for the clamp strip, the link region
+  and the clamp register copies; the west half of the central band stays
+  empty (pictures `runs/img/r10_place.png`).
+- The timing models carry no on-chip variation (see Hand-off views).
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS
 counts as signed off. No check of the project stands in for one of its
