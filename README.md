@@ -98,9 +98,9 @@ Open:
   type) and for the byte parity check (a flipped stored parity bit), a
   bench assertion on the FCT urgency bound, and a bench start with the link
   reset already low at time zero have no check or bench run yet. The RTL
-  holds the link reset for 16 clock edges on test-mode entry, which the
-  bench run `regs` showed to clear the link registers from 400 random
-  starts (21 of them had failed before).
+  holds the link reset for 16 clock edges on test-mode entry; a sweep of
+  the bench run `regs` over Verilator seeds 1 to 400 failed on 21 seeds
+  with the RTL of the freeze and on none with this RTL.
 - Placement is guided by region only for the clamp strip, the link region
   and the clamp register copies; the west half of the central band stays
   empty (pictures `runs/img/r10_place.png`).
@@ -149,8 +149,8 @@ the chip top keeps that margin. The integration note gives the rest.
 | `make power_sources` | rewrites `signoff/spfi_port.sources.toml` from the grid stage's taps |
 | `make macro_power` | each macro type's power at one read and one write a cycle |
 
-A clean clone of commit a177c4e ran `.ci/run` with an empty HOME and no kit
-variables set in 619 s: the function checks (design, bench 13 of 13,
+A clean clone of commit c550692 ran `.ci/run` with an empty HOME and no kit
+variables set in 641 s: the function checks (design, bench 13 of 13,
 mutants, coverage; the lock is not applicable in a clone outside the
 workspace), the flow through detailed placement with the floorplan check,
 and the early sign-off of the placed database: 3 passed, 0 failed.
