@@ -222,40 +222,6 @@ foreach chain $chains {
 }
 close $report
 
-# SCAN OUTPUT GATES
-# Each scan_out passes an AND with scan_en and a buffer at the pin, so that it holds 0 outside shift.
-# A chain ends on whatever flop the stitching reaches last, which may capture unknown macro data after
-# reset (chain 0 ended on a transmit capture register in r10, and check_x_after_reset failed on it).
-# A link chain's net carries the port's own name, which the netlist writer would join to the port
-# again (r11), so it is renamed first.
-set scan_enable [[$block findBTerm scan_en] getNet]
-set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-for {set index 0} {$index < [dict size $chain_order]} {incr index} {
-    set port [$block findBTerm "scan_out\[$index\]"]
-    set chain_net [$port getNet]
-    $port disconnect
-    if {[$chain_net getName] eq [$port getName]} {
-        $chain_net rename scan_out_chain_$index
-    }
-    set gated [odb::dbNet_create $block scan_out_gated_$index]
-    set pin_net [odb::dbNet_create $block scan_out_pin_$index]
-    $port connect $pin_net
-    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
-    [$gate findITerm A] connect $chain_net
-    [$gate findITerm B] connect $scan_enable
-    [$gate findITerm X] connect $gated
-    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
-    [$buffer findITerm A] connect $gated
-    [$buffer findITerm X] connect $pin_net
-    set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-    set y [expr {min([$pin_box yMin], [[$block getCoreArea] yMax] - [dbu 5.0])}]
-    foreach cell [list $gate $buffer] {
-        $cell setLocation [$pin_box xMin] $y
-        $cell setPlacementStatus PLACED
-    }
-}
-
 # SCAN DESCRIPTION
 # The chains in DEF SCANCHAINS form, in shift order, with the clock as the partition. Link chains enter
 # and leave through gates of the clamp array, which test_mode holds open.
