@@ -31,9 +31,13 @@ the same. Ten of the eleven own checks pass on the same layout;
 `check_x_after_reset` fails on `scan_out`, whose chain 0 ends on a capture
 register that takes unknown macro data after reset. Run r11 put an AND with
 `scan_en` at each `scan_out` pin and failed the sign-off on the link chains'
-pins (record `runs/r11_scan_out_gates.rst`), so the gates were taken out
-again and the item stays open in `signoff/pending`. Release 1.0 is not
-made.
+pins (record `runs/r11_scan_out_gates.rst`). Run r12 fixed those pins, and
+every check that r11 failed then passed, `check_x_after_reset` included,
+but both ECO rounds laid the clock trunk's nets again and the north hub's
+net detoured: hold at the fast corner failed by 0.087 ns and the clock
+tree check by 0.845 ns of skew (record `runs/r12_scan_out_gates_again.rst`).
+The gates were taken out again, so the committed flow builds r10's layout,
+and the item stays open in `signoff/pending`. Release 1.0 is not made.
 
 **RTL freeze** was declared at commit e70cb13. Three changes followed it,
 each for a report line or a failing test and each listed with its reason in
@@ -87,7 +91,9 @@ whole sign-off; the project's own sign-off scripts, each seen to fail on a
 planted fault; the hand-off views with their read-back checks.
 
 Open:
-- `check_x_after_reset` on r10 (above).
+- `check_x_after_reset` on r10 (above). The next step is an ECO that lays
+  the trunk's nets again only where their pins changed, then the gates of
+  r12.
 - The peak workload (line rate both ways, all VCs interleaving
   minimum-length packets) has no bench run yet, so power and drop come from
   the 64-byte workload; the drop analysis adds each macro's full power on
