@@ -16,7 +16,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=paced", "+test=rxframe", "+test=txrules", "+test=errors",
-                 "+test=resets +verilator+rand+reset+2", "+test=linkoff", "+test=mbist", "+test=regs"]
+                 "+test=resets +verilator+rand+reset+2", "+test=linkoff", "+test=mbist", "+test=regs", "+test=peak",
+                 "+test=power_on +verilator+rand+reset+2 +verilator+seed+8"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/spfi_ref_model.sv",

@@ -10,6 +10,12 @@ package spfi_link_pkg;
   // Cycles that the transmit pipeline may hold at a restart
   localparam int PIPELINE_CYCLES = 8;
 
+  // Cycles after which a waiting FCT request goes ahead of data
+  localparam int URGENT_AGE = 16;
+
+  // Cycles by which the m_axis beat of a freed word can trail its read beyond the shortest lag
+  localparam int LAG_SPREAD = 6;
+
   // INJECTED FAULTS
   localparam int FAULT_NONE       = 0;
   localparam int FAULT_CODE       = 1;
@@ -336,6 +342,144 @@ package spfi_link_pkg;
     endfunction
   endclass
 
+  // FCT URGENCY
+  // The port asks for an FCT of VC v while stored + outstanding + 8 <= region - 1. Received words move
+  // from outstanding to stored, so only the words that its receive output frees raise the sum's headroom,
+  // and the requests since a quiet start follow from the far end's credit then and the words freed since.
+  // Freed words are counted at the m_axis beat, after the read that frees them, so every wait measured
+  // here is at most the true one.
+  class spfi_fct_watch;
+    int num_vc = 0;
+    int region = 0;
+    int bound = 0;
+    bit active = 0;
+    bit strict = 0;                 // judge the waits; off while the lanes are paced
+    int base[MAX_VC];               // far end's credit at the start
+    int freed[MAX_VC];
+    int requested[MAX_VC];
+    int due[MAX_VC][$];             // cycles at which the unplaced requests were made
+    int early = 0;                  // FCTs seen before the bench counted their request
+    int fcts = 0;
+    int at_bound = 0;               // FCTs that waited the whole bound
+    int longest = 0;
+    int longest_vc = 0;
+    int overdue_cycles = 0;
+    int unserved = 0;               // taken cycles in a row without an FCT while one is overdue
+    bit fct_now = 0;
+    bit served_overdue = 0;         // an FCT of this cycle met a request that may be urgent
+    int fct_before = -1000;         // last cycle before this one with an FCT
+    int last_fct[MAX_VC];           // last cycle with an FCT of each VC
+    int seen_cycle[$];              // every FCT: cycle at the far end, VC and wait (-1 if early)
+    int seen_vc[$];
+    int seen_wait[$];
+    string errors[$];
+
+    function new(int vc_count, int wait_bound);
+      num_vc = vc_count;
+      region = region_words(vc_count);
+      bound = wait_bound;
+    endfunction
+
+    function void start(const ref int credit[MAX_VC]);
+      for (int v = 0; v < MAX_VC; v++) begin
+        base[v] = credit[v];
+        freed[v] = 0;
+        requested[v] = 0;
+        due[v].delete();
+        last_fct[v] = -1000;
+      end
+      unserved = 0;
+      active = 1;
+    endfunction
+
+    function void words_freed(int vc, int words, int cycle);
+      int total;
+      if (!active)
+        return;
+      freed[vc] += words;
+      total = (region - 1 - base[vc] + freed[vc]) / FCT_WORDS;
+      while (requested[vc] < total) begin
+        requested[vc]++;
+        due[vc].push_back(cycle);
+      end
+    endfunction
+
+    function void fct_seen(int vc, int cycle);
+      int wait_cycles;
+      if (!active)
+        return;
+      fct_now = 1;
+      fcts++;
+      last_fct[vc] = cycle;
+      if (due[vc].size() > 0 && cycle - due[vc][0] >= bound - LAG_SPREAD)
+        served_overdue = 1;
+      seen_cycle.push_back(cycle);
+      seen_vc.push_back(vc);
+      if (due[vc].size() == 0) begin
+        early++;
+        base[vc] += FCT_WORDS;
+        seen_wait.push_back(-1);
+        return;
+      end
+      wait_cycles = cycle - due[vc].pop_front();
+      seen_wait.push_back(wait_cycles);
+      if (wait_cycles >= bound)
+        at_bound++;
+      if (strict && wait_cycles > bound && cycle - fct_before > 2)
+        errors.push_back($sformatf("fct watch: an FCT for VC %0d at cycle %0d waited %0d cycles, over %0d, and followed no other FCT",
+                                   vc, cycle, wait_cycles, bound));
+      if (wait_cycles > longest) begin
+        longest = wait_cycles;
+        longest_vc = vc;
+      end
+    endfunction
+
+    // Once per cycle, after the far end has taken the port's cycle. An overdue request is placed ahead of
+    // data, one a cycle, and a VC whose FCT was just placed sits out one cycle, so no two taken cycles in
+    // a row may pass without an FCT while one is overdue, an FCT later than the bound must follow
+    // closely on another, and the FCTs of a cycle may pass over a request at the bound only for one that
+    // may be as old. A request counts as that old from LAG_SPREAD cycles below the bound, since its beat
+    // can trail the read by that much more than another's.
+    function void tick(bit taken, int cycle);
+      bit overdue = 0;
+      int passed = -1;
+      if (!active)
+        return;
+      for (int v = 0; v < num_vc; v++)
+        if (due[v].size() > 0 && cycle - due[v][0] >= bound) begin
+          overdue = overdue || cycle - due[v][0] > bound;
+          if (last_fct[v] < cycle - 1)
+            passed = v;
+        end
+      if (overdue)
+        overdue_cycles++;
+      if (strict && fct_now && !served_overdue && passed >= 0)
+        errors.push_back($sformatf("fct watch: the FCTs of cycle %0d passed over VC %0d, whose request had waited the bound of %0d cycles",
+                                   cycle, passed, bound));
+      if (taken) begin
+        unserved = overdue && !fct_now ? unserved + 1 : 0;
+        if (strict && unserved == 2)
+          errors.push_back($sformatf("fct watch: no FCT in two cycles up to %0d although a request has waited over %0d cycles", cycle, bound));
+      end
+      if (fct_now)
+        fct_before = cycle;
+      fct_now = 0;
+      served_overdue = 0;
+    endfunction
+
+    function int waiting();
+      int count = 0;
+      for (int v = 0; v < num_vc; v++)
+        count += due[v].size();
+      return count;
+    endfunction
+
+    function string summary();
+      return $sformatf("%0d FCTs, %0d of them at the bound of %0d cycles, longest wait %0d cycles (VC %0d), %0d early, %0d cycles with a request over the bound",
+                       fcts, at_bound, bound, longest, longest_vc, early, overdue_cycles);
+    endfunction
+  endclass
+
   // FAR END
   // A second port of the same size, by the interface note: restart handshake, credit in words, framing.
   class spfi_far_end;
@@ -343,6 +487,7 @@ package spfi_link_pkg;
     int region = 0;
     spfi_link_monitor monitor;
     spfi_rx_expect rx_expect;
+    spfi_fct_watch fct_watch;
     string errors[$];
 
     int state = 0;
@@ -635,6 +780,8 @@ package spfi_link_pkg;
           credit[monitor.decoder.fct_vc[i]] += FCT_WORDS;
           fct_from_port[monitor.decoder.fct_vc[i]]++;
           fcts_received++;
+          if (fct_watch != null)
+            fct_watch.fct_seen(monitor.decoder.fct_vc[i], cycle);
         end
     endfunction
 

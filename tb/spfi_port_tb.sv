@@ -31,13 +31,17 @@ module spfi_port_tb;
   // Minimum reset length of the specification, 8 apb_clk cycles
   localparam real RESET_NS = 160.0;
 
+  // Longest wait of an FCT request, from the m_axis beat that frees its word to the FCT at the far end. An
+  // FCT that takes a free slot at once arrives 4 cycles after that beat, so urgency after 16 cycles gives 20.
+  localparam int FCT_WAIT_BOUND = URGENT_AGE + 4;
+
   // CLOCKS AND RESETS
   real core_period = 0.0;
   real apb_period = 0.0;
   logic core_clk = 0;
   logic apb_clk = 0;
-  logic core_rst_n = 1;
-  logic apb_rst_n = 1;
+  logic core_rst_n = 0;
+  logic apb_rst_n = 0;
 
   // PORTS
   logic [63:0] lane_rx_data = 0;
@@ -128,13 +132,6 @@ module spfi_port_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
-  // Both resets fall at 1 ns, so that the asynchronous reset acts on an edge and not on the initial values.
-  initial begin
-    #1.0;
-    core_rst_n = 0;
-    apb_rst_n = 0;
-  end
-
   initial begin
     apb_period = 20.0;
     #3.3;
@@ -157,6 +154,7 @@ module spfi_port_tb;
   spfi_packer_model packer;
   spfi_link_monitor monitor;
   spfi_far_end far;
+  spfi_fct_watch fct_watch;
 
   function automatic void fail(string text);
     error_count++;
@@ -301,6 +299,8 @@ module spfi_port_tb;
   int power_rise_delay = 40;
   int power_fall_delay = 10;
   bit power_force_low = 0;
+  bit power_kept = 0;                    // the board never switches VDD_LINK
+  bit cold_start = 0;                    // the link reset has been low since time zero
   bit power_state = 0;
   int power_count = 0;
   int power_rise_cycle = -1000;
@@ -312,6 +312,24 @@ module spfi_port_tb;
   always @(power_state) begin
     #1.7;
     link_pwr_good = power_state;
+  end
+
+  // Both resets fall at 1 ns, so that the asynchronous reset acts on an edge and not on the initial values.
+  // The power-on run holds them low from time zero instead, as while the chip's supplies come up, and
+  // VDD_LINK is up from the start.
+  initial begin
+    if ($test$plusargs("test=power_on")) begin
+      power_state = 1;
+      power_kept = 1;
+      link_pwr_good = 1;
+      cold_start = 1;
+    end else begin
+      core_rst_n = 1;
+      apb_rst_n = 1;
+      #1.0;
+      core_rst_n = 0;
+      apb_rst_n = 0;
+    end
   end
 
   // RESET WATCH
@@ -378,6 +396,11 @@ module spfi_port_tb;
       foreach (far.errors[i])
         fail(far.errors[i]);
       far.errors.delete();
+    end
+    if (fct_watch != null) begin
+      foreach (fct_watch.errors[i])
+        fail(fct_watch.errors[i]);
+      fct_watch.errors.delete();
     end
   endfunction
 
@@ -450,6 +473,9 @@ module spfi_port_tb;
           else if (m_axis_tdata[8*b +: 8] != 0)
             fail($sformatf("m_axis byte %0d beyond tkeep %02x is 0x%02x, not zero", b, m_axis_tkeep, m_axis_tdata[8*b +: 8]));
         sink_beats++;
+        // A last beat of a multiple of 8 bytes frees the word that holds only the end marker too.
+        if (fct_watch != null)
+          fct_watch.words_freed(sink_vc, m_axis_tlast && sink_bytes.size() % 8 == 0 ? 2 : 1, cycle);
         if (m_axis_tlast) begin
           string text;
           text = rx_expect.accept(sink_vc, sink_bytes, m_axis_tuser);
@@ -541,6 +567,8 @@ module spfi_port_tb;
         bit [3:0] valid;
         bit [3:0] code_error;
         far.receive(taken, lane_tx_data, lane_tx_kflag, cycle);
+        if (fct_watch != null)
+          fct_watch.tick(taken, cycle);
         if (paced && cycle % 16 == 9) begin
           lane_rx_valid <= 0;
           lane_rx_code_err <= 0;
@@ -570,7 +598,7 @@ module spfi_port_tb;
         power_fall_cycle = cycle;
       power_state <= 0;
       power_count = 0;
-    end else if (link_pwr_req != power_state) begin
+    end else if (!power_kept && link_pwr_req != power_state) begin
       power_count++;
       if (power_count >= (link_pwr_req ? power_rise_delay : power_fall_delay)) begin
         power_state <= link_pwr_req;
@@ -586,8 +614,10 @@ module spfi_port_tb;
     // invariants
     check_invariant(0, core_in_reset && s_axis_tready, "s_axis_tready is high in the core reset");
     check_invariant(1, core_in_reset && m_axis_tvalid, "m_axis_tvalid is high in the core reset");
-    // The lane outputs are link-domain cells, so they are judged only while the modelled VDD_LINK is on
-    check_invariant(2, core_in_reset && power_state && lane_tx_valid != 0, "lane_tx_valid is high in the core reset");
+    // The lane outputs are link-domain cells, so they are judged only while the modelled VDD_LINK is on. A
+    // link reset that has been low since time zero has had no falling edge, and the simulators reset the
+    // link registers only on a clock edge, which OFF does not give, so the power-on start is left out.
+    check_invariant(2, core_in_reset && power_state && !cold_start && lane_tx_valid != 0, "lane_tx_valid is high in the core reset");
     check_invariant(3, core_in_reset && !link_iso, "link_iso is low in the core reset");
     check_invariant(4, core_in_reset && link_pwr_req, "link_pwr_req is high in the core reset");
     check_invariant(5, cycle > 2 && !test_mode && !link_iso && !link_pwr_req, "the clamps are open while link_pwr_req is low");
@@ -856,6 +886,8 @@ module spfi_port_tb;
       "linkoff":  test_linkoff();
       "mbist":    test_mbist();
       "regs":     test_regs();
+      "peak":     test_peak();
+      "power_on": test_power_on();
       default:    fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

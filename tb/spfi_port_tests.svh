@@ -112,6 +112,7 @@
     if (far.after_marker_count < 100)
       fail($sformatf("only %0d packets started right after an end marker", far.after_marker_count));
     check_far_credit(0, "after the alignment sweep");
+    watch_fcts();
 
     phase = "FILL and FCT inside data";
     far.fill_percent = 15;
@@ -173,6 +174,9 @@
     both_ways_case(160, -1);
     for (int v = 0; v < num_vc; v++)
       both_ways_case(40, v);
+    urgent_backlog_case(1);
+    urgent_order_case(1, 2 % num_vc);
+    urgent_order_case(1, 0);
 
     phase = "packets longer than the region";
     void'(far.send(1, 1000));
@@ -189,6 +193,7 @@
 
     phase = "m_axis back-pressure, paced lanes, s_axis gaps";
     paced = 1;
+    fct_watch.strict = 0;
     source_gap_percent = 30;
     ready_percent = 40;
     for (int i = 0; i < 300; i++)
@@ -202,6 +207,9 @@
 
     phase = "end of receive framing";
     wait_cycles(100);
+    note($sformatf("FCT waits since the alignment sweep: %s", fct_watch.summary()));
+    if (fct_watch.waiting() > 0)
+      fail($sformatf("%0d FCT requests were never placed", fct_watch.waiting()));
     check_far_credit(0, "after all traffic");
     expect_err(0, 0, "receive framing");
     expect_reg(REG_RESTARTS, 32'hFFFF, 0, "no restart in receive framing");
@@ -1209,8 +1217,8 @@
       fail("MBIST busy was never seen");
     if (finished > 0) begin
       note($sformatf("MBIST took %0d to %0d cycles", last_busy - started, finished - started));
-      if (finished - started > 3000 || last_busy - started < 500)
-        fail($sformatf("MBIST took %0d to %0d cycles, not about 1,040", last_busy - started, finished - started));
+      if (finished - started > 5000 || last_busy - started < 2000)
+        fail($sformatf("MBIST took %0d to %0d cycles, not about 2,580", last_busy - started, finished - started));
       if (status[10] != 1 || status[11] != 0)
         fail($sformatf("MBIST ended with STATUS 0x%08x, not pass", status));
     end
@@ -1645,6 +1653,164 @@
     expect_reg(REG_CTRL, 32'h3, 32'h1, "CTRL at the end");
   endtask
 
+  // FCT WAITS
+  // From a quiet moment, when every request has been placed and the far end's credit equals the port's
+  // outstanding count.
+  task automatic watch_fcts();
+    wait_cycles(60);
+    fct_watch = new(num_vc, FCT_WAIT_BOUND);
+    far.fct_watch = fct_watch;
+    fct_watch.start(far.credit);
+    fct_watch.strict = 1;
+  endtask
+
+  // PEAK WORKLOAD
+  // Minimum-length packets both ways at line rate, a new VC in every cycle, m_axis always ready. The
+  // far end ends its cycle at the end marker, so that it too changes VC in every cycle.
+  bit peak_feeding = 0;
+
+  task automatic feed_peak();
+    int vc = 0;
+    while (peak_feeding) begin
+      @(posedge core_clk);
+      while (beat_queue.size() < 8) begin
+        queue_packet(vc, 1);
+        vc = (vc + 1) % num_vc;
+      end
+      for (int v = 0; v < num_vc; v++)
+        while (far.queue[v].size() < 4)
+          void'(far.send(v, 1));
+    end
+  endtask
+
+  task automatic test_peak();
+    int window = 2667;                   // 20 us
+    int sent_before;
+    int received_before;
+    int delivered_before;
+    int taken_before;
+    int sent;
+    int received;
+    int delivered;
+    int taken;
+    start_run(LANES_FAR_END);
+    ready_percent = 100;
+    far.power_on();
+    far.after_marker = 0;
+    monitor.restart_allowed = 1;
+
+    phase = "link-up";
+    link_on();
+    wait_cycles(150);
+    check_far_credit(1, "after the handshake");
+    monitor.restart_allowed = 0;
+    reg_write(REG_RESTARTS, 0);
+    clear_err();
+    clear_counters();
+    watch_fcts();
+
+    phase = "peak traffic";
+    peak_feeding = 1;
+    fork
+      feed_peak();
+    join_none
+    wait_cycles(400);
+    sent_before = monitor.completed_count;
+    received_before = far.packets_sent;
+    delivered_before = delivered_packets;
+    taken_before = packer.packets;
+    $display("FIGURE peak_start_ns %0d", $rtoi($realtime));
+    wait_cycles(window);
+    $display("FIGURE peak_end_ns %0d", $rtoi($realtime));
+    sent = monitor.completed_count - sent_before;
+    received = far.packets_sent - received_before;
+    delivered = delivered_packets - delivered_before;
+    taken = packer.packets - taken_before;
+    peak_feeding = 0;
+    note($sformatf("%0d cycles of 1-byte packets on alternating VCs: s_axis took %0d, the lanes carried %0d out and %0d in, m_axis delivered %0d (line rate is one packet a cycle each way)",
+                   window, taken, sent, received, delivered));
+    note($sformatf("packets a cycle: %0.3f out on the lanes, %0.3f in from the lanes, %0.3f on m_axis",
+                   real'(sent) / window, real'(received) / window, real'(delivered) / window));
+    // A 1-byte packet with VCS takes one cycle, and the FCTs fit in the rest of it.
+    if (sent < window - 4 || delivered < window - 4)
+      fail($sformatf("%0d packets out and %0d delivered in %0d cycles, below one a cycle", sent, delivered, window));
+
+    phase = "drain after the peak";
+    wait_drained(20000, phase);
+    note($sformatf("FCT waits: %s", fct_watch.summary()));
+    if (fct_watch.waiting() > 0)
+      fail($sformatf("%0d FCT requests were never placed", fct_watch.waiting()));
+    expect_err(0, 0, phase);
+    expect_reg(REG_RESTARTS, 32'hFFFF, 0, "no restart at the peak");
+    check_counters(phase);
+  endtask
+
+  // POWER-ON START
+  // Both resets are low from time zero with VDD_LINK already up, so no falling edge starts them. In a
+  // start where the link reset has been low from time zero, the link registers keep their start values
+  // through the core reset. Before any use they must reach their reset values: in test mode from
+  // link-off the lanes show nothing or INIT, as for any link that leaves OFF.
+  task automatic test_power_on();
+    int init_cycles = 0;
+    int other_cycles = 0;
+    bit unreset;
+    bit [63:0] chars;
+    bit [7:0] flags;
+    start_run(LANES_FAR_END);
+    ready_percent = 100;
+
+    phase = "after the power-on reset";
+    unreset = lane_tx_valid != 0;
+    note(unreset ? $sformatf("the link registers were not reset by the core reset (lane_tx_valid %h), the start that this run is for", lane_tx_valid) :
+                   "lane_tx_valid is low after the core reset, so this start may have reset the link registers on an edge");
+    check_reset_values(phase);
+    clear_err();
+    reg_write(REG_RESTARTS, 0);
+
+    // The first edge in test mode may still show the start values, since it is the one that resets them.
+    phase = "test mode from link-off";
+    handshake_cycle(chars, flags, CODE_INIT);
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    test_mode = 1;
+    @(posedge core_clk);
+    repeat (48) begin
+      @(posedge core_clk);
+      if (lane_tx_valid == 4'hF && lane_tx_data == chars && lane_tx_kflag == flags)
+        init_cycles++;
+      else if (lane_tx_valid != 0) begin
+        if (other_cycles == 0)
+          fail($sformatf("the link sent %016x, K %02x, valid %h in test mode, not OFF or INIT", lane_tx_data, lane_tx_kflag, lane_tx_valid));
+        other_cycles++;
+      end
+    end
+    #(core_period / 4.0);
+    test_mode = 0;
+    cold_start = 0;
+    wait_cycles(6);
+    note($sformatf("test mode: %0d INIT cycles and %0d others on the lanes", init_cycles, other_cycles));
+    if (init_cycles == 0)
+      fail("the link sent no INIT cycle in test mode");
+    // Entering INIT from OFF counts as a restart, and 49 cycles are too few for the valid time-out.
+    expect_err(0, 0, phase);
+    expect_reg(REG_RESTARTS, 32'hFFFF, 1, "RESTARTS after test mode from link-off");
+    expect_reg(REG_STATUS, 32'hF0F, 32'h004, "STATUS after test mode from link-off");
+    if (lane_tx_valid != 0)
+      fail($sformatf("lane_tx_valid is %h after test mode, with the link reset held again", lane_tx_valid));
+
+    phase = "link-up after the power-on start";
+    far.power_on();
+    monitor.restart_allowed = 1;
+    link_on();
+    for (int i = 0; i < 40; i++) begin
+      void'(far.send(i % num_vc, random_length(1, 70)));
+      queue_packet(i % num_vc, random_length(1, 70));
+    end
+    wait_drained(20000, phase);
+    expect_err(0, 0, phase);
+    check_counters(phase);
+  endtask
+
   // DESIGN REVIEW CASES
   task automatic end_cycle_case(int vc, int length);
     int start;
@@ -1737,6 +1903,7 @@
     int starved_vc;
     int streak[MAX_VC];
     int ahead;
+    int at_bound = fct_watch.at_bound;
     phase = only_vc < 0 ? "60-, 62- and 63-byte packets both ways" : $sformatf("60-, 62- and 63-byte packets both ways on VC %0d", only_vc);
     for (int i = 0; i < packets; i++) begin
       int lengths[3] = '{60, 62, 63};
@@ -1761,13 +1928,110 @@
       end
     end
     ahead = monitor.decoder.fcts_ahead_of_data - ahead;
-    note($sformatf("while the port streamed, the far end waited at most %0d cycles for credit (VC %0d), and %0d FCTs came ahead of data",
-                   longest, starved_vc, ahead));
+    at_bound = fct_watch.at_bound - at_bound;
+    note($sformatf("while the port streamed, the far end waited at most %0d cycles for credit (VC %0d), %0d FCTs came ahead of data as urgent, and %0d waited the bound of %0d cycles",
+                   longest, starved_vc, ahead, at_bound, fct_watch.bound));
     if (ahead == 0)
       fail("the port placed no FCT ahead of data while its packets left no free slot");
+    if (at_bound == 0)
+      fail($sformatf("no FCT waited the bound of %0d cycles while the port's packets left no free slot", fct_watch.bound));
     if (longest > 100)
       fail($sformatf("VC %0d of the far end waited %0d cycles for credit while the port streamed packets", starved_vc, longest));
     wait_drained(20000, phase);
+  endtask
+
+  // Two FCT requests of one VC wait at once: m_axis holds back while the far end sends three 64-byte
+  // packets on the VC, and takes them while the port streams packets that leave no free slot. Each
+  // request then goes ahead of data as urgent, the second as soon as the scheduler can place it.
+  task automatic urgent_backlog_case(int vc);
+    int first;
+    int start;
+    int ahead;
+    int placed[$];
+    phase = $sformatf("FCT requests of VC %0d waiting together", vc);
+    ready_percent = 0;
+    for (int i = 0; i < 3; i++)
+      void'(far.send(vc, 64));
+    wait_far_idle(3000, phase);
+    wait_cycles(60);
+    for (int i = 0; i < 40; i++)
+      queue_packet((vc + 1) % num_vc, 62 + i % 2);
+    start = monitor.data_cycles;
+    repeat (3000)
+      if (monitor.data_cycles < start + 30)
+        @(posedge core_clk);
+    first = fct_watch.seen_cycle.size();
+    ahead = monitor.decoder.fcts_ahead_of_data;
+    ready_percent = 100;
+    wait_drained(20000, phase);
+    ahead = monitor.decoder.fcts_ahead_of_data - ahead;
+    for (int i = first; i < fct_watch.seen_cycle.size(); i++)
+      if (fct_watch.seen_vc[i] == vc)
+        placed.push_back(i);
+    if (placed.size() < 2 || ahead < 2)
+      fail($sformatf("%0d FCTs of VC %0d after the burst, %0d of them ahead of data, not two urgent ones", placed.size(), vc, ahead));
+    else
+      note($sformatf("%0d urgent FCTs of VC %0d, the first after %0d cycles, the second %0d cycles after the first",
+                     ahead, vc, fct_watch.seen_wait[placed[0]], fct_watch.seen_cycle[placed[1]] - fct_watch.seen_cycle[placed[0]]));
+  endtask
+
+  // The request of one VC reaches the urgency age while a younger one of another VC waits. While the
+  // port streams packets that leave no free slot, the far end sends one packet on each VC, each as long
+  // as the words that VC must free before its next request, so that the two requests come a packet apart.
+  // The older one must go first, whatever the round robin of FCTs says. Which request is older is read
+  // from the FCT watch.
+  task automatic urgent_order_case(int old_vc, int young_vc);
+    int first;
+    int start;
+    int old_words;
+    int young_words;
+    int old_at = -1;
+    int young_at = -1;
+    int old_wait = -1;
+    int young_wait = -1;
+    phase = $sformatf("the older of two FCT requests of VC %0d and VC %0d first", old_vc, young_vc);
+    wait_drained(8000, phase);
+    old_words = FCT_WORDS - (region - 1 - far.credit[old_vc]) % FCT_WORDS;
+    young_words = FCT_WORDS - (region - 1 - far.credit[young_vc]) % FCT_WORDS;
+    for (int i = 0; i < 30; i++)
+      queue_packet(3 % num_vc, 62 + i % 2);
+    start = monitor.data_cycles;
+    repeat (3000)
+      if (monitor.data_cycles < start + 20)
+        @(posedge core_clk);
+    first = fct_watch.seen_cycle.size();
+    void'(far.send(old_vc, 8 * old_words - 1));
+    void'(far.send(young_vc, 8 * young_words - 1));
+    wait_drained(20000, phase);
+    for (int i = first; i < fct_watch.seen_cycle.size(); i++) begin
+      if (fct_watch.seen_vc[i] == old_vc && old_at < 0) begin
+        old_at = fct_watch.seen_cycle[i];
+        old_wait = fct_watch.seen_wait[i];
+      end
+      if (fct_watch.seen_vc[i] == young_vc && young_at < 0) begin
+        young_at = fct_watch.seen_cycle[i];
+        young_wait = fct_watch.seen_wait[i];
+      end
+    end
+    // The order in which the two requests were made is taken from the watch (FCT cycle less its wait),
+    // not from the order of the packets: m_axis may free the words of the second packet first.
+    if (old_at < 0 || young_at < 0 || old_wait < 0 || young_wait < 0)
+      fail($sformatf("no counted FCT of VC %0d or VC %0d after the two packets", old_vc, young_vc));
+    else begin
+      int old_request = old_at - old_wait;
+      int young_request = young_at - young_wait;
+      int first_vc = old_request <= young_request ? old_vc : young_vc;
+      int second_vc = old_request <= young_request ? young_vc : old_vc;
+      int first_at = old_request <= young_request ? old_at : young_at;
+      int second_at = old_request <= young_request ? young_at : old_at;
+      if (old_request != young_request && second_at <= first_at)
+        fail($sformatf("the FCT of VC %0d, requested at cycle %0d, went at cycle %0d, not after the older one of VC %0d requested at cycle %0d and placed at %0d",
+                       second_vc, old_request <= young_request ? young_request : old_request, second_at,
+                       first_vc, old_request <= young_request ? old_request : young_request, first_at));
+      else
+        note($sformatf("requests of VC %0d and VC %0d made at cycles %0d and %0d, FCTs placed at %0d and %0d (waits %0d and %0d cycles)",
+                       old_vc, young_vc, old_request, young_request, old_at, young_at, old_wait, young_wait));
+    end
   endtask
 
   task automatic reserved_word_case();

@@ -17,9 +17,9 @@ module mbist_tb;
   localparam real APB_PERIOD_NS = 20.0;
   // Twice the minimum reset length of 8 apb_clk cycles
   localparam real RESET_NS = 320.0;
-  // The test takes about 1,040 core cycles
-  localparam int MIN_CYCLES = 500;
-  localparam int MAX_CYCLES = 3000;
+  // The test takes about 2,580 core cycles
+  localparam int MIN_CYCLES = 2000;
+  localparam int MAX_CYCLES = 5000;
   localparam int TIMEOUT_CYCLES = 10000;
 
   // PORTS
