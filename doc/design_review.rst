@@ -4,13 +4,14 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 reading of the plan against the requirements added cases R1 to R6, and the
-specification work added S1 to S3. Rows P1 to P3 are changes to the frozen
-RTL, each made for a line of a sign-off report or a failing bench run. Each
+specification work added S1 to S3. Rows P1 to P4 are changes to the frozen
+RTL, each made for a line of a sign-off report, a failing bench run or a
+failing check. Each
 row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it.
 A run named here is a run of the testbench (``+test=NAME``) unless it is a
 flow or sign-off run. Every bench run named here passed at commit e70cb13,
-and those of rows P1 to P3 on the changed RTL; rows marked "not yet built"
+and those of rows P1 to P4 on the changed RTL; rows marked "not yet built"
 have no check yet.
 
 .. list-table::
@@ -247,3 +248,14 @@ have no check yet.
        reset follows 16 clock edges with the reset held.
      - ``regs`` from random starts (400 seeds pass); a bench case that starts
        with the link reset low at time zero is still to be added
+   * - P4
+     - ``check_mbist_faults`` on the netlist: a stuck address bit 3 in
+       ``u_txbuf.u_ram_b0_hi`` passes the memory test, since its four passes
+       of write and read leave rows with equal backgrounds holding equal
+       data.
+     - medium
+     - March C- in ``spfi_mbist`` (six elements, reads on port B and writes
+       on port A, 2,560 cycles of access).
+     - ``check_mbist_faults`` (stuck cells, aliases of like and unlike
+       background, stuck address bits 0, 3 and 7, each found in exactly its
+       macro, on the netlist synthesized in run r13); ``mbist``; ``check_mbist``

@@ -476,7 +476,8 @@ shifted at 25 MHz on both clocks, with both reset pins high and
 ``test_mode`` high for 16 ``core_clk`` cycles before the first shift, since
 the link chains are held in reset behind closed clamps until then. The
 memory test runs from APB while the link is off and tests all 12 macros in
-about 1,040 core cycles (``check_mbist`` on the r10 final netlist).
+about 2,580 core cycles (March C-; the figure of the final netlist is in
+the test access note).
 ``test_mode`` must be low in functional use.
 
 TopMetal2

@@ -588,7 +588,7 @@ Memory test
 transmit and receive buffers are empty, and no ``s_axis`` packet is open.
 Otherwise ``MBIST refused`` is set and nothing else happens. While the test
 runs ``s_axis_tready`` and ``m_axis_tvalid`` are low, and ``LINK_ON`` is
-obeyed only after it ends. The test takes about 1,040 core cycles, sets
+obeyed only after it ends. The test takes about 2,580 core cycles, sets
 ``MBIST done``, ``MBIST pass`` when every macro passed, and ``MBIST_FAIL``.
 The buffers are empty afterwards. A start that is taken clears done, pass,
 refused and ``MBIST_FAIL``. A start refused at once changes only ``MBIST

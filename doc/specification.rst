@@ -544,9 +544,15 @@ Memory test
 -----------
 
 ``spfi_mbist`` drives the BIST ports of all 12 macros in parallel. For each
-macro it runs four passes over the 256 addresses: write a background, read
-and compare, write its complement, read and compare. The background is
-0x5555 or 0xAAAA by address bit 0, so neighbouring rows and columns differ.
+macro it runs March C- over the 256 addresses, with B the background and ~B
+its complement: up w(B); up r(B), w(~B); up r(~B), w(B); down r(B), w(~B);
+down r(~B), w(B); down r(B). The background is 0x5555 or 0xAAAA by address
+bit 0, so neighbouring rows and columns differ. Reads use port B and writes
+port A; in the elements that read and write, the read and the write of an
+address take one cycle each, the write in the cycle after the read. The
+march elements find a stuck cell, a cell that two addresses share and a stuck
+address bit whatever the backgrounds of the two rows, which the four passes
+of write and read before the change in "Changes after the freeze" did not.
 Each change of ``A_BIST_EN`` and ``B_BIST_EN`` has one cycle with both memory
 enables low before and after it, as the datasheet requires. A macro fails if
 any compare differs. The order of bits in ``MBIST_FAIL`` is: 0 to 5 the
@@ -858,7 +864,9 @@ Changes after the freeze
 Run r07 left two setup misses at the slow corner whose cause lies in the
 structure of the RTL, and a bench run from a random start showed the link
 leaving a reset that had never acted on it. We changed the RTL for each of
-them, and each has a row of the design review table (P1 to P3).
+them, and each has a row of the design review table (P1 to P3). A planted
+memory fault that the memory test passed over is the reason for the fourth
+change (P4).
 
 1. **Copies of the clamp register** (``spfi_pwrctl``, ``spfi_iso``,
    ``spfi_port`` and the UPF). From the r07 sign-off report::
@@ -903,6 +911,21 @@ them, and each has a row of the design review table (P1 to P3).
    mode, and a probe in a scratch copy of the RTL counted at least 16 link
    clock edges with the reset held before its release in every seed.
 
+4. **March C- in the memory test** (``spfi_mbist``). The check
+   ``check_mbist_faults`` plants faults in the kit's SRAM model on the
+   netlist. With the four passes of write and read, a stuck address bit 3 in
+   ``u_txbuf.u_ram_b0_hi`` went unseen (rows that differ only in bit 3 have
+   the same background, so reading either returns what was written)::
+
+      FAIL check_mbist_faults address_bit_escape: u_txbuf.u_ram_b0_hi alone
+           should fail, MBIST reports failing: none
+
+   The test now runs March C- (see "Memory test"), 2,560 cycles of macro
+   access in place of 1,024. On the netlist synthesized from the changed
+   RTL, the same check finds every planted fault in exactly its macro:
+   stuck cells in a 256x32 and a 256x16 macro, aliases between rows of
+   unlike and of like background, and stuck address bits 0, 3 and 7.
+
 Sign-off scripts
 ----------------
 
@@ -926,7 +949,7 @@ if the script fails there.
      - one chain flop skipped
    * - ``check_mbist``
      - Icarus on the final netlist: MBIST started over APB passes on all 12
-       macros within 500 to 3,000 cycles
+       macros within 2,000 to 5,000 cycles
      - a macro's BIST data bit tied low
    * - ``check_isolation``
      - Icarus on the final netlist: with the clamps on, every output of every
@@ -965,6 +988,18 @@ if the script fails there.
      - no antenna diode on ``VDD_LINK`` sits on a net driven from the core
        unless that net is held low while the link is off
      - a diode on ``core_clk`` in the link region
+   * - ``check_mbist_faults``
+     - Icarus on the final netlist with the kit's SRAM model given one fault
+       in one macro: MBIST over APB reports exactly that macro failing, for a
+       stuck cell in a 256x32 and a 256x16 macro, two address aliases (rows
+       of unlike and of like background), stuck address bits 0, 3 and 7, and
+       no macro without a fault
+     - a bit flipped on port A's read data, which the test never reads
+   * - ``check_parity_faults``
+     - Icarus on the final netlist: a parity bit flipped in the read data of
+       a transmit and of a receive macro sets ``ERR`` bit 10 or 9 on the
+       stated edge after the capture, and no bit without a fault
+     - the flip put on port A, which the port never reads
 
 Models
 ------

@@ -117,13 +117,19 @@ Memory test
 -----------
 
 ``spfi_mbist`` tests all 12 macros at once through their BIST ports, with
-the write side on port A and the reads on port B. Each macro gets four
-passes over its 256 addresses:
+the write side on port A and the reads on port B. Each macro gets March C-
+over its 256 addresses, B being the background (0x5555 on even and 0xAAAA
+on odd addresses) and ~B its complement:
 
-1. write the background, 0x5555 on even and 0xAAAA on odd addresses,
-2. read and compare,
-3. write the complement,
-4. read and compare.
+1. upward, write B,
+2. upward, read B and write ~B,
+3. upward, read ~B and write B,
+4. downward, read B and write ~B,
+5. downward, read ~B and write B,
+6. downward, read B.
+
+In elements 2 to 5 the read of an address takes one cycle and its write the
+next, so an element takes 512 cycles and the first and last 256 each.
 
 The read data of every macro is captured in a register with no logic in
 front of it and compared two cycles after the read. A macro fails when any
@@ -210,17 +216,18 @@ long for all 12 as for one.
      - 8
    * - BIST enables raised, then one idle cycle with both memory enables low
      - 2
-   * - four passes of 256 addresses
-     - 1,024
+   * - six march elements: 256 + 4 x 512 + 256
+     - 2,560
    * - BIST enables dropped after an idle cycle, buffers cleared, done set
      - 3
    * - total
-     - 1,038
+     - 2,574
 
 We measured the length with the memory-test bench of ``check_mbist`` (a
-write of ``MBIST_START`` over APB, then ``STATUS`` polled until done): 1,040
+write of ``MBIST_START`` over APB, then ``STATUS`` polled until done): 2,581
 core cycles from the end of the write to the read that shows done, on the
-r10 final netlist, with all 12 macros passing. The same bench on the RTL,
-with a probe on ``spfi_mbist``, counted 1,038 cycles from the edge that took
-the start to the edge that set done. The 2 further cycles are the APB
-polling. At 133 MHz the test takes 7.8 us.
+netlist synthesized from the March C- RTL (run r13), with all 12 macros
+passing. The bench's ``mbist`` run on the RTL saw busy end 2,544 to 2,592
+cycles after its start write, depending on where its polling read fell. The
+7 cycles over the table's 2,574 are the APB write, the synchronization into
+``core_clk`` and the polling. At 133 MHz the test takes 19.4 us.

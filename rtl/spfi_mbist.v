@@ -39,12 +39,19 @@ module spfi_mbist (
     localparam [2:0] S_DISABLE = 3'd6;
     localparam [2:0] S_CLEAR   = 3'd7;
 
-    // 0x5555 on even addresses and 0xAAAA on odd ones, inverted in the last two passes
+    // 0x5555 on even addresses and 0xAAAA on odd ones, or its complement
     localparam [31:0] BACKGROUND = 32'h55555555;
+
+    // MARCH ELEMENTS (March C-), B the background and ~B its complement:
+    //   0 up w(B); 1 up r(B),w(~B); 2 up r(~B),w(B); 3 down r(B),w(~B); 4 down r(~B),w(B); 5 down r(B)
+    // A read and the write after it take one cycle each on the two ports, at the same address.
+    localparam [2:0] E_FIRST_DOWN = 3'd3;
+    localparam [2:0] E_LAST       = 3'd5;
 
     reg  [2:0]  test_state;
     reg  [2:0]  quiet_count;
-    reg  [1:0]  test_pass;              // 0 write, 1 read, 2 write inverted, 3 read inverted
+    reg  [2:0]  element;
+    reg         write_phase;            // in elements 1 to 4: the write that follows the read
     reg  [7:0]  address;
     reg         hold_reg;
     reg         bist_hold_reg;
@@ -60,15 +67,21 @@ module spfi_mbist (
 
     wire ready = link_off & tx_idle & tx_empty & rx_empty;
     wire accept = start & ready & (test_state == S_IDLE);
-    wire invert = address[0] ^ test_pass[1];
-    wire last_address = (address == 8'd255);
+    wire read_write   = (element != 3'd0) && (element != E_LAST);
+    wire down         = (element >= E_FIRST_DOWN);
+    wire read_invert  = (element == 3'd2) || (element == 3'd4);
+    wire write_invert = (element == 3'd1) || (element == 3'd3);
+    wire last_address = down ? (address == 8'd0) : (address == 8'd255);
+    wire step         = ~read_write | write_phase;      // the address moves on after this cycle
+    wire [2:0] next_element = element + 3'd1;
 
     // SEQUENCE
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             test_state    <= S_IDLE;
             quiet_count   <= 3'd0;
-            test_pass     <= 2'd0;
+            element       <= 3'd0;
+            write_phase   <= 1'b0;
             address       <= 8'd0;
             hold_reg      <= 1'b0;
             bist_hold_reg <= 1'b0;
@@ -118,23 +131,34 @@ module spfi_mbist (
                 end
 
                 S_SETTLE: begin
-                    test_pass  <= 2'd0;
-                    address    <= 8'd0;
-                    wr_en_reg  <= 1'b1;
-                    test_state <= S_RUN;
+                    element     <= 3'd0;
+                    write_phase <= 1'b0;
+                    address     <= 8'd0;
+                    wr_en_reg   <= 1'b1;
+                    test_state  <= S_RUN;
                 end
 
+                // Every element after the first starts with a read
                 S_RUN: begin
-                    address <= address + 8'd1;
-                    if (last_address) begin
-                        test_pass <= test_pass + 2'd1;
-                        wr_en_reg <= test_pass[0];
-                        rd_en_reg <= ~test_pass[0];
-                        if (test_pass == 2'd3) begin
-                            wr_en_reg  <= 1'b0;
-                            rd_en_reg  <= 1'b0;
-                            test_state <= S_DRAIN;
-                        end
+                    if (!step) begin
+                        write_phase <= 1'b1;
+                        rd_en_reg   <= 1'b0;
+                        wr_en_reg   <= 1'b1;
+                    end else if (!last_address) begin
+                        write_phase <= 1'b0;
+                        address     <= down ? address - 8'd1 : address + 8'd1;
+                        rd_en_reg   <= read_write | (element == E_LAST);
+                        wr_en_reg   <= ~read_write & (element == 3'd0);
+                    end else if (element == E_LAST) begin
+                        wr_en_reg  <= 1'b0;
+                        rd_en_reg  <= 1'b0;
+                        test_state <= S_DRAIN;
+                    end else begin
+                        element     <= next_element;
+                        write_phase <= 1'b0;
+                        address     <= (next_element >= E_FIRST_DOWN) ? 8'd255 : 8'd0;
+                        rd_en_reg   <= 1'b1;
+                        wr_en_reg   <= 1'b0;
                     end
                 end
 
@@ -177,7 +201,7 @@ module spfi_mbist (
             compare_1       <= 1'b0;
             compare_2       <= 1'b0;
         end else begin
-            expect_invert_1 <= invert;
+            expect_invert_1 <= address[0] ^ read_invert;
             expect_invert_2 <= expect_invert_1;
             compare_1       <= rd_en_reg;
             compare_2       <= compare_1;
@@ -222,7 +246,7 @@ module spfi_mbist (
     assign bist_en      = en_reg;
     assign bist_wr_en   = wr_en_reg;
     assign bist_wr_addr = address;
-    assign bist_wr_data = invert ? ~BACKGROUND : BACKGROUND;
+    assign bist_wr_data = (address[0] ^ write_invert) ? ~BACKGROUND : BACKGROUND;
     assign bist_rd_en   = rd_en_reg;
     assign bist_rd_addr = address;
 
