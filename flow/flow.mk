@@ -99,6 +99,8 @@ export REPAIR_CAP_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export PLACE_MAX_DISPLACEMENT = 200
 export PLACE_SCAN_BAND = 30
+# Cells that the search for a chain's last flop may pass through before it gives that flop up
+export PLACE_SCAN_END_LIMIT = 20000
 export PLACE_REPAIR_TIMING = 1
 # Copies of the always-on clamp register, one per clamp group
 export PLACE_CLAMP_COPIES = 4

@@ -128,6 +128,116 @@ proc unreset {inst} {
     return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
 }
 
+# Nor on a flop that can take an unknown value after reset (r10's chain 0 ended on a register that
+# captures macro read data). A flop settles when it has a reset and everything that reaches its D
+# input, or the enable of the clock gate that clocks it, through logic is a port, a tie or a flop that
+# settles in turn. A flop without a reset settles only as a stage of a synchronizer: its D is a port
+# or, with no logic between, the Q of a flop that settles, at most four such stages in a row. The
+# search ends at the first macro output, flop known not to settle or unreset flop behind logic, and a
+# flop whose search passes PLACE_SCAN_END_LIMIT cells is not taken either.
+set settled [dict create]
+proc unsettled {args} {
+    upvar #0 settled settled
+    foreach inst $args {
+        dict set settled $inst 0
+    }
+    return 0
+}
+proc settles {inst} {
+    upvar #0 settled settled
+    if {[dict exists $settled $inst]} {
+        return [dict get $settled $inst]
+    }
+    set flops [list $inst]
+    set stages [dict create $inst 0]
+    set seen_cells [dict create]
+    set reached 0
+    while {[llength $flops] > 0} {
+        set flops [lassign $flops flop]
+        if {[dict exists $settled $flop]} {
+            if {![dict get $settled $flop]} {
+                return [unsettled $inst]
+            }
+            continue
+        }
+        set d_net [[$flop findITerm D] getNet]
+        if {[unreset $flop]} {
+            # A synchronizer stage: D straight from a port or a flop's Q
+            if {$d_net eq "NULL" || [llength [$d_net getBTerms]] > 0} {
+                continue
+            }
+            set driver [$d_net getFirstOutput]
+            set stage [dict get $stages $flop]
+            if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"
+                || [string match *lgcp* [[[$driver getInst] getMaster] getName]] || $stage >= 4} {
+                return [unsettled $inst $flop]
+            }
+            set source [$driver getInst]
+            if {![dict exists $stages $source]} {
+                dict set stages $source [expr {$stage + 1}]
+                lappend flops $source
+            }
+            continue
+        }
+        set pins [list [$flop findITerm D]]
+        set clock [[$flop findITerm CLK] getNet]
+        if {$clock ne "NULL" && [set gate [$clock getFirstOutput]] ne "NULL"
+            && [string match *lgcp* [[[$gate getInst] getMaster] getName]]} {
+            lappend pins [[$gate getInst] findITerm GATE]
+        }
+        while {[llength $pins] > 0} {
+            set pins [lassign $pins pin]
+            set net [$pin getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                return [unsettled $inst $flop]
+            }
+            set cell [$driver getInst]
+            set master [$cell getMaster]
+            if {[$master isBlock]} {
+                return [unsettled $inst $flop]
+            }
+            if {[$cell findITerm CLK] ne "NULL" && ![string match *lgcp* [$master getName]]} {
+                if {[dict exists $settled $cell] && ![dict get $settled $cell]} {
+                    return [unsettled $inst $flop]
+                }
+                if {![dict exists $stages $cell]} {
+                    # Behind logic, a flop without a reset is no synchronizer stage
+                    if {[unreset $cell] && $pin ne [$flop findITerm D]} {
+                        return [unsettled $inst $flop $cell]
+                    }
+                    if {[unreset $cell] && [$pin getInst] ne $flop} {
+                        return [unsettled $inst $flop $cell]
+                    }
+                    dict set stages $cell 0
+                    lappend flops $cell
+                }
+                continue
+            }
+            if {[string match sg13g2_tie* [$master getName]] || [dict exists $seen_cells $cell]} {
+                continue
+            }
+            dict set seen_cells $cell 1
+            if {[incr reached] > $::env(PLACE_SCAN_END_LIMIT)} {
+                return [unsettled $inst]
+            }
+            foreach input [$cell getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend pins $input
+                }
+            }
+        }
+    }
+    # Every flop met was searched in full and settles too
+    foreach flop [dict keys $stages] {
+        dict set settled $flop 1
+    }
+    return 1
+}
+
 proc q_net {inst} {
     set pin [$inst findITerm Q]
     if {[$pin getNet] eq "NULL"} {
@@ -165,22 +275,117 @@ proc drop_constant_drivers {net} {
     }
 }
 
+# A flop whose Q reaches a reset pin, directly or through a buffer, is a reset synchronizer's output
+proc drives_reset {inst} {
+    set nets [list [q_net $inst]]
+    foreach net $nets {
+        foreach pin [$net getITerms] {
+            if {[[$pin getMTerm] getName] eq "RESET_B"} {
+                return 1
+            }
+            if {[$pin isInputSignal] && [string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+                set out [[$pin getInst] findITerm X]
+                if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# Where no flop of its kind settles, a chain ends on its last flop with a reset whose D input is
+# reached through logic from no macro output
+proc cone_has_macro {inst} {
+    set pins [list [$inst findITerm D]]
+    set seen [dict create]
+    while {[llength $pins] > 0} {
+        set pins [lassign $pins pin]
+        set net [$pin getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [set driver [$net getFirstOutput]] eq "NULL"} {
+            continue
+        }
+        set cell [$driver getInst]
+        if {[[$cell getMaster] isBlock]} {
+            return 1
+        }
+        if {[$cell findITerm CLK] ne "NULL" || [dict exists $seen $cell]} {
+            continue
+        }
+        dict set seen $cell 1
+        if {[dict size $seen] > $::env(PLACE_SCAN_END_LIMIT)} {
+            return 1
+        }
+        foreach input [$cell getITerms] {
+            if {[$input isInputSignal]} {
+                lappend pins $input
+            }
+        }
+    }
+    return 0
+}
+
+# Each chain takes the settling flop of its own kind (core, apb_clk, link) nearest to its tail, which
+# leaves the chain that it was threaded into
+set kinds {}
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    lappend kinds [expr {$index < $::env(SCAN_CHAINS_CORE) ? "core" : ($index == $::env(SCAN_CHAIN_APB) ? "apb" : "link")}]
+}
+set pools [dict create core {} apb {} link {}]
+foreach chain $chains kind $kinds {
+    foreach flop $chain {
+        if {![first_stage $flop] && [settles $flop] && ![drives_reset $flop]} {
+            dict lappend pools $kind $flop
+        }
+    }
+}
+set ends {}
+foreach chain $chains kind $kinds {
+    lassign [centre [lindex $chain end]] tail_x tail_y
+    set best ""
+    foreach flop [dict get $pools $kind] {
+        lassign [centre $flop] x y
+        set distance [expr {abs($x - $tail_x) + abs($y - $tail_y)}]
+        if {$best eq "" || $distance < $nearest} {
+            set best $flop
+            set nearest $distance
+        }
+    }
+    if {$best ne ""} {
+        dict set pools $kind [lsearch -all -inline -exact -not [dict get $pools $kind] $best]
+    }
+    lappend ends $best
+}
+set chosen [dict create]
+foreach flop $ends {
+    if {$flop ne ""} {
+        dict set chosen $flop 1
+    }
+}
+
 set report [open $out/scan_chains.txt w]
 set index 0
-foreach chain $chains {
+foreach chain $chains end $ends {
+    set chain [lmap flop $chain {expr {[dict exists $chosen $flop] ? [continue] : $flop}}]
+    if {$end ne ""} {
+        lappend chain $end
+        set rule settles
+    } else {
+        for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+            set flop [lindex $chain $last]
+            if {![first_stage $flop] && ![unreset $flop] && ![cone_has_macro $flop]} {
+                break
+            }
+        }
+        if {$last < 0} {
+            error "scan chain $index has no flop to end on"
+        }
+        set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+        set rule "reset, no macro data"
+    }
     if {[llength $chain] == 0} {
         error "scan chain $index is empty"
     }
-    for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
-        set flop [lindex $chain $last]
-        if {![first_stage $flop] && ![unreset $flop]} {
-            break
-        }
-    }
-    if {$last < 0} {
-        error "scan chain $index has no flop to end on"
-    }
-    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
     set input [[$block findBTerm "scan_in\[$index\]"] getNet]
     set output_port [$block findBTerm "scan_out\[$index\]"]
     set link [in_link [lindex $chain 0]]
@@ -216,7 +421,7 @@ foreach chain $chains {
     }
 
     set clock [expr {$index == $::env(SCAN_CHAIN_APB) ? "apb_clk" : "core_clk"}]
-    puts $report "chain $index [expr {$link ? "link" : "core"}] $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
+    puts $report "chain $index [expr {$link ? "link" : "core"}] $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName] ends_on: $rule"
     dict set chain_order $index [list $clock $link $chain]
     incr index
 }

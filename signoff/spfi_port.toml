@@ -76,6 +76,11 @@ output_ns = [0.0, 10.0]
 # feed points, in the included sources file that the grid stage's tap list gives.
 [power]
 mode = "func"
+# The specification's peak workload: bench run peak, 1-byte packets at line rate both ways with a new
+# VC in every cycle, from 400 cycles after link-up over a window of 2,667 cycles (20 us)
+workload = "test=peak"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 # Each macro's power at one read and one write every cycle (make macro_power, typical Liberty, data at
 # 0.5 toggles a cycle), added on top of its simulated power. This counts the simulated part twice
 # until the lowest simulated power per type is taken off, as the specification's drop budget says.
