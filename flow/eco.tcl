@@ -120,11 +120,9 @@ dict for {name net} $diode_nets {
 }
 # Nets under the trunk's non-default rule are laid again whole: left as they were, the router's
 # incremental pass broke seven of them open (r07)
-set ndr_lengths [dict create]
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
         dict set touched [$net getName] $net
-        dict set ndr_lengths [$net getName] [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]
     }
 }
 dict for {name net} $touched {
@@ -152,24 +150,7 @@ while {[check_antennas -report_file $out/antennas_round$rounds.rpt] && $rounds <
 check_antennas -report_file $out/antennas.rpt
 
 # REPORTS
-# The trunk's nets are laid again whole, so their lengths before and after are kept: a detour there
-# shows as clock skew and slew (r12's north hub net)
-set handle [open $out/ndr_nets.txt w]
-set longest_growth 0.0
-set longest_net ""
-dict for {name before_length} $ndr_lengths {
-    set net [$block findNet $name]
-    set after_length [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]
-    set growth [expr {$before_length > 0 ? 100.0 * ($after_length - $before_length) / $before_length : 0.0}]
-    puts $handle [format "%-50s %10.1f %10.1f %+7.1f%%" $name [um $before_length] [um $after_length] $growth]
-    if {$longest_net eq "" || $growth > $longest_growth} {
-        set longest_growth $growth
-        set longest_net $name
-    }
-}
-close $handle
 set handle [open $out/eco.txt w]
-puts $handle [format "ndr_net_most_grown %s %+.1f%%" $longest_net $longest_growth]
 puts $handle "cells_added [expr {[llength [$block getInsts]] - [dict size $masters]}]"
 puts $handle "nets_rerouted [dict size $touched]"
 puts $handle "link_supply_moved $moved"

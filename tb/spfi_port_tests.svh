@@ -175,8 +175,8 @@
     for (int v = 0; v < num_vc; v++)
       both_ways_case(40, v);
     urgent_backlog_case(1);
-    urgent_order_case(1, 2 % num_vc);
-    urgent_order_case(1, 0);
+    for (int v = 0; v < num_vc; v++)
+      urgent_order_case(v, (v + 1) % num_vc);
 
     phase = "packets longer than the region";
     void'(far.send(1, 1000));
@@ -1975,62 +1975,79 @@
                      ahead, vc, fct_watch.seen_wait[placed[0]], fct_watch.seen_cycle[placed[1]] - fct_watch.seen_cycle[placed[0]]));
   endtask
 
-  // The request of one VC reaches the urgency age while a younger one of another VC waits. While the
-  // port streams packets that leave no free slot, the far end sends one packet on each VC, each as long
-  // as the words that VC must free before its next request, so that the two requests come a packet apart.
-  // The older one must go first, whatever the round robin of FCTs says. Which request is older is read
-  // from the FCT watch.
+  // A packet that tops the VC's spare room below an FCT up to a whole FCT, so that the port asks for
+  // exactly one FCT and afterwards has no spare room left.
+  task automatic top_up_spare(int vc, string what);
+    int words = FCT_WORDS - (region - 1 - far.credit[vc]) % FCT_WORDS;
+    void'(far.send(vc, 8 * words - 1));
+    wait_drained(4000, what);
+    wait_cycles(30);
+  endtask
+
+  // FCT requests of two VCs wait together and the older one reaches the urgency age first. Without the
+  // age rule the urgent slot would follow the round robin of FCTs, which starts after the VC of the last
+  // FCT placed. An FCT of the older VC is therefore placed alone beforehand, so that the younger VC comes
+  // first in that order and only the age rule puts the older one first. With no spare room on either VC,
+  // a packet of one FCT of words asks for one FCT as its last word leaves. While the port streams packets
+  // that leave no free slot, the far end sends such a packet on the older VC and, once it has gone, one on
+  // the younger VC, so that the two requests come about one packet apart.
   task automatic urgent_order_case(int old_vc, int young_vc);
-    int first;
     int start;
-    int old_words;
-    int young_words;
-    int old_at = -1;
-    int young_at = -1;
-    int old_wait = -1;
-    int young_wait = -1;
+    int first;
+    int ahead;
+    int old_index = -1;
+    int young_index = -1;
     phase = $sformatf("the older of two FCT requests of VC %0d and VC %0d first", old_vc, young_vc);
     wait_drained(8000, phase);
-    old_words = FCT_WORDS - (region - 1 - far.credit[old_vc]) % FCT_WORDS;
-    young_words = FCT_WORDS - (region - 1 - far.credit[young_vc]) % FCT_WORDS;
+
+    // no spare room, last FCT of the older VC
+    top_up_spare(young_vc, phase);
+    top_up_spare(old_vc, phase);
+    if (fct_watch.seen_vc.size() == 0 || fct_watch.seen_vc[$] != old_vc) begin
+      fail($sformatf("the last FCT before the case is not of VC %0d", old_vc));
+      return;
+    end
+
+    // requests one packet apart while no slot is free
     for (int i = 0; i < 30; i++)
-      queue_packet(3 % num_vc, 62 + i % 2);
+      queue_packet((old_vc + 2) % num_vc, 62 + i % 2);
     start = monitor.data_cycles;
     repeat (3000)
       if (monitor.data_cycles < start + 20)
         @(posedge core_clk);
     first = fct_watch.seen_cycle.size();
-    void'(far.send(old_vc, 8 * old_words - 1));
-    void'(far.send(young_vc, 8 * young_words - 1));
+    ahead = monitor.decoder.fcts_ahead_of_data;
+    void'(far.send(old_vc, 8 * FCT_WORDS - 1));
+    start = cycle;
+    while (far.queue[old_vc].size() > 0 && cycle - start < 1000)
+      @(posedge core_clk);
+    void'(far.send(young_vc, 8 * FCT_WORDS - 1));
     wait_drained(20000, phase);
+    ahead = monitor.decoder.fcts_ahead_of_data - ahead;
+
     for (int i = first; i < fct_watch.seen_cycle.size(); i++) begin
-      if (fct_watch.seen_vc[i] == old_vc && old_at < 0) begin
-        old_at = fct_watch.seen_cycle[i];
-        old_wait = fct_watch.seen_wait[i];
-      end
-      if (fct_watch.seen_vc[i] == young_vc && young_at < 0) begin
-        young_at = fct_watch.seen_cycle[i];
-        young_wait = fct_watch.seen_wait[i];
-      end
+      if (fct_watch.seen_vc[i] == old_vc && old_index < 0)
+        old_index = i;
+      if (fct_watch.seen_vc[i] == young_vc && young_index < 0)
+        young_index = i;
     end
-    // The order in which the two requests were made is taken from the watch (FCT cycle less its wait),
-    // not from the order of the packets: m_axis may free the words of the second packet first.
-    if (old_at < 0 || young_at < 0 || old_wait < 0 || young_wait < 0)
+    if (old_index < 0 || young_index < 0 || fct_watch.seen_wait[old_index] < 0 || fct_watch.seen_wait[young_index] < 0)
       fail($sformatf("no counted FCT of VC %0d or VC %0d after the two packets", old_vc, young_vc));
     else begin
-      int old_request = old_at - old_wait;
-      int young_request = young_at - young_wait;
-      int first_vc = old_request <= young_request ? old_vc : young_vc;
-      int second_vc = old_request <= young_request ? young_vc : old_vc;
-      int first_at = old_request <= young_request ? old_at : young_at;
-      int second_at = old_request <= young_request ? young_at : old_at;
-      if (old_request != young_request && second_at <= first_at)
-        fail($sformatf("the FCT of VC %0d, requested at cycle %0d, went at cycle %0d, not after the older one of VC %0d requested at cycle %0d and placed at %0d",
-                       second_vc, old_request <= young_request ? young_request : old_request, second_at,
-                       first_vc, old_request <= young_request ? old_request : young_request, first_at));
+      int old_at = fct_watch.seen_cycle[old_index];
+      int young_at = fct_watch.seen_cycle[young_index];
+      int old_request = old_at - fct_watch.seen_wait[old_index];
+      int young_request = young_at - fct_watch.seen_wait[young_index];
+      // Both requests must wait together with distinct ages, or the case shows nothing.
+      if (young_request - old_request < 2 || young_request - old_request > URGENT_AGE - 2 || ahead < 2)
+        fail($sformatf("requests of VC %0d and VC %0d at cycles %0d and %0d, with %0d FCTs ahead of data, not 2 to %0d cycles apart and both urgent",
+                       old_vc, young_vc, old_request, young_request, ahead, URGENT_AGE - 2));
+      else if (young_index < old_index)
+        fail($sformatf("the FCT of VC %0d, requested at cycle %0d, went at cycle %0d, ahead of the older request of VC %0d from cycle %0d, placed at %0d",
+                       young_vc, young_request, young_at, old_vc, old_request, old_at));
       else
-        note($sformatf("requests of VC %0d and VC %0d made at cycles %0d and %0d, FCTs placed at %0d and %0d (waits %0d and %0d cycles)",
-                       old_vc, young_vc, old_request, young_request, old_at, young_at, old_wait, young_wait));
+        note($sformatf("requests of VC %0d and VC %0d at cycles %0d and %0d, FCTs placed at %0d and %0d",
+                       old_vc, young_vc, old_request, young_request, old_at, young_at));
     end
   endtask
 
