@@ -189,6 +189,13 @@ set hubs [dict create \
 dict for {half hub} $hubs {
     drive $trunk_centre [list [input_of $hub]]
 }
+# The far channel of each half gets a relay in the corridor for its branches. Hung on the hub with
+# the near branches, the far west branch read 0.267 ns of slew on the routed net and 0.488 ns once an
+# ECO round had laid the net again (r13).
+set far_channels [dict create \
+    north [lindex [lsort -real -index 0 $north_channels] end] \
+    south [lindex [lsort -real -index 0 $south_channels] 0]]
+set channel_relays {}
 dict for {zone pins} $zones {
     if {$zone in {strip macro} || [string match link* $zone] || [llength $pins] == 0} {
         continue
@@ -197,7 +204,16 @@ dict for {zone pins} $zones {
     if {[string match channel* $zone]} {
         set channel [nearest_channel $y]
         set y [mid_of [list $channel]]
-        set driver [dict get $hubs [expr {[lindex $channel 0] > $band_top ? "north" : "south"}]]
+        set half [expr {[lindex $channel 0] > $band_top ? "north" : "south"}]
+        set driver [dict get $hubs $half]
+        if {$channel eq [dict get $far_channels $half]} {
+            if {![dict exists $channel_relays $half]} {
+                set relay [add_buffer clock_channel_relay_$half $trunk [expr {$corridor_x - 12}] [expr {$y - 7.56}]]
+                drive $driver [list [input_of $relay]]
+                dict set channel_relays $half $relay
+            }
+            set driver [dict get $channel_relays $half]
+        }
     } else {
         set driver $trunk_centre
     }
@@ -265,8 +281,8 @@ dict for {key pins} $leaves {
     puts "macro leaf $index $column channel $bottom-$top: [llength $pins] clock pins"
     incr index
 }
-if {[dict size $relays] != 2} {
-    error "expected a macro relay in each half, found [dict size $relays]"
+if {[dict size $relays] != 2 || [dict size $channel_relays] != 2} {
+    error "expected a macro and a channel relay in each half, found [dict size $relays] and [dict size $channel_relays]"
 }
 if {[llength [dict get $zones macro]] != 48 || $index != 6} {
     error "expected 48 macro clock pins on 6 leaves, one per facing pair, found [llength [dict get $zones macro]] on $index"

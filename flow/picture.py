@@ -15,6 +15,7 @@ colours = {"core": 0xd8d8d8, "link_logic": 0xc8e6c8, "macro": 0x505050, "other_r
            "tx_pack": 0x40a0ff, "link": 0x30a030, "link_wordgen": 0x006000, "clamp": 0xd0a040,
            "clock": 0xff8000, "region": 0xd06010, "die": 0x000000}
 layers = {kind: layout.layer(db.LayerInfo(number, 0, kind)) for number, kind in enumerate(colours)}
+centres = {}
 with open(boxes_file) as handle:
     for line in handle:
         kind, *numbers = line.split()
@@ -22,6 +23,24 @@ with open(boxes_file) as handle:
             raise SystemExit(f"unknown kind {kind} in {boxes_file}")
         x0, y0, x1, y1 = (float(number) for number in numbers)
         top.shapes(layers[kind]).insert(db.DBox(x0, y0, x1, y1))
+        centres.setdefault(kind, []).append(((x0 + x1) / 2, (y0 + y1) / 2))
+
+# UNITS
+# Where each unit's registers land: median and the 10th to 90th percentile in x and y
+def percentile(values, fraction):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(fraction * len(ordered)))]
+
+with open(png_file.rsplit(".", 1)[0] + "_units.txt", "w") as handle:
+    handle.write(f"{'unit':<16} {'cells':>6} {'x median':>9} {'x 10-90%':>15} {'y median':>9} {'y 10-90%':>15}\n")
+    for kind in colours:
+        if kind in ("die", "region", "core", "macro") or kind not in centres:
+            continue
+        xs = [x for x, _ in centres[kind]]
+        ys = [y for _, y in centres[kind]]
+        handle.write(f"{kind:<16} {len(xs):>6} {percentile(xs, 0.5):>9.0f} "
+                     f"{percentile(xs, 0.1):>7.0f}-{percentile(xs, 0.9):<7.0f} {percentile(ys, 0.5):>9.0f} "
+                     f"{percentile(ys, 0.1):>7.0f}-{percentile(ys, 0.9):<7.0f}\n")
 
 # KEY
 # A square and a label for each colour, beside the die
