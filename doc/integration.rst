@@ -317,7 +317,8 @@ Clocks
 The ``core_clk`` pin feeds a root buffer in the clamp strip with no buffer on
 the way. The link subtree hangs below a clock gate beside the root, and the
 trunk runs east along the central band to the macros and the east column.
-The macro leaves farthest from the trunk are driven through a relay buffer.
+The macro leaves and the channel branches farthest from the trunk are driven
+through relay buffers.
 The requirements hold the tree to 3.0 ns of insertion and 0.6 ns of skew at
 the slow corner over every clock pin, macros included, and both neighbours
 register their data on ``core_clk`` and balance to those figures.

@@ -820,12 +820,14 @@ grow the branches:
   corridor. There the trunk feeds the band's branch, one branch for each half
   of the east column and two hubs, one at each end of the corridor's band
   crossing.
-- Each hub feeds one branch for each side of the corridor in each channel of
-  its half, and the macro branch of its half. The macro branch drives one
+- Each hub feeds one branch for each side of the corridor in the near
+  channel of its half, a relay in the corridor for the two branches of the
+  far channel, and the macro branch of its half. The macro branch drives one
   leaf buffer for each pair of facing macros, in the channel in line with
-  their clock pins (eight pins a leaf).
-- The trunk, hub and spine nets route at double width and spacing. Clock
-  nets use Metal3 to Metal5.
+  their clock pins (eight pins a leaf), the far pairs through a relay of
+  their own.
+- The trunk, hub, channel relay and spine nets route at double width and
+  spacing. Clock nets use Metal3 to Metal5.
 
 The builder balances each branch alone, so the script measures each branch's
 mean sink arrival and puts ``sg13g2_buf_2`` delay stages in front of the early

@@ -82,10 +82,11 @@ workload = "test=peak"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 # Each macro's power at one read and one write every cycle (make macro_power, typical Liberty, data at
-# 0.5 toggles a cycle), added on top of its simulated power. This counts the simulated part twice
-# until the lowest simulated power per type is taken off, as the specification's drop budget says.
-macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 8.11
-macro_mw.RM_IHPSG13_2P_256x16_c2_bm_bist = 4.41
+# 0.5 toggles a cycle: 8.11 and 4.41 mW) less the lowest simulated power of an instance of its type on
+# this workload (run r14: 2.015 mW at u_rxbuf.u_ram_b1_hi, 1.124 mW at u_rxbuf.u_ram_b1_flag), added
+# to every instance, as the specification's drop budget says
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 6.10
+macro_mw.RM_IHPSG13_2P_256x16_c2_bm_bist = 3.29
 
 # STRUCTURE
 [[allow]]
