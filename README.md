@@ -8,108 +8,107 @@ the lanes against credit from the far end. It is one flat level with 12
 two-port SRAM macros, and its lane-side logic sits on `VDD_LINK`, a supply
 that the board switches off for cold sparing.
 
-The plan counted about 30,000 cells; the synthesized netlist has 37,211
-logic cells (buffers and ties aside, sign-off's `size` check on run r10) at
+The plan counted about 30,000 cells; the synthesized netlist has 37,220
+logic cells (buffers and ties aside, sign-off's `size` check on run r14) at
 `NUM_VC` = 4, the smallest count over the accepted VC numbers. Most of the
 logic does not scale with the VC count: the two end-word maps are held in
 flip-flops (about 9,000 cells), and the lane output queue, the read-data
 capture registers and the packet counters come on top (record
 `runs/r02_num_vc.rst`).
 
-![Routed layout, run r10](runs/img/r10_final.png)
+![Routed layout, run r14](runs/img/r14_final.png)
 
-The picture is the routed and filled layout of run r10: the link region on
+The picture is the routed and filled layout of run r14: the link region on
 the west, the clamp strip beside it, the twelve macros in facing rows with
 the channels, the corridor and the central band between them, and the
 Metal5 and TopMetal1 grid over everything. The placed picture of the same
-run, with registers coloured by unit, is `runs/img/r10_place.png`.
+placement, with registers coloured by unit, is `runs/img/r13_place.png`.
 
-**Signed off: run r10.** `signoff run signoff/spfi_port.toml` on the layout
-that `make gds` builds printed SIGNOFF PASS (29 checks, with DRC and LVS)
-on a clean checkout of commit d32f95d; the flow of the current commit is
-the same. Ten of the eleven own checks pass on the same layout;
-`check_x_after_reset` fails on `scan_out`, whose chain 0 ends on a capture
-register that takes unknown macro data after reset. Run r11 put an AND with
-`scan_en` at each `scan_out` pin and failed the sign-off on the link chains'
-pins (record `runs/r11_scan_out_gates.rst`). Run r12 fixed those pins, and
-every check that r11 failed then passed, `check_x_after_reset` included,
-but both ECO rounds laid the clock trunk's nets again and the north hub's
-net detoured: hold at the fast corner failed by 0.087 ns and the clock
-tree check by 0.845 ns of skew (record `runs/r12_scan_out_gates_again.rst`).
-The gates were taken out again, so the committed flow builds r10's layout,
-and the item stays open in `signoff/pending`. Release 1.0 is not made.
+**Signed off: run r14.** `signoff run signoff/spfi_port.toml --record` on
+a clean checkout of commit 756d476, with the layout that the flow of commit
+ecc88ce built, printed SIGNOFF PASS (29 checks, with DRC and LVS), and
+every own check passed on the same layout (`make own_checks`).
+`signoff/pending` is empty. Later commits change the records and documents
+only (record `runs/r14_signoff.rst`).
 
-**RTL freeze** was declared at commit e70cb13. Three changes followed it,
-each for a report line or a failing test and each listed with its reason in
-the specification's RTL freeze section and in review rows P1 to P3: copies
-of the always-on clamp register by clamp group, the transmit parity check
-registered a cycle later, and the link reset held for 16 clock edges when
-test mode is entered.
+**RTL freeze** was declared at commit e70cb13. Four changes followed it,
+each for a report line or a failing check and each listed with its reason
+in the specification's RTL freeze section and in review rows P1 to P4:
+copies of the always-on clamp register by clamp group, the transmit parity
+check registered a cycle later, the link reset held for 16 clock edges when
+test mode is entered, and March C- in the memory test.
 
 ## Targets and results
 
-The figures come from run r10 (flow of commit d32f95d on the RTL of commit
-6b717f5; record `runs/r10_signoff.rst`), with the own checks run by `make
+The figures come from run r14 (flow of commit ecc88ce on the RTL of commit
+adecde0; record `runs/r14_signoff.rst`), with the own checks run by `make
 own_checks` on the same layout, except where a row names another source.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 64-byte packets on all VCs | at most 900 (100 x cycles per packet) | 900 | r10, bench run `workload` |
-| Logic cells (buffers aside), `NUM_VC` nearest 30,000 | planned 30,000; sign-off allows 90,000 | 37,211 at `NUM_VC` = 4 | r10, `signoff` |
-| Die area | at most 3,540,000 um2 | 3,537,539 um2 (1716.96 x 2060.35 um, height 1.2 times the width) | r10, `signoff` |
-| Utilization after placement with scan | 52% | 51.87% without the clock tree, delay cells and diodes, 53.78% with them | r10, `check_utilization` |
-| Clock insertion, slow corner | at most 3.0 ns | 2.106 ns | r10, `check_clock_tree` |
-| Clock skew over every clock pin, macros included | at most 0.6 ns | 0.509 ns | r10, `check_clock_tree` |
-| Clock slew at every tree pin, all corners and modes | at most 0.40 ns (SDC) | 0.265 ns | r10, `check_clock_tree` |
-| Setup, three modes, slow and fast corners, extracted | no negative slack | +0.072 ns | r10, `signoff` |
-| Hold, three modes, slow and fast corners, extracted | no negative slack | +0.050 ns | r10, `signoff` |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | r10, `signoff` |
-| Static IR drop per rail at the peak workload | 1.6% | `VSS` 0.84%, `VDD_CORE` 0.75%, `VDD_LINK` 0.13% | r10, `signoff` |
-| DRC (kit deck) and LVS | clean | clean | r10, `signoff` |
-| Final netlist against the synthesized netlist and the RTL | equal | equiv and rtl pass | r10, `signoff` |
-| Lane pins to receive-buffer write | at most 5 cycles | 5 | r10, `check_rx_latency` |
-| Isolation, four-state simulation of the final netlist | no unknown in the core | pass | r10, `check_isolation` |
-| No control output unknown after reset, final netlist | none | `scan_out` unknown after reset, open | r10, `check_x_after_reset` |
-| MBIST on all 12 macros, final netlist | pass | pass, 1,040 cycles | r10, `check_mbist` |
-| Scan shift through every chain | pass | 8 chains pass | r10, `check_scan_shift` |
-| Hand-off views read back | pass | 5 read-backs pass | r10, `check_views` |
-| Line and branch coverage | 90% | 100% and 100% | r10, `signoff` |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | r10, `signoff` |
+| Throughput, 64-byte packets on all VCs | at most 900 (100 x cycles per packet) | 900 | r14, bench run `workload` |
+| Logic cells (buffers aside), `NUM_VC` nearest 30,000 | planned 30,000; sign-off allows 90,000 | 37,220 at `NUM_VC` = 4 | r14, `signoff` |
+| Die area | at most 3,540,000 um2 | 3,537,539 um2 (1716.96 x 2060.35 um, height 1.2 times the width) | r14, `signoff` |
+| Utilization after placement with scan | 52% | 51.99% without the clock tree, delay cells and diodes, 53.85% with them | r14, `check_utilization` |
+| Clock insertion, slow corner | at most 3.0 ns | 2.050 ns | r14, `check_clock_tree` |
+| Clock skew over every clock pin, macros included | at most 0.6 ns | 0.448 ns | r14, `check_clock_tree` |
+| Clock slew at every tree pin, all corners and modes | at most 0.40 ns (SDC) | 0.182 ns | r14, `check_clock_tree` |
+| Setup, three modes, slow and fast corners, extracted | no negative slack | +0.226 ns | r14, `signoff` |
+| Hold, three modes, slow and fast corners, extracted | no negative slack | +0.054 ns | r14, `signoff` |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | r14, `signoff` |
+| Static IR drop per rail at the peak workload | 1.6% | `VSS` 0.75%, `VDD_CORE` 0.61%, `VDD_LINK` 0.12% | r14, `signoff` |
+| DRC (kit deck) and LVS | clean | clean | r14, `signoff` |
+| Final netlist against the synthesized netlist and the RTL | equal | equiv and rtl pass | r14, `signoff` |
+| Lane pins to receive-buffer write | at most 5 cycles | 5 | r14, `check_rx_latency` |
+| Isolation, four-state simulation of the final netlist | no unknown in the core | pass | r14, `check_isolation` |
+| No control output unknown after reset, final netlist | none | none | r14, `check_x_after_reset` |
+| MBIST on all 12 macros, final netlist | pass | pass, 2,581 cycles | r14, `check_mbist` |
+| MBIST finds planted faults (stuck cells, address faults) | exactly the faulty macro | 8 of 8 cases | r14, `check_mbist_faults` |
+| Byte parity flags a flipped parity bit | `ERR` bit 10 (transmit), 9 (receive) | both set, none without a fault | r14, `check_parity_faults` |
+| Scan shift through every chain | pass | 8 chains pass | r14, `check_scan_shift` |
+| Hand-off views read back | pass | 5 read-backs pass | r14, `check_views` |
+| Line and branch coverage | 90% | 100% and 100% | r14, `signoff` |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | r14, `signoff` |
 
-Power is 189.9 mW on the 64-byte workload (r10), 102.3 mW of it in the
-macros, with each macro's full read and write power added on top of its
-simulated power, which counts the simulated part twice.
+Power is 167.9 mW on the peak workload (bench run `peak`: 1-byte packets at
+line rate both ways with a new VC in every cycle, a 20 us window after
+link-up), 82.8 mW of it in the macros. The drop analysis adds to every
+macro its type's full read and write power at 133 MHz less the lowest
+simulated power of an instance of that type, as the specification's drop
+budget says (6.10 mW for a 256x32 and 3.29 mW for a 256x16 macro, from
+`make macro_power` and r14's simulated instance powers).
 
 ## What is closed and what is open
 
 Closed: the specification, interface note, review table and integration
 note; both Murphi models; the RTL with its 12 macros; the testbench with
-its reference model at full line and branch coverage; constraints for the
-three modes and the UPF; the flow from synthesis to a routed, filled GDS
-with the planned clock tree and two ECO rounds on the routed database; the
-whole sign-off; the project's own sign-off scripts, each seen to fail on a
-planted fault; the hand-off views with their read-back checks.
+its reference model at full line and branch coverage, with the peak
+workload, a start with both resets low from time zero and the FCT urgency
+bound measured in every run; constraints for the three modes and the UPF;
+the flow from synthesis to a routed, filled GDS with the planned clock
+tree and up to two ECO rounds on the routed database; the whole sign-off;
+the project's own sign-off scripts, each seen to fail on a planted fault;
+the hand-off views with their read-back checks.
 
-Open:
-- `check_x_after_reset` on r10 (above). The next step is an ECO that lays
-  the trunk's nets again only where their pins changed, then the gates of
-  r12.
-- The peak workload (line rate both ways, all VCs interleaving
-  minimum-length packets) has no bench run yet, so power and drop come from
-  the 64-byte workload; the drop analysis adds each macro's full power on
-  top of its simulated power instead of less the lowest simulated instance
-  power of its type (r10's lowest: 1.204 mW for a 256x32 and 0.688 mW for a
-  256x16), which errs high.
-- Fault checks for MBIST (a stuck-at bit and an address fault in each macro
-  type) and for the byte parity check (a flipped stored parity bit), a
-  bench assertion on the FCT urgency bound, and a bench start with the link
-  reset already low at time zero have no check or bench run yet. The RTL
-  holds the link reset for 16 clock edges on test-mode entry; a sweep of
-  the bench run `regs` over Verilator seeds 1 to 400 failed on 21 seeds
-  with the RTL of the freeze and on none with this RTL.
+Open and known weaknesses:
+- Four mutants survive the bench. Three drop the reset of a register that
+  a held reset on a running clock clears anyway within two edges
+  (`u_credit` age of VC 3, the second power-good synchronizer stage, the
+  lane queue's pop); no pin can tell them apart. The fourth
+  (`serve_left >= 2` in `u_rxbuf` made always true) only lets the first
+  beat of some packets leave one cycle earlier; the specification states no
+  latency from a buffer write to `m_axis` that it would break.
+- MBIST reads port B only, so a fault on a macro's port A read path is not
+  seen; the port never reads port A in use either.
 - Placement is guided by region only for the clamp strip, the link region
-  and the clamp register copies; the west half of the central band stays
-  empty (pictures `runs/img/r10_place.png`).
+  and the clamp register copies. The west half of the central band stays
+  empty and the logic gathers in the east (`runs/img/r13_place.png`;
+  register positions by unit in `runs/r13_march_chain_ends.rst`); every
+  path meets timing with it.
+- Each ECO round lays the clock trunk's nets again whole, since the
+  router broke them open when they were left in place (r07, r13). The
+  relays of r14 keep the rerouted trunk within the slew limit, and
+  `check_clock_tree` judges the result after the last round.
 - The timing models carry no on-chip variation (see Hand-off views).
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS
@@ -120,7 +119,8 @@ measure.
 ## Hand-off views
 
 `make views` writes the views of the final layout under `build/flow/views/`
-(`checks/views.mk`), and `make check_views` reads each one back:
+(`checks/views.mk`), and `make check_views` reads each one back. The
+views of run r14 were built this way and all five read-backs passed:
 
 | View | Files |
 |---|---|
@@ -148,7 +148,7 @@ the chip top keeps that margin. The integration note gives the rest.
 | `make signoff` | the layout from the committed files to GDS, then `signoff run` whole and every own check (`make own_checks`); fails unless all pass |
 | `make gds` | the flow to the routed, filled GDS under `build/flow/final/` |
 | `make model` | the two Murphi models (outside CI); `make model_faults` runs the broken variants |
-| `make picture`, `picture_final` | the placed and the routed layout pictures |
+| `make picture`, `picture_final` | the placed and the routed layout pictures; the placed one also writes where each unit's registers landed |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `final` | the flow, one stage each, databases under `build/flow/` |
 | `make views`, `check_views` | the hand-off views of the final layout under `build/flow/views/`, and their read-back checks |
 | `make own_checks` | every own check on the final layout |
