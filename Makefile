@@ -80,23 +80,26 @@ define run_stage
 	@echo "   $$(cat $(BUILD)/$(1)/runtime.txt)"
 endef
 
-OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+# Each stage repeats exactly only at a fixed thread count, so the counts of run r14 are pinned: 4 up to
+# placement, 8 from the clock tree on
+OPENROAD_PLACE := openroad -exit -no_init -threads 4
+OPENROAD := openroad -exit -no_init -threads 8
 
 # STAGES
 $(synth_netlist): $(wildcard $(RTL_DIR)/*.v) flow/synth.tcl flow/abc.script $(BUILD)/synth/settings.txt
 	$(call run_stage,synth,yosys -c flow/synth.tcl)
 
 $(floorplan_db): $(synth_netlist) flow/floorplan.tcl flow/common.tcl $(BUILD)/floorplan/settings.txt
-	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$(call run_stage,floorplan,$(OPENROAD_PLACE) flow/floorplan.tcl)
 
 $(scan_db): $(floorplan_db) flow/scan.tcl flow/common.tcl $(BUILD)/scan/settings.txt
-	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+	$(call run_stage,scan,$(OPENROAD_PLACE) flow/scan.tcl)
 
 $(pdn_db): $(scan_db) flow/pdn.tcl flow/common.tcl $(BUILD)/pdn/settings.txt
-	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+	$(call run_stage,pdn,$(OPENROAD_PLACE) flow/pdn.tcl)
 
 $(place_db): $(pdn_db) flow/place.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/place/settings.txt
-	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+	$(call run_stage,place,$(OPENROAD_PLACE) flow/place.tcl)
 
 $(cts_db): $(place_db) flow/cts.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/cts/settings.txt
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
