@@ -11,8 +11,8 @@ row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it.
 A run named here is a run of the testbench (``+test=NAME``) unless it is a
 flow or sign-off run. Every bench run named here passed at commit e70cb13,
-and those of rows P1 to P4 on the changed RTL; rows marked "not yet built"
-have no check yet.
+and those of rows P1 to P4 on the changed RTL. Checks that need a layout
+ran on run r14.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +69,8 @@ have no check yet.
      - high
      - A 70 um corridor through every macro row, ``core_clk`` mid-west with
        the root in the clamp strip, a trunk along the central band.
-     - floorplan check; clock tree run (not yet built)
+     - floorplan check; ``check_clock_tree`` (r14: insertion 2.050 ns,
+       skew 0.448 ns)
    * - 7
      - A write-stage flop with 0.33 ns clock-to-output drives ``A_DIN`` with
        1.05 ns of hold. The whole 0.6 ns skew window as macro offset still
@@ -77,14 +78,14 @@ have no check yet.
      - medium
      - Macros clocked about 0.25 ns early and one hold delay cell per
        distinct macro input net.
-     - sign-off hold at slow and fast corners (not yet built)
+     - sign-off hold at slow and fast corners (r14: +0.054 ns)
    * - 8
      - In ``shift`` the clamps are on after reset, so every link chain reads
        0, and power-control flops on a chain toggle the clamps.
      - medium
      - ``test_mode`` forces the clamps open and ``link_iso`` low, and the
        power-control flops stay off the chains.
-     - scan shift simulation (not yet built); floorplan check (chains)
+     - ``check_scan_shift``; floorplan check (chains)
    * - 9
      - At 6 VCs, 85-word regions overrun bank 0, TDEST 7 addresses past the
        buffer, and a VCS naming VC 10 lands in VC 2.
@@ -105,7 +106,7 @@ have no check yet.
        half of it twice.
      - low
      - Add full power less the lowest simulated power of the macro type.
-     - sign-off power and ir (not yet built)
+     - sign-off power and ir (r14, peak workload)
    * - R1
      - The link is off and ``VDD_LINK`` removed. After fixed waits the
        clamps open onto an unpowered domain, and only then does
@@ -223,8 +224,7 @@ have no check yet.
        group, loaded under the same condition and kept apart in synthesis,
        so that each can stand beside its group. No timing exception.
      - four distinct copies in the synthesized netlist; ``linkoff``,
-       ``regs``; ``check_isolation``; setup of the next layout (not yet
-       run)
+       ``regs``; ``check_isolation``; sign-off setup (r14: +0.226 ns)
    * - P2
      - Run r07, ``linkoff`` at the slow corner: the parity compare of the
        captured transmit read data is one cone from the capture registers
@@ -233,9 +233,9 @@ have no check yet.
      - medium
      - Byte compares registered beside the capture registers; the event and
        ``ERR`` bit 10 follow one cycle later.
-     - bench runs that read ``ERR`` find bit 10 clear (no bench run can
-       corrupt a macro, so a real error goes unexercised); setup of the
-       next layout (not yet run)
+     - bench runs that read ``ERR`` find bit 10 clear;
+       ``check_parity_faults`` sets it from a flipped parity bit in a macro
+       model on the final netlist; sign-off setup (r14: +0.226 ns)
    * - P3
      - A simulation starts with the link reset already low, so it never
        falls, and OFF keeps the link clock stopped. ``test_mode`` then
@@ -246,8 +246,8 @@ have no check yet.
      - Test mode keeps the link reset and the clamps for 16 cycles of the
        running link clock, as RESET does, so every release of the link
        reset follows 16 clock edges with the reset held.
-     - ``regs`` from random starts (400 seeds pass); a bench case that starts
-       with the link reset low at time zero is still to be added
+     - ``regs`` from random starts (400 seeds pass); ``power_on`` (both
+       resets low from time zero)
    * - P4
      - ``check_mbist_faults`` on the netlist: a stuck address bit 3 in
        ``u_txbuf.u_ram_b0_hi`` passes the memory test, since its four passes

@@ -843,14 +843,17 @@ Drop budget
 
 The static drop limit is 2% at 1.25 times the peak workload, that is 1.6% at
 the peak (19 mV on a 1.2 V rail), on each of ``VDD_CORE``, ``VDD_LINK`` and
-``VSS``. The simulated workload cannot access every macro in every cycle, so
-the analysis should add, per macro type, the full read and write power at
-133 MHz less the lowest simulated power of an instance of that type. For
-now it adds the full power (8.11 mW for a 256x32 and 4.41 mW for a 256x16
-macro, from ``make macro_power``) on top of the simulated power, which
-counts the simulated part twice and errs high. On run r07 the drop at that
-power was 0.81% on ``VSS``, 0.74% on ``VDD_CORE`` and 0.14% on
-``VDD_LINK``, fed at the tap rows, against the 1.6% limit.
+``VSS``. The peak workload is bench run ``peak``: 1-byte packets at line
+rate in both directions with a new VC in every cycle and ``m_axis`` always
+ready, taken over 20 us from 400 cycles after link-up. The simulated
+workload cannot access every macro in every cycle, so the analysis adds to
+every macro, per type, the full read and write power at 133 MHz (8.11 mW
+for a 256x32 and 4.41 mW for a 256x16 macro, from ``make macro_power``)
+less the lowest simulated power of an instance of that type on the peak
+run (2.015 and 1.124 mW on run r14), that is 6.10 and 3.29 mW. On run r14
+the power was 167.9 mW and the drop 0.75% on ``VSS``, 0.61% on
+``VDD_CORE`` and 0.12% on ``VDD_LINK``, fed at the tap rows, against the
+1.6% limit.
 
 RTL freeze
 ----------
