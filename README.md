@@ -31,6 +31,13 @@ every own check passed on the same layout (`make own_checks`).
 `signoff/pending` is empty. Later commits change the records and documents
 only (record `runs/r14_signoff.rst`).
 
+**Release 1.0** is run r14's layout. `signoff run signoff/spfi_port.toml
+--release` on a clean checkout of commit d4485b4 (the r14 record committed,
+`signoff/pending` empty) printed SIGNOFF PASS with 30 checks passed, the
+record check among them, and frozen, rebuilt, levels and faults not
+applicable. The hand-off views of the release are those that `make views`
+writes from that layout (see Hand-off views).
+
 **RTL freeze** was declared at commit e70cb13. Four changes followed it,
 each for a report line or a failing check and each listed with its reason
 in the specification's RTL freeze section and in review rows P1 to P4:
