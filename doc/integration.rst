@@ -8,16 +8,16 @@ switches together with that port's PHYs, while ``VDD_CORE`` and ``VSS`` come
 from the chip grid. This note gives what the chip top needs to place, feed,
 clock and test the block. The ports and registers are specified in the
 interface note (spfi_port interface), and every figure below names the run
-that gave it. All figures are from run r10, the routed and filled layout of
+that gave it. All figures are from run r14, the routed and filled layout of
 the RTL with its changes after the freeze, unless a row says otherwise. The
-sign-off passed on r10, with 29 checks passed and five not applicable, a
-worst setup slack of 0.072 ns at the slow corner and a worst hold slack of
-0.050 ns at the fast corner.
+sign-off passed on r14, with 29 checks passed and five not applicable, a
+worst setup slack of 0.226 ns at the slow corner and a worst hold slack of
+0.054 ns at the fast corner.
 
 Outline and pins
 ----------------
 
-The die is 1716.96 um wide and 2060.35 um high (r10). The outline is fixed
+The die is 1716.96 um wide and 2060.35 um high (r14). The outline is fixed
 in the flow settings, so that later runs keep it. The core area, with the
 rows, lies 10.08 um inside the west and east edges, 11.34 um inside the
 south edge and 11.59 um inside the north edge. The block uses Metal1 to
@@ -36,7 +36,7 @@ corridor, alternating between Metal2 and Metal4. No pin is on the south
 edge.
 
 The table is printed by ``doc/pin_map.tcl`` from the final database of run
-r10 (``make openroad_script SCRIPT=doc/pin_map.tcl``, with ``PIN_MAP_ODB``
+r14 (``make openroad_script SCRIPT=doc/pin_map.tcl``, with ``PIN_MAP_ODB``
 naming that database). Positions are pin centres in um from the south-west
 corner of the die.
 
@@ -111,7 +111,7 @@ corner of the die.
      - 16.38 to 1003.80
 
 The lane pins connect to cells on ``VDD_LINK`` and every other pin to cells
-on ``VDD_CORE`` (r10 database). The lane wiring on the chip top must
+on ``VDD_CORE`` (r14 database). The lane wiring on the chip top must
 therefore stay between this port and PHYs on the same switched supply.
 
 Supplies and taps
@@ -146,8 +146,10 @@ every tap through TopVia2.
      - 515.09, 1545.26
      - 6
 
-The tap places come from the grid report of r10 and are kept in the
-sign-off configuration, from which the drop analysis reads them.
+The tap places come from the grid stage's tap list and are kept in the
+sign-off configuration, from which the drop analysis reads them. Each x is
+the centre of the TopMetal1 strap that holds the tap in the r14 database,
+and every tap point of the configuration lies on its strap.
 
 IR drop and what the taps must carry
 ------------------------------------
@@ -168,35 +170,43 @@ between its supply and the taps adds to it.
      - Worst drop in the block
      - At 1.25 times
    * - ``VDD_CORE``
-     - 172
-     - 143
-     - 21.8 to 26.0
-     - 8.9 mV (0.75%)
-     - 11.2 mV
+     - 151
+     - 126
+     - 20.0 to 21.7
+     - 7.37 mV (0.61%)
+     - 9.21 mV
    * - ``VDD_LINK``
-     - 17.9
-     - 14.9
-     - 3.7 to 3.8
-     - 1.6 mV (0.13%)
-     - 2.0 mV
+     - 16.7
+     - 13.9
+     - 3.2 to 3.8
+     - 1.46 mV (0.12%)
+     - 1.83 mV
    * - ``VSS``
-     - 190
-     - 158
-     - 18.8 to 31.2
-     - 10.0 mV (0.84%)
-     - 12.5 mV
+     - 168
+     - 140
+     - 16.3 to 26.9
+     - 8.99 mV (0.75%)
+     - 11.24 mV
 
-Power and drop are the sign-off's on r10 (189.9 mW in all at the typical
-corner on the bench run ``workload``, drop per rail from ideal sources at
-the taps). The current per tap is summed from the current files of that drop
-analysis over the grid segments that leave each tap, and the taps of a rail
-add up to its current. The last column scales the drop linearly. Each
-macro's full read and write power (8.11 mW for a 256x32 and 4.41 mW for a
-256x16 macro, from the typical Liberty) is added on top of its simulated
-power, which counts the simulated part twice, so all of these figures are
-estimates that err high. The worst drop on ``VSS`` lies in the clock tree
-near the corridor's north end and the worst on ``VDD_CORE`` at the transmit
-macro ``u_txbuf.u_ram_b0_lo`` in the north-west.
+Power and drop are the sign-off's on r14: 167.9 mW in all at the typical
+corner on the peak workload (bench run ``peak``, a 20 us window after
+link-up), and the drop per rail from ideal sources at the taps. The power
+of a rail is its current at 1.2 V. The current per tap is summed from the
+current files of that drop analysis over the grid segments that leave each
+tap, and the taps of a rail add up to its current. The last column scales
+the drop linearly.
+
+The simulated workload cannot access every macro in every cycle, so the
+analysis adds to every macro its type's full read and write power at
+133 MHz (8.11 mW for a 256x32 and 4.41 mW for a 256x16 macro, from the
+typical Liberty) less the lowest simulated power of an instance of that
+type on the same run (2.015 and 1.124 mW), that is 6.10 and 3.29 mW. The
+simulated instance powers of r14 lie within 0.054 mW of that lowest one,
+so every macro is counted at its full power or at most 0.054 mW above it.
+The 12 macros take 82.8 mW in all. The worst drop on ``VSS`` lies at a
+clock leaf buffer in the north half of the east column, and the worst on
+``VDD_CORE`` at the transmit macro ``u_txbuf.u_ram_b0_lo`` in the
+north-west.
 
 The chip grid must therefore:
 
@@ -206,7 +216,7 @@ The chip grid must therefore:
 - keep each supply less ``VSS`` at every tap at or above 1.08 V (the slow
   corner at which the block is timed) plus the block's own drop on both
   rails. For ``VDD_CORE`` that is 1.128 V with the block at its limit at
-  1.25 times the peak, or 1.104 V with the r10 figures.
+  1.25 times the peak, or 1.101 V with the r14 figures.
 
 Power-up and power-down
 -----------------------
@@ -316,9 +326,11 @@ Clocks
 
 The ``core_clk`` pin feeds a root buffer in the clamp strip with no buffer on
 the way. The link subtree hangs below a clock gate beside the root, and the
-trunk runs east along the central band to the macros and the east column.
-The macro leaves and the channel branches farthest from the trunk are driven
-through relay buffers.
+trunk runs east along the central band to the corridor and the east column.
+A hub at each end of the corridor's band crossing drives the branches of
+the near channel and the macro branch of its half. The far channel of each
+half hangs on a relay buffer in the corridor, on a trunk net of its own,
+and the far macro leaves hang on a relay of the macro branch.
 The requirements hold the tree to 3.0 ns of insertion and 0.6 ns of skew at
 the slow corner over every clock pin, macros included, and both neighbours
 register their data on ``core_clk`` and balance to those figures.
@@ -326,41 +338,42 @@ register their data on ``core_clk`` and balance to those figures.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (r10)
+   * - Figure (r14)
      - Slow
      - Typical
      - Fast
    * - ``core_clk`` mean arrival at the registers
-     - 2.022 ns
-     - 1.283 ns
-     - 0.863 ns
+     - 2.025 ns
+     - 1.281 ns
+     - 0.862 ns
    * - ``core_clk`` latest clock pin (insertion)
-     - 2.106 ns
+     - 2.050 ns
      -
-     - 0.999 ns
-   * - ``core_clk`` skew over all 6,830 clock pins
-     - 0.509 ns
+     - 0.951 ns
+   * - ``core_clk`` skew over all 6,832 clock pins
+     - 0.448 ns
      -
-     - 0.279 ns
+     - 0.231 ns
    * - ``core_clk`` port registers from the mean, at most
-     - 0.121 ns
-     - 0.053 ns
-     - 0.052 ns
+     - 0.089 ns
+     - 0.071 ns
+     - 0.058 ns
    * - ``apb_clk`` mean arrival at the registers
-     - 0.515 ns
-     - 0.319 ns
-     - 0.209 ns
+     - 0.510 ns
+     - 0.315 ns
+     - 0.206 ns
 
 The mean arrivals and the port registers' spread are the sign-off's
 (``clocks``, with its extracted parasitics), and insertion and skew are the
 project's clock tree check on its own extraction (``check_clock_tree``, over
-6,782 register and 48 macro clock pins). The macros' clock pins lead the
-registers by 0.221 ns at the slow corner, by design, and the worst clock
-slew in the tree is 0.265 ns there. The port budgets below count from the
+6,784 register and 48 macro clock pins). The macros' clock pins lead the
+registers by 0.217 ns at the slow corner, by design, and the worst clock
+slew in the tree is 0.182 ns there. The port budgets below count from the
 mean arrival, so the chip's tree should deliver the neighbours' register
 clocks at the arrival of the ``core_clk`` pin plus the mean arrival of the
 table, at each corner. In link-off the link subtree stops and the mean moves
-by 0.006 ns (2.028 ns at the slow corner).
+by 0.001 ns at the slow corner (2.024 ns) and by 0.005 ns at the fast one
+(0.867 ns).
 
 Resets
 ------
@@ -412,59 +425,60 @@ For a neighbour this means:
    * - ``lane_rx_*``
      - ``core_clk``
      - 3.0 ns
-     - 2.674 ns
-     - 0.258 ns
+     - 2.745 ns
+     - 0.243 ns
    * - ``lane_tx_ready``
      - ``core_clk``
      - 3.0 ns
-     - 0.622 ns
-     - 0.407 ns
+     - 0.644 ns
+     - 0.278 ns
    * - ``lane_tx_*`` outputs
      - ``core_clk``
      - 3.0 ns
-     - 2.549 ns
-     - 0.105 ns
+     - 2.357 ns
+     - 0.117 ns
    * - ``s_axis_*`` inputs
      - ``core_clk``
      - 3.4 ns
-     - 1.377 ns
-     - 0.097 ns
+     - 1.226 ns
+     - 0.063 ns
    * - ``s_axis_tready``
      - ``core_clk``
      - 3.4 ns
-     - 3.057 ns
-     - 0.238 ns
+     - 3.063 ns
+     - 0.241 ns
    * - ``m_axis_*`` outputs
      - ``core_clk``
      - 3.4 ns
-     - 2.830 ns
-     - 0.169 ns
+     - 2.747 ns
+     - 0.159 ns
    * - ``m_axis_tready``
      - ``core_clk``
      - 3.4 ns
-     - 0.746 ns
-     - 0.225 ns
+     - 0.437 ns
+     - 0.244 ns
    * - APB inputs
      - ``apb_clk``
      - 10 ns
-     - 6.812 ns
-     - 0.132 ns
+     - 7.097 ns
+     - 0.128 ns
    * - APB outputs
      - ``apb_clk``
      - 10 ns
-     - 8.872 ns
-     - 0.154 ns
+     - 8.917 ns
+     - 0.164 ns
 
 The slacks are the worst path from or to each group in flat timing of the
-r10 final database with the sign-off's extracted parasitics (maximum RC at
-the slow corner, minimum at the fast one), the functional SDC and its 5%
-derates, read in an OpenROAD session of our own. The chip top may lend a
-neighbour what a group has spare, but ``lane_tx_ready`` and
-``m_axis_tready`` have little, since each fans out to every output register
-of its interface. ``link_iso``, ``link_pwr_req``, ``link_pwr_good`` and the
-reset pins have no budget and are bounded at 7.5 ns, being levels or
-synchronized. In scan shift the scan pins have 10 ns against the 40 ns
-shift clock.
+r14 final database with the sign-off's extracted parasitics (capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast one), the functional
+SDC and its 5% derates, read in an OpenROAD session of our own. That
+session also gives the sign-off's worst setup and hold slacks and its mean
+clock arrivals. The chip top may lend a neighbour what a group has spare,
+but ``lane_tx_ready`` and ``m_axis_tready`` have little, since each fans out
+to every output register of its interface. ``link_iso``, ``link_pwr_req``,
+``link_pwr_good`` and the reset pins have no budget and are bounded at
+7.5 ns, being levels or synchronized. In scan shift the scan pins have
+10 ns against the 40 ns shift clock.
 
 Scan and memory test
 --------------------
@@ -479,13 +493,16 @@ the link chains are held in reset behind closed clamps until then. The
 memory test runs from APB while the link is off and tests all 12 macros in
 about 2,580 core cycles (March C-; the figure of the final netlist is in
 the test access note).
-``test_mode`` must be low in functional use.
+``test_mode`` must be low in functional use. No gate stands at the
+``scan_out`` pins, so each follows the last flip-flop of its chain in every
+mode (chains 6 and 7 through their clamps), and each is known from the core
+reset on (``check_x_after_reset`` on r14).
 
 TopMetal2
 ---------
 
 TopMetal2 belongs to the chip. The block draws nothing on it, the fill
-leaves it out, and the project's check found no shape on it in the r10 GDS
+leaves it out, and the project's check found no shape on it in the r14 GDS
 (``check_topmetal2``). The chip may route TopMetal2 over the whole block.
 Its own straps there must keep the kit's TM2.bR rule (5 um between lines
 wider than 5 um that run side by side for more than 50 um), which the chip
@@ -499,7 +516,7 @@ Views
 ``check_views`` reads them back in five parts: all 19 files present, each
 timing model against the block timed flat without derates, the abstract's
 pins and taps, both netlists linked against the kit, and the UPF against the
-supply of every cell. On the views of r10 all five passed.
+supply of every cell. On the views of r14 all five passed.
 
 .. list-table::
    :header-rows: 1
@@ -538,23 +555,22 @@ Known limits
 ------------
 
 - The timing models carry no on-chip variation. Timed through the models,
-  the ``core_clk`` input groups show 0.25 to 0.36 ns more setup slack and
-  up to 0.26 ns more hold slack than the block timed flat with the 5%
-  derates of its constraints (``check_views`` on r10, slow corner). The top
+  the ``core_clk`` input groups show 0.25 to 0.35 ns more setup slack and
+  up to 0.25 ns more hold slack than the block timed flat with the 5%
+  derates of its constraints (``check_views`` on r14, slow corner). The top
   must keep that margin on those groups or derate the models itself.
 - The models must be timed with propagated clocks, as the read-back times
   them against neighbour registers clocked through a tree.
-- The ``scan_out`` gates of the test access note are not in the r10
-  layout. Its chain 0 ends on a transmit capture register that takes macro
-  data, so ``scan_out[0]`` is unknown after reset, and ``check_x_after_reset``
-  failed on the r10 netlist for it.
-- Power, drop and tap currents are estimates that count part of the macro
-  power twice. The SRAM internals are the kit's and were not checked by DRC
-  or LVS, and the sign-off DRC did not check density.
+- Power, drop and tap currents leave out glitch power, since the sign-off
+  takes its activity from a simulation without cell delays.
+- The SRAM internals are the kit's and were not checked by DRC or LVS, and
+  the sign-off DRC did not check density (r14).
 - The extraction rules are nominal only. The sign-off forms the slow and
   fast corners by scaling their capacitance by 1.12 and 0.88, and the views
   scale resistance and capacitance by about 1.17 and 0.83, so flat timing
-  with the views' SPEF is somewhat more pessimistic than the sign-off.
+  with the views' SPEF is somewhat more pessimistic than the sign-off. On
+  r14 it gives a worst setup slack of 0.058 ns at the slow corner against
+  the sign-off's 0.226 ns (our own session on the final database).
 - When power good falls while ``LINK_ON`` stays 1, ``link_pwr_req`` is low
   for one core cycle (7.5 ns) before the port asks again. A board that must
   see the request fall before it restores the supply will miss it.

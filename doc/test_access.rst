@@ -51,44 +51,98 @@ and leave it through the gates of ``u_iso``. The timing of shift is the
 ``shift`` mode of the constraints: both clocks at 40 ns and 10 ns of budget
 on each side of the scan pins.
 
-Each ``scan_out`` passes an AND gate with ``scan_en`` at its pin, so it holds
-0 whenever ``scan_en`` is low, in functional use and in the capture cycle
-alike. The tester must therefore compare ``scan_out`` only while
-``scan_en`` is high. The placement stage inserts the gates beside the pins.
-The r10 layout predates them, so its ``scan_out`` pins follow the last
-flip-flop of their chain at all times.
+No gate stands at the ``scan_out`` pins. Each pin is driven from the last
+flip-flop of its chain through buffers only, and for chains 6 and 7 through
+a clamp of ``u_iso`` as well, so it follows that flip-flop in every cycle,
+whatever ``scan_en`` is. The tester may compare ``scan_out`` whenever it
+shifts. Chains 6 and 7 read 0 while the clamps are on. Every chain ends on
+a flip-flop that is known from the core reset on (see Chains). In
+functional use ``check_x_after_reset`` saw every ``scan_out`` of the r14
+final netlist known from the second ``core_clk`` edge of the reset to the
+end of its watch, 200 cycles after the release.
 
 Chains
 ~~~~~~
 
 Each chain stays within one power domain and one clock, so the chains need no
-lockup latch. Every chain ends on a flip-flop with a reset, and none on the
-first stage of a synchronizer. The order of the flip-flops along a chain
-follows their placement, so it changes with every layout and is read from the
-scan description of that layout.
+lockup latch. The order of the flip-flops along a chain follows their
+placement, so it changes with every layout and is read from the scan
+description of that layout.
+
+The placement stage ends each chain on the flip-flop of its own kind (core,
+``apb_clk`` or link) nearest to the chain's tail that settles after reset.
+A flip-flop settles when it has a reset and everything that reaches its D
+input, or the enable of the clock gate that clocks it, through logic is a
+port, a tie or a flip-flop that settles in turn. A flip-flop without a
+reset settles only as a synchronizer stage whose D comes from a port or
+straight from a settling flip-flop. No chain ends on the first stage of a
+synchronizer, nor on a flip-flop whose output reaches a reset pin directly
+or through buffers. Where no flip-flop of its kind settles, as in the link
+domain of r14, a chain ends on its last flip-flop with a reset whose D input
+no macro output reaches. The link flip-flops are reset by the link reset,
+which the power sequencer holds from the core reset on.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Domain
      - Clock
-     - Flip-flops on r10
-   * - 0 to 4
+     - Flip-flops on r14
+     - Last flip-flop on r14
+   * - 0
      - core
      - ``core_clk``
-     - 1,076, 1,077, 1,077, 1,077 and 1,077
+     - 1,078
+     - ``u_core_rst_sync.stage2$_DFF_PN0_``
+   * - 1
+     - core
+     - ``core_clk``
+     - 1,077
+     - ``u_counters.rx_event_err$_DFF_PN0_``
+   * - 2
+     - core
+     - ``core_clk``
+     - 1,078
+     - ``u_counters.rx_event$_DFF_PN0_``
+   * - 3
+     - core
+     - ``core_clk``
+     - 1,077
+     - ``u_counters.rx_event_vc[0]$_DFF_PN0_``
+   * - 4
+     - core
+     - ``core_clk``
+     - 1,076
+     - ``u_counters.rx_event_vc[1]$_DFF_PN0_``
    * - 5
      - core
      - ``apb_clk`` (APB side of the bridge)
      - 68
-   * - 6, 7
+     - ``u_apb.u_apb_rst_sync.stage2$_DFF_PN0_``
+   * - 6
      - link
      - ``core_clk`` through the link clock gate
-     - 683 each
+     - 683
+     - ``u_link.u_lane_tx.g_entry[4].stored[51]$_DFFE_PN0P_``
+   * - 7
+     - link
+     - ``core_clk`` through the link clock gate
+     - 683
+     - ``u_link.u_lane_tx.g_entry[6].stored[51]$_DFFE_PN0P_``
+
+Chains 0 to 5 end on flip-flops that settle (the second stages of the core
+and APB reset synchronizers and four packet event registers of the
+counters), and chains 6 and 7 on entries of the lane output queue. The two
+reset synchronizer stages reach the reset pins through the test-mode
+bypass, not through buffers only, so the rule against reset drivers did not
+exclude them; they stay on the chains in any case, and in test mode the
+bypass takes the resets from the pins. The
+placement stage lists the chain ends in its scan chain summary, and the
+scan description holds the same order.
 
 The 32 flip-flops of ``u_pwrctl`` are on no chain, and the 8 chains hold
-the other 6,818 (r10). The 32 are the four copies of the clamp register,
+the other 6,820 (r14). The 32 are the four copies of the clamp register,
 the link clock enable, the link reset release, the power request, three
 bits of sequencer state, a four-bit wait counter, the two stages of the
 power good synchronizer and the 16 stages that count the cycles of test
@@ -110,8 +164,8 @@ The hand-off views hold two scan files:
   domains or two clocks.
 
 A shift of a marker through every chain of the final netlist is checked by
-``check_scan_shift``, which saw every chain of r10 at the length that its
-scan description gives.
+``check_scan_shift``, which saw every chain of r14 at the length that its
+scan description gives (6,820 flip-flops in all).
 
 Memory test
 -----------
@@ -227,7 +281,9 @@ We measured the length with the memory-test bench of ``check_mbist`` (a
 write of ``MBIST_START`` over APB, then ``STATUS`` polled until done): 2,581
 core cycles from the end of the write to the read that shows done, on the
 netlist synthesized from the March C- RTL (run r13), with all 12 macros
-passing. The bench's ``mbist`` run on the RTL saw busy end 2,544 to 2,592
-cycles after its start write, depending on where its polling read fell. The
-7 cycles over the table's 2,574 are the APB write, the synchronization into
-``core_clk`` and the polling. At 133 MHz the test takes 19.4 us.
+passing. ``check_mbist`` counted the same 2,581 cycles on the final
+netlist of r14, with all 12 macros passing. The bench's ``mbist`` run on
+the RTL saw busy end 2,544 to 2,592 cycles after its start write, depending
+on where its polling read fell. The 7 cycles over the table's 2,574 are the
+APB write, the synchronization into ``core_clk`` and the polling. At
+133 MHz the test takes 19.4 us.
