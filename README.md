@@ -28,8 +28,13 @@ placement, with registers coloured by unit, is `runs/img/r13_place.png`.
 a clean checkout of commit 756d476, with the layout that the flow of commit
 ecc88ce built, printed SIGNOFF PASS (29 checks, with DRC and LVS), and
 every own check passed on the same layout (`make own_checks`).
-`signoff/pending` is empty. Later commits change the records and documents
-only (record `runs/r14_signoff.rst`).
+`signoff/pending` is empty (record `runs/r14_signoff.rst`). Run r15 then
+ran `make signoff` on a clean checkout of commit 060216e, which pins the
+stages' thread counts to r14's: the flow rebuilt the same layout (the
+final DEF is byte for byte r14's), the sign-off passed with 30 checks, its
+record check among them, and every own check passed, in 75 minutes
+(record `runs/r15_clean_rebuild.rst`). Later commits change records and
+documents only.
 
 **Release 1.0** is run r14's layout. `signoff run signoff/spfi_port.toml
 --release` on a clean checkout of commit d4485b4 (the r14 record committed,
