@@ -122,6 +122,13 @@ Open and known weaknesses:
   relays of r14 keep the rerouted trunk within the slew limit, and
   `check_clock_tree` judges the result after the last round.
 - The timing models carry no on-chip variation (see Hand-off views).
+- The views' SPEF scales resistance and capacitance differently from the
+  sign-off's corners: flat timing of r14 with it reads 0.058 ns of setup
+  slack at the slow corner against the sign-off's 0.226 ns. It also names
+  the antenna diodes' instances, which the views netlist leaves out, so
+  `check_views` drops them with a warning; and its block slacks differ from
+  a database session with the same SPEF by up to 0.08 ns (`m_axis_tready`
+  setup 0.459 against 0.381 ns), cause not found.
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS
 counts as signed off. No check of the project stands in for one of its
