@@ -174,8 +174,8 @@ the chip top keeps that margin. The integration note gives the rest.
 | `make power_sources` | rewrites `signoff/spfi_port.sources.toml` from the grid stage's taps |
 | `make macro_power` | each macro type's power at one read and one write a cycle |
 
-A clean clone of commit 5902306 ran `.ci/run` with an empty HOME and no kit
-variables set in 590 s: the function checks (design, bench 15 of 15,
+A clean clone of commit 4c74ec0 ran `.ci/run` with an empty HOME and no kit
+variables set in 568 s: the function checks (design, bench 15 of 15,
 mutants, coverage; the lock is not applicable in a clone outside the
 workspace), the flow through detailed placement with the floorplan check,
 and the early sign-off of the placed database: 3 passed, 0 failed.
