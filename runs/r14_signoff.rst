@@ -38,6 +38,16 @@ Stage figures (slow corner, setup WNS; hold in brackets):
      - not run
      - skipped, nothing to repair
 
+Global route ended with no overflow (``grt.log``, final congestion
+report)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          197190         91742           46.52%             0 /  0 /  0
+    Metal3          390478        147883           37.87%             0 /  0 /  0
+    Metal4          484813        101311           20.90%             0 /  0 /  0
+    Metal5          613641         76833           12.52%             0 /  0 /  0
+    Total          1686122        417769           24.78%             0 /  0 /  0
+
 The routed figure of r14 is worse than r13's on a few long nets of the
 register read path, for example::
 
