@@ -80,35 +80,36 @@ define run_stage
 	@echo "   $$(cat $(BUILD)/$(1)/runtime.txt)"
 endef
 
-# Each stage repeats exactly only at a fixed thread count, so the counts of run r14 are pinned: 4 up to
-# placement, 8 from the clock tree on
-OPENROAD_PLACE := openroad -exit -no_init -threads 4
-OPENROAD := openroad -exit -no_init -threads 8
+# Each stage's thread count is its <STAGE>_THREADS setting in flow/flow.mk, set there alone: the session
+# starts with it and flow/common.tcl sets it again from STAGE_THREADS. Sessions that are no stage of
+# the flow (checks, pictures, queries) run at NUM_CORES.
+stage_openroad = STAGE_THREADS=$(1) openroad -exit -no_init -threads $(1)
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
 # STAGES
 $(synth_netlist): $(wildcard $(RTL_DIR)/*.v) flow/synth.tcl flow/abc.script $(BUILD)/synth/settings.txt
 	$(call run_stage,synth,yosys -c flow/synth.tcl)
 
 $(floorplan_db): $(synth_netlist) flow/floorplan.tcl flow/common.tcl $(BUILD)/floorplan/settings.txt
-	$(call run_stage,floorplan,$(OPENROAD_PLACE) flow/floorplan.tcl)
+	$(call run_stage,floorplan,$(call stage_openroad,$(FLOORPLAN_THREADS)) flow/floorplan.tcl)
 
 $(scan_db): $(floorplan_db) flow/scan.tcl flow/common.tcl $(BUILD)/scan/settings.txt
-	$(call run_stage,scan,$(OPENROAD_PLACE) flow/scan.tcl)
+	$(call run_stage,scan,$(call stage_openroad,$(SCAN_THREADS)) flow/scan.tcl)
 
 $(pdn_db): $(scan_db) flow/pdn.tcl flow/common.tcl $(BUILD)/pdn/settings.txt
-	$(call run_stage,pdn,$(OPENROAD_PLACE) flow/pdn.tcl)
+	$(call run_stage,pdn,$(call stage_openroad,$(PDN_THREADS)) flow/pdn.tcl)
 
 $(place_db): $(pdn_db) flow/place.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/place/settings.txt
-	$(call run_stage,place,$(OPENROAD_PLACE) flow/place.tcl)
+	$(call run_stage,place,$(call stage_openroad,$(PLACE_THREADS)) flow/place.tcl)
 
 $(cts_db): $(place_db) flow/cts.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/cts/settings.txt
-	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,cts,$(call stage_openroad,$(CTS_THREADS)) flow/cts.tcl)
 
 $(grt_db): $(cts_db) flow/grt.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/grt/settings.txt
-	$(call run_stage,grt,$(OPENROAD) flow/grt.tcl)
+	$(call run_stage,grt,$(call stage_openroad,$(GRT_THREADS)) flow/grt.tcl)
 
 $(route_db): $(grt_db) flow/drt.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/route/settings.txt
-	$(call run_stage,route,$(OPENROAD) flow/drt.tcl)
+	$(call run_stage,route,$(call stage_openroad,$(ROUTE_THREADS)) flow/drt.tcl)
 
 # The kit's fill rules without TopMetal2, which belongs to the chip
 $(BUILD)/final/fill.json: $(PLATFORM_DIR)/fill.json
@@ -118,19 +119,19 @@ $(BUILD)/final/fill.json: $(PLATFORM_DIR)/fill.json
 
 $(eco_db): $(route_db) flow/eco.tcl flow/extract.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/eco/settings.txt
 	@mkdir -p $(BUILD)/eco
-	EXTRACT_STAGE=route STAGE_DIR=$(abspath $(BUILD)/eco) $(OPENROAD) flow/extract.tcl > $(BUILD)/eco/extract.log 2>&1 \
+	EXTRACT_STAGE=route STAGE_DIR=$(abspath $(BUILD)/eco) $(call stage_openroad,$(ECO_THREADS)) flow/extract.tcl > $(BUILD)/eco/extract.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/eco/extract.log; exit 1; }
-	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,$(call stage_openroad,$(ECO_THREADS)) flow/eco.tcl)
 
 # A second round on the first one's routed database, for what the first round's routing left
 $(eco2_db): $(eco_db) flow/eco.tcl flow/extract.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/eco2/settings.txt
 	@mkdir -p $(BUILD)/eco2
-	EXTRACT_STAGE=eco STAGE_DIR=$(abspath $(BUILD)/eco2) $(OPENROAD) flow/extract.tcl > $(BUILD)/eco2/extract.log 2>&1 \
+	EXTRACT_STAGE=eco STAGE_DIR=$(abspath $(BUILD)/eco2) $(call stage_openroad,$(ECO_THREADS)) flow/extract.tcl > $(BUILD)/eco2/extract.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/eco2/extract.log; exit 1; }
-	$(call run_stage,eco2,env ECO_FROM=eco $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco2,env ECO_FROM=eco $(call stage_openroad,$(ECO_THREADS)) flow/eco.tcl)
 
 $(final_db): $(BUILD)/$(FINAL_FROM)/$(DESIGN).$(FINAL_FROM).odb $(BUILD)/final/fill.json flow/final.tcl flow/common.tcl $(BUILD)/final/settings.txt
-	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+	$(call run_stage,final,$(call stage_openroad,$(FINAL_THREADS)) flow/final.tcl)
 
 # The layout is streamed from the DEF with the kit's cell and macro GDS merged in. KLayout finds the
 # LEFs through a technology file written beside the DEF, since its paths count from the DEF's folder.

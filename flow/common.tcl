@@ -1,7 +1,11 @@
 set design spfi_port
 set build $::env(BUILD_DIR)
 set out $::env(STAGE_DIR)
-set_thread_count $::env(NUM_CORES)
+# A stage of the flow runs at its own count (STAGE_THREADS, from its setting in flow/flow.mk); other
+# sessions at NUM_CORES
+set threads [expr {[info exists ::env(STAGE_THREADS)] ? $::env(STAGE_THREADS) : $::env(NUM_CORES)}]
+set_thread_count $threads
+puts "threads $threads"
 
 # Scan twin of every flop master that synthesis uses
 set scan_twin {

@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/rc.tcl
-set_thread_count $::env(ROUTE_THREADS)
 
 # DETAILED ROUTING
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) -clock $::env(CTS_CLOCK_LAYERS)

@@ -11,7 +11,6 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) -clock $::env(CTS_CLOCK_LAYERS)
 set_dont_use $::env(PLACE_DONT_USE)
-set_thread_count $::env(ROUTE_THREADS)
 
 # The resizer counts antenna diodes as fanout, which the sign-off does not, and split a net of five
 # diodes with a buf_1 that then drove a macro's enables across a macro row at 2.05 ns of slew (trial

@@ -18,6 +18,20 @@ export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export FUNC_SDC = $(CURDIR)/constraints/spfi_port_func.sdc
 
+# THREADS
+# A stage's result may depend on its thread count, so each count is set here and nowhere else, and
+# belongs to its stage's settings: 4 up to placement, 8 from the clock tree on. The make recipe starts
+# the session with it and flow/common.tcl sets it again, so the log's "threads" line shows what ran.
+export FLOORPLAN_THREADS = 4
+export SCAN_THREADS = 4
+export PDN_THREADS = 4
+export PLACE_THREADS = 4
+export CTS_THREADS = 8
+export GRT_THREADS = 8
+export ROUTE_THREADS = 8
+export ECO_THREADS = 8
+export FINAL_THREADS = 8
+
 # SYNTHESIS
 export SYNTH_NUM_VC ?= 4
 export SYNTH_CLOCK_PS = 7500
@@ -132,8 +146,6 @@ export GRT_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export GRT_ANTENNA_MARGIN = 20
 
 # DETAILED ROUTING
-# The router's result depends on its thread count, so the count is fixed
-export ROUTE_THREADS = 8
 export ROUTE_SEED = 42
 export ROUTE_ANTENNA_ROUNDS = 3
 
