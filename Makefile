@@ -83,7 +83,7 @@ endef
 # Each stage's thread count is its <STAGE>_THREADS setting in flow/flow.mk, set there alone: the session
 # starts with it and flow/common.tcl sets it again from STAGE_THREADS. Sessions that are no stage of
 # the flow (checks, pictures, queries) run at NUM_CORES.
-stage_openroad = STAGE_THREADS=$(1) openroad -exit -no_init -threads $(1)
+stage_openroad = env STAGE_THREADS=$(1) openroad -exit -no_init -threads $(1)
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
 # STAGES
