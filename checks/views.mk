@@ -67,6 +67,12 @@ views_layout:
 views_scan:
 	$(call views_session,scan,,flow/views_scan.tcl)
 
+# Antenna figures of the abstract's signal pins, written into the LEF that views_layout leaves
+VIEWS_PARTS += views_antenna
+.PHONY: views_antenna
+views_antenna:
+	$(call views_session,antenna,,flow/views_antenna.tcl)
+
 define newline
 
 
@@ -143,4 +149,6 @@ check_views_fails: $(if $(filter $(VIEWS_DIR),$(VIEWS)),$(views_manifest))
 	$(call views_failure,lef,lef,lane_rx_data[0] on the east edge)
 	$(call views_failure,netlist,netlists,spfi_port.v does not link)
 	$(call views_failure,domain,upf,not on VDD_LINK)
+	$(call views_failure,antenna_pin,lef,lane_rx_data[0] carries no antenna figures)
+	$(call views_failure,antenna_value,lef,s_axis_tvalid ANTENNAPARTIALMETALAREA on Metal3 is)
 	@echo "PASS check_views_fails each read-back fails on its damaged view"

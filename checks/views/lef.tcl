@@ -6,13 +6,23 @@ proc fail {why} {
     exit 1
 }
 
-foreach path [list $lef $::env(VIEWS_PLAN) $::env(VIEWS_SOURCES)] {
+set def_path $::env(VIEWS_FROM)/spfi_port.final.def
+foreach path [list $lef $::env(VIEWS_PLAN) $::env(VIEWS_SOURCES) $def_path $::env(TECH_LEF) $::env(CELL_LEF) {*}$::env(MACRO_LEFS)] {
     if {![file readable $path] || [file size $path] == 0} {
         fail "missing $path"
     }
 }
 read_lef $::env(TECH_LEF)
-read_lef $lef
+# The abstract must read without a warning. The wrapper keeps the messages and returns an error's text.
+set message [with_output_to_variable lef_messages [list read_lef $lef]]
+if {$message ne ""} {
+    fail "read_lef: $message"
+}
+foreach line [split $lef_messages "\n"] {
+    if {[regexp {^\[(WARNING|ERROR)} $line]} {
+        fail "read_lef: $line"
+    }
+}
 set master [[ord::get_db] findMaster spfi_port]
 if {$master eq "NULL"} {
     fail "$lef defines no macro spfi_port"
@@ -240,6 +250,373 @@ foreach layer [$tech getLayers] {
     }
 }
 
+# ANTENNA FIGURES
+# Every connected signal pin carries its net's gate and diffusion area and the partial metal and cut area
+# of each layer. They are recomputed here from the final DEF and the kit's LEF files, and must agree with
+# what OpenROAD holds after reading the abstract, within the 0.0001 um2 of the file's four decimals.
+set antenna_tolerance 0.0001
+
+# Default widths, layer types and via boxes of the technology
+set layer_type {}
+set layer_width {}
+set via_boxes {}
+set handle [open $::env(TECH_LEF)]
+set section ""
+foreach line [split [read $handle] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    set keyword [string toupper [lindex $words 0]]
+    if {$section eq "" && $keyword eq "LAYER" && [llength $words] == 2} {
+        set section layer
+        set current [lindex $words 1]
+    } elseif {$section eq "" && $keyword eq "VIA"} {
+        set section via
+        set current [lindex $words 1]
+        dict set via_boxes $current {}
+    } elseif {$section ne "" && $keyword eq "END" && [lindex $words 1] eq $current} {
+        set section ""
+    } elseif {$section eq "layer" && $keyword eq "TYPE"} {
+        dict set layer_type $current [lindex $words 1]
+    } elseif {$section eq "layer" && $keyword eq "WIDTH" && [llength $words] == 3} {
+        dict set layer_width $current [lindex $words 1]
+    } elseif {$section eq "via" && $keyword eq "LAYER"} {
+        set via_layer [lindex $words 1]
+    } elseif {$section eq "via" && $keyword eq "RECT"} {
+        dict lappend via_boxes $current [list $via_layer {*}[lrange $words 1 4]]
+    }
+}
+close $handle
+
+# Antenna areas of the kit's cell and macro pins
+set kit_pins {}
+foreach path [list $::env(CELL_LEF) {*}$::env(MACRO_LEFS)] {
+    set handle [open $path]
+    set cell ""
+    set pin ""
+    foreach line [split [read $handle] "\n"] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            MACRO {
+                set cell [lindex $words 1]
+                dict set kit_pins $cell {}
+            }
+            PIN {
+                set pin [lindex $words 1]
+                dict set kit_pins $cell $pin {}
+            }
+            ANTENNAGATEAREA - ANTENNADIFFAREA {
+                set kind [string range [lindex $words 0] 7 10]
+                set old [expr {[dict exists $kit_pins $cell $pin $kind] ? [dict get $kit_pins $cell $pin $kind] : 0.0}]
+                dict set kit_pins $cell $pin $kind [expr {max($old, [lindex $words 1])}]
+            }
+            ANTENNAPARTIALMETALAREA - ANTENNAPARTIALCUTAREA {
+                dict set kit_pins $cell $pin [lindex $words 3] [lindex $words 1]
+            }
+        }
+    }
+    close $handle
+}
+
+# Final DEF: components, wide-wire rules, pins and the nets of the pins
+set components {}
+set rule_width {}
+set def_pins {}
+set pin_nets {}
+set handle [open $def_path]
+set section ""
+set statement ""
+while {[gets $handle line] >= 0} {
+    if {$section eq ""} {
+        regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units
+        if {[regexp {^(COMPONENTS|NONDEFAULTRULES|PINS|NETS) } $line -> section]} {
+            set statement ""
+        }
+        continue
+    }
+    if {[string match "END $section" $line]} {
+        set section ""
+        continue
+    }
+    switch $section {
+        COMPONENTS {
+            if {[regexp {^\s*- (\S+) (\S+)} $line -> inst cell]} {
+                dict set components $inst $cell
+            }
+        }
+        NONDEFAULTRULES {
+            if {[regexp {^\s*- (\S+)} $line -> rule]} {
+                dict set rule_width $rule {}
+            } elseif {[regexp {^\s*\+ LAYER (\S+) WIDTH (\d+)} $line -> rule_layer rule_value]} {
+                dict set rule_width $rule $rule_layer $rule_value
+            }
+        }
+        PINS - NETS {
+            append statement " " [string trim $line]
+            if {[string index $statement end] eq ";"} {
+                if {$section eq "PINS"} {
+                    regexp {^ - (\S+)} $statement -> pin
+                    dict set def_pins $pin $statement
+                } elseif {[string first "( PIN " $statement] >= 0} {
+                    foreach {- pin} [regexp -all -inline {\( PIN (\S+) \)} $statement] {
+                        dict set pin_nets $pin $statement
+                    }
+                }
+                set statement ""
+            }
+        }
+    }
+}
+close $handle
+if {![info exists def_units] || [dict size $components] == 0 || [dict size $def_pins] == 0 || [dict size $pin_nets] == 0} {
+    fail "no units, components, pins or pin nets read from $def_path"
+}
+proc def_units {microns} {
+    return [expr {round($microns * $::def_units)}]
+}
+
+# A DEF pin's shapes, turned by its orientation about its place
+proc pin_rects {statement} {
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} \
+        $statement -> layer x0 y0 x1 y1 x y orient]} {
+        error "pin shape not read: $statement"
+    }
+    switch $orient {
+        N {set box [list $x0 $y0 $x1 $y1]}
+        S {set box [list [expr {-$x1}] [expr {-$y1}] [expr {-$x0}] [expr {-$y0}]]}
+        W {set box [list [expr {-$y1}] $x0 [expr {-$y0}] $x1]}
+        E {set box [list $y0 [expr {-$x1}] $y1 [expr {-$x0}]]}
+        default {error "pin orientation $orient not handled"}
+    }
+    lassign $box a b c d
+    return [list [list $layer [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]]
+}
+
+# Shapes of a routed net: wire segments with their extensions, patches and via boxes
+proc route_rects {route rule} {
+    set rects {}
+    foreach path [split [string trim [regsub -all {\s+NEW\s+} $route "\n"]] "\n"] {
+        set tokens [regexp -all -inline {\S+} $path]
+        set layer [lindex $tokens 0]
+        set taper 0
+        set last {}
+        set index 1
+        while {$index < [llength $tokens]} {
+            set token [lindex $tokens $index]
+            incr index
+            set width [expr {!$taper && $rule ne "" && [dict exists $::rule_width $rule $layer] ?
+                [dict get $::rule_width $rule $layer] : [def_units [dict get $::layer_width $layer]]}]
+            switch -- $token {
+                TAPER {
+                    set taper 1
+                }
+                ( {
+                    set close [lsearch -start $index $tokens )]
+                    set values [lrange $tokens $index [expr {$close - 1}]]
+                    set index [expr {$close + 1}]
+                    lassign $values x y ext
+                    if {$x eq "*"} {set x [lindex $last 0]}
+                    if {$y eq "*"} {set y [lindex $last 1]}
+                    if {[llength $last] == 3} {
+                        lassign $last x_last y_last ext_last
+                        set half [expr {$width / 2}]
+                        if {$ext eq ""} {set ext $half}
+                        if {$ext_last eq ""} {set ext_last $half}
+                        if {$y == $y_last} {
+                            lassign [expr {$x < $x_last ? [list $x $ext $x_last $ext_last] : [list $x_last $ext_last $x $ext]}] low low_ext high high_ext
+                            lappend rects [list $layer [expr {$low - $low_ext}] [expr {$y - $half}] [expr {$high + $high_ext}] [expr {$y + $half}]]
+                        } elseif {$x == $x_last} {
+                            lassign [expr {$y < $y_last ? [list $y $ext $y_last $ext_last] : [list $y_last $ext_last $y $ext]}] low low_ext high high_ext
+                            lappend rects [list $layer [expr {$x - $half}] [expr {$low - $low_ext}] [expr {$x + $half}] [expr {$high + $high_ext}]]
+                        } else {
+                            error "diagonal segment in $path"
+                        }
+                    }
+                    set last [list $x $y $ext]
+                }
+                RECT {
+                    lassign [lrange $tokens [expr {$index + 1}] [expr {$index + 4}]] dx0 dy0 dx1 dy1
+                    set index [expr {$index + 6}]
+                    lassign $last x y
+                    lappend rects [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+                }
+                default {
+                    if {![dict exists $::via_boxes $token]} {
+                        error "route element $token not handled in $path"
+                    }
+                    lassign $last x y
+                    set other ""
+                    foreach box [dict get $::via_boxes $token] {
+                        lassign $box via_layer x0 y0 x1 y1
+                        lappend rects [list $via_layer [expr {$x + [def_units $x0]}] [expr {$y + [def_units $y0]}] \
+                            [expr {$x + [def_units $x1]}] [expr {$y + [def_units $y1]}]]
+                        if {[dict get $::layer_type $via_layer] eq "ROUTING" && $via_layer ne $layer} {
+                            set other $via_layer
+                        }
+                    }
+                    set layer $other
+                    set last [list $x $y {}]
+                }
+            }
+        }
+    }
+    return $rects
+}
+
+# Area of the union of rectangles, strip by strip between their x edges
+proc union_area {rects} {
+    set edges {}
+    foreach rect $rects {
+        lappend edges [lindex $rect 0] [lindex $rect 2]
+    }
+    set edges [lsort -integer -unique $edges]
+    set area 0
+    for {set strip 0} {$strip < [llength $edges] - 1} {incr strip} {
+        set left [lindex $edges $strip]
+        set right [lindex $edges $strip+1]
+        set spans {}
+        foreach rect $rects {
+            lassign $rect x0 y0 x1 y1
+            if {$x0 <= $left && $x1 >= $right} {
+                lappend spans [list $y0 $y1]
+            }
+        }
+        set covered 0
+        set top {}
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span y0 y1
+            if {$top eq "" || $y0 > $top} {
+                incr covered [expr {$y1 - $y0}]
+                set top $y1
+            } elseif {$y1 > $top} {
+                incr covered [expr {$y1 - $top}]
+                set top $y1
+            }
+        }
+        incr area [expr {$covered * ($right - $left)}]
+    }
+    return $area
+}
+
+# Expected figures of each signal pin with a net inside the block
+set expected {}
+set unconnected {}
+foreach term [$master getMTerms] {
+    set pin [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $def_pins $pin] || ![dict exists $pin_nets $pin]} {
+        lappend errors "$pin is not a pin with a net in the final DEF"
+        continue
+    }
+    set statement [dict get $pin_nets $pin]
+    set loads [regexp -all -inline {\( (\S+) (\S+) \)} [lindex [split $statement +] 0]]
+    set routed [regexp {\+ ROUTED (.*?) ;$} $statement -> route]
+    if {$routed && [regexp { \+ } $route]} {
+        fail "net of $pin: more than the route after ROUTED: $route"
+    }
+    if {!$routed && [llength $loads] == 3} {
+        lappend unconnected $pin
+        continue
+    }
+    set figures [dict create GATE 0.0 DIFF 0.0]
+    foreach {- inst cell_pin} $loads {
+        if {$inst eq "PIN"} {
+            continue
+        }
+        if {![dict exists $components $inst]} {
+            fail "net of $pin: no component $inst"
+        }
+        set cell [dict get $components $inst]
+        if {![dict exists $kit_pins $cell $cell_pin]} {
+            fail "net of $pin: no pin $cell_pin of $cell in the kit's LEF files"
+        }
+        dict for {kind value} [dict get $kit_pins $cell $cell_pin] {
+            dict set figures $kind [expr {([dict exists $figures $kind] ? [dict get $figures $kind] : 0.0) + $value}]
+        }
+    }
+    set rule ""
+    regexp {\+ NONDEFAULTRULE (\S+)} $statement -> rule
+    if {[catch {set rects [concat [pin_rects [dict get $def_pins $pin]] [expr {$routed ? [route_rects $route $rule] : {}}]]} message]} {
+        fail "net of $pin: $message"
+    }
+    set by_layer {}
+    foreach rect $rects {
+        dict lappend by_layer [lindex $rect 0] [lrange $rect 1 4]
+    }
+    dict for {layer boxes} $by_layer {
+        set area [expr {[union_area $boxes] / double($def_units) ** 2}]
+        dict set figures $layer [expr {([dict exists $figures $layer] ? [dict get $figures $layer] : 0.0) + $area}]
+    }
+    dict set expected $pin $figures
+}
+
+# What OpenROAD holds for each pin, as it writes the abstract back out
+set held {}
+set channel [file tempfile written .lef]
+close $channel
+odb::write_lef [$master getLib] $written
+set handle [open $written]
+set pin ""
+set inside 0
+foreach line [split [read $handle] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    if {$words eq "MACRO spfi_port"} {
+        set inside 1
+    } elseif {$words eq "END spfi_port"} {
+        set inside 0
+    }
+    if {!$inside} {
+        continue
+    }
+    if {[lindex $words 0] eq "PIN"} {
+        set pin [lindex $words 1]
+        dict set held $pin {}
+    } elseif {[regexp {^ANTENNA(GATE|DIFF)AREA$} [lindex $words 0] -> kind]} {
+        dict set held $pin $kind [lindex $words 1]
+    } elseif {[regexp {^ANTENNAPARTIAL(METAL|CUT)AREA$} [lindex $words 0]] && [lindex $words 2] eq "LAYER"} {
+        dict set held $pin [lindex $words 3] [lindex $words 1]
+    } elseif {[string match ANTENNA* [lindex $words 0]] && [lindex $words 0] ne "ANTENNAMODEL"} {
+        lappend errors "$pin holds an unexpected antenna line: [string trim $line]"
+    }
+}
+close $handle
+file delete $written
+
+proc figure_name {kind} {
+    return [expr {$kind in {GATE DIFF} ? "ANTENNA${kind}AREA" : ([dict get $::layer_type $kind] eq "CUT" ?
+        "ANTENNAPARTIALCUTAREA on $kind" : "ANTENNAPARTIALMETALAREA on $kind")}]
+}
+set checked 0
+dict for {pin figures} $expected {
+    set stored [expr {[dict exists $held $pin] ? [dict get $held $pin] : {}}]
+    if {[dict size $stored] == 0} {
+        lappend errors "$pin carries no antenna figures"
+        continue
+    }
+    dict for {kind value} $figures {
+        if {$value == 0} {
+            continue
+        }
+        incr checked
+        if {![dict exists $stored $kind]} {
+            lappend errors "$pin has no [figure_name $kind], recomputed [format %.4f $value]"
+        } elseif {abs([dict get $stored $kind] - $value) > $antenna_tolerance} {
+            lappend errors "$pin [figure_name $kind] is [dict get $stored $kind], recomputed [format %.4f $value]"
+        }
+    }
+    dict for {kind value} $stored {
+        if {![dict exists $figures $kind] || [dict get $figures $kind] == 0} {
+            lappend errors "$pin [figure_name $kind] is $value, none recomputed"
+        }
+    }
+}
+foreach pin $unconnected {
+    if {[dict exists $held $pin] && [dict size [dict get $held $pin]] > 0} {
+        lappend errors "$pin has no net inside the block but carries antenna figures"
+    }
+}
+set antenna_result "$checked antenna figures on [dict size $expected] pins as recomputed from the final DEF, [llength $unconnected] unconnected pins without"
+
 # RESULT
 puts [format "size %.2f x %.2f um, signal pins %s, supply pin shapes %d on %s" $width $height $counts $supply_shapes $supply_layer]
 foreach error $errors {
@@ -248,4 +625,4 @@ foreach error $errors {
 if {[llength $errors]} {
     fail "[llength $errors] errors, first: [lindex $errors 0]"
 }
-puts "PASS $name [tcl::mathop::+ {*}[dict values $counts]] signal pins on their planned edges and layers, $supply_shapes supply pins on $supply_layer at the taps, obstructions up to $supply_layer, nothing above"
+puts "PASS $name [tcl::mathop::+ {*}[dict values $counts]] signal pins on their planned edges and layers, $supply_shapes supply pins on $supply_layer at the taps, obstructions up to $supply_layer, nothing above, $antenna_result"

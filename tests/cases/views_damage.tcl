@@ -66,6 +66,30 @@ switch $damage {
         close $handle
         puts "$cell moved onto VDD_CORE"
     }
+    antenna_pin {
+        # Every antenna line of lane_rx_data[0] is taken out of the abstract
+        set handle [open $views/spfi_port.lef]
+        set text [read $handle]
+        close $handle
+        if {![regexp {  PIN lane_rx_data\[0\]\n.*?    PORT\n} $text from]} {
+            error "no pin lane_rx_data\[0\] in spfi_port.lef"
+        }
+        set to [regsub -all -line {^ *ANTENNA[^\n]*\n} $from ""]
+        edit spfi_port.lef $from $to
+        puts "[regexp -all {ANTENNA} $from] antenna lines of lane_rx_data\[0\] taken out"
+    }
+    antenna_value {
+        # The Metal3 partial metal area of s_axis_tvalid grows by 0.01 um2
+        set handle [open $views/spfi_port.lef]
+        set text [read $handle]
+        close $handle
+        if {![regexp {  PIN s_axis_tvalid\n.*?ANTENNAPARTIALMETALAREA ([\d.]+) LAYER Metal3 ;} $text from value]} {
+            error "no Metal3 partial metal area of s_axis_tvalid in spfi_port.lef"
+        }
+        set changed [format %.4f [expr {$value + 0.01}]]
+        edit spfi_port.lef $from [string map [list "AREA $value LAYER Metal3" "AREA $changed LAYER Metal3"] $from]
+        puts "s_axis_tvalid Metal3 partial metal area $value um2 made $changed um2"
+    }
     default {
         error "no damage $damage"
     }
