@@ -117,14 +117,14 @@ $(BUILD)/final/fill.json: $(PLATFORM_DIR)/fill.json
 	$(PYTHON_EXE) -c "import json, sys; rules = json.load(open(sys.argv[1])); del rules['layers']['TopMetal2']; \
 	    json.dump(rules, open(sys.argv[2], 'w'), indent=1)" $< $@
 
-$(eco_db): $(route_db) flow/eco.tcl flow/extract.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/eco/settings.txt
+$(eco_db): $(route_db) flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/eco/settings.txt
 	@mkdir -p $(BUILD)/eco
 	EXTRACT_STAGE=route STAGE_DIR=$(abspath $(BUILD)/eco) $(call stage_openroad,$(ECO_THREADS)) flow/extract.tcl > $(BUILD)/eco/extract.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/eco/extract.log; exit 1; }
 	$(call run_stage,eco,$(call stage_openroad,$(ECO_THREADS)) flow/eco.tcl)
 
 # A second round on the first one's routed database, for what the first round's routing left
-$(eco2_db): $(eco_db) flow/eco.tcl flow/extract.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/eco2/settings.txt
+$(eco2_db): $(eco_db) flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/common.tcl flow/rc.tcl $(sdc_files) $(BUILD)/eco2/settings.txt
 	@mkdir -p $(BUILD)/eco2
 	EXTRACT_STAGE=eco STAGE_DIR=$(abspath $(BUILD)/eco2) $(call stage_openroad,$(ECO_THREADS)) flow/extract.tcl > $(BUILD)/eco2/extract.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/eco2/extract.log; exit 1; }

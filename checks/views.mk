@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Written from the final layout (VIEWS_FROM) into VIEWS_DIR: GDS, abstract LEF, a timing model per
-# corner for the functional and the link-off mode, SPEF per corner, SDC per mode, the netlist with and
-# without supply pins, the UPF and the scan description with its summary
+# corner for the functional and the link-off mode, SPEF per corner, SDC per mode and corner, the netlist
+# with and without supply pins, the UPF and the scan description with its summary
 VIEWS_FROM ?= $(BUILD)/final
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CORNERS := slow typ fast
@@ -15,16 +15,10 @@ export VIEWS_UPF := $(CURDIR)/constraints/$(DESIGN).upf
 export VIEWS_SOURCES := $(CURDIR)/signoff/$(DESIGN).sources.toml
 export VIEWS_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                         $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
-export VIEWS_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-# Resistance, coupling and ground capacitance against the nominal rules. The kit's maximum and minimum
-# rule sets for OpenRCX lie 17% above and below the nominal set in the sheet resistance of Metal2 to
-# Metal5, 15% in coupling and 17% in ground capacitance (median over their tables).
-export VIEWS_RC_SLOW = 1.17 1.15 1.17
-export VIEWS_RC_FAST = 0.83 0.85 0.83
 
 # The other final files come with the database
 views_inputs := $(addprefix $(VIEWS_FROM)/$(DESIGN),.gds .final.odb)
-views_sources := $(wildcard flow/views*.tcl) flow/common.tcl $(wildcard constraints/*.sdc) $(VIEWS_UPF) $(VIEWS_SOURCES)
+views_sources := $(wildcard flow/views*.tcl) flow/parasitics.tcl flow/common.tcl $(wildcard constraints/*.sdc) $(VIEWS_UPF) $(VIEWS_SOURCES)
 views_manifest := $(VIEWS_DIR)/manifest.txt
 
 # A session logs to the views folder and leaves its last lines on the screen when it fails
@@ -58,8 +52,8 @@ views_models:
 	    $(call views_session,model_$(mode)_$(corner),VIEW_WRITE=model VIEW_MODE=$(mode) VIEW_CORNER=$(corner),flow/views.tcl)$(newline)))
 
 views_sdc:
-	$(foreach mode,$(VIEWS_SDC_MODES),\
-	    $(call views_session,sdc_$(mode),VIEW_WRITE=sdc VIEW_MODE=$(mode) VIEW_CORNER=slow,flow/views.tcl)$(newline))
+	$(foreach mode,$(VIEWS_SDC_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	    $(call views_session,sdc_$(mode)_$(corner),VIEW_MODE=$(mode) VIEW_CORNER=$(corner),flow/views_sdc.tcl)$(newline)))
 
 views_layout:
 	$(call views_session,layout,,flow/views_layout.tcl)
@@ -103,11 +97,15 @@ check_views_lef:
 	    VIEWS_SUPPLY_LAYER=TopMetal1 $(VIEWS_OPENROAD) checks/views/lef.tcl 2>&1 \
 	    | grep -v -e '^\[INFO' -e '^OpenROAD ' -e '^Features included' -e 'license' | tee $(VIEWS_CHECK_OUT)/lef.log
 
+# The supply netlist is held to the final DEF's instances, and the logic netlist to every SPEF's
+VIEWS_LAYOUT_DEF ?= $(VIEWS_FROM)/$(DESIGN).final.def
 .PHONY: check_views_netlists
 check_views_netlists:
 	@mkdir -p $(VIEWS_CHECK_OUT)/netlists
 	@set -o pipefail; CELL_MODELS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog \
-	    tclsh checks/views/netlists.tcl $(VIEWS) $(VIEWS_CHECK_OUT)/netlists | tee $(VIEWS_CHECK_OUT)/netlists.log
+	    CELL_CDL=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
+	    tclsh checks/views/netlists.tcl $(VIEWS) $(VIEWS_CHECK_OUT)/netlists "$(VIEWS_CORNERS)" $(VIEWS_LAYOUT_DEF) \
+	    | tee $(VIEWS_CHECK_OUT)/netlists.log
 
 .PHONY: check_views_upf
 check_views_upf:
@@ -121,7 +119,18 @@ check_views_present:
 	@set -o pipefail; tclsh checks/views/present.tcl $(VIEWS) "$(VIEWS_CORNERS)" "$(VIEWS_MODEL_MODES)" "$(VIEWS_SDC_MODES)" \
 	    | tee $(VIEWS_CHECK_OUT)/present.log
 
-VIEWS_READ_BACKS := present liberty lef netlists upf
+# Flat timing with the views in each mode and corner must give the sign-off's worst setup and hold
+# slack within 10 ps. The figures come from the report of 'make signoff'.
+VIEWS_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+VIEWS_TIMING_TOLERANCE := 0.01
+VIEWS_TIMING_RUNS ?= $(foreach mode,$(VIEWS_SDC_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode):$(corner)))
+.PHONY: check_views_timing
+check_views_timing:
+	@mkdir -p $(VIEWS_CHECK_OUT)/timing
+	@set -o pipefail; tclsh checks/views/timing.tcl $(VIEWS) $(VIEWS_CHECK_OUT)/timing "$(VIEWS_TIMING_RUNS)" \
+	    $(VIEWS_SIGNOFF_REPORT) $(VIEWS_TIMING_TOLERANCE) | tee $(VIEWS_CHECK_OUT)/timing.log
+
+VIEWS_READ_BACKS := present liberty lef netlists upf timing
 OWN_CHECKS += check_views
 .PHONY: check_views check_views_fails
 # The hand-off folder is brought up to date first; another folder is read as it stands
@@ -151,4 +160,6 @@ check_views_fails: $(if $(filter $(VIEWS_DIR),$(VIEWS)),$(views_manifest))
 	$(call views_failure,domain,upf,not on VDD_LINK)
 	$(call views_failure,antenna_pin,lef,lane_rx_data[0] carries no antenna figures)
 	$(call views_failure,antenna_value,lef,s_axis_tvalid ANTENNAPARTIALMETALAREA on Metal3 is)
+	$(call views_failure,diode,netlists,spfi_port.pwr.v lacks 1 of the layout's instances with devices)
+	$(call views_failure,spef_corner,timing,func slow setup)
 	@echo "PASS check_views_fails each read-back fails on its damaged view"

@@ -10,16 +10,12 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # NETLIST
-# Fill, diodes and other cells without function stay out of both netlists
-set physical {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
-        && [$master getName] ni $physical} {
-        lappend physical [$master getName]
-    }
-}
-write_verilog -remove_cells $physical $out/$design.v
+# Only the fill cells stay out of the netlists. The kit's CDL and SPICE netlists give sg13g2_fill_1 to
+# sg13g2_fill_8 empty subcircuits, and their layout holds the rails' well and substrate contacts but no
+# gate, so LVS extracts no device from them. Antenna diodes and ties stay in both netlists, as LVS finds
+# their devices and the SPEF names the diodes' pins.
+set fill $::env(FINAL_FILL_CELLS)
+write_verilog -remove_cells $fill $out/$design.v
 
 # SUPPLY PINS
 # The chip top feeds the block at the supply taps on TopMetal1, in the rows at a quarter and three
@@ -70,16 +66,16 @@ foreach tap $taps {
 
 # ABSTRACT AND SUPPLY NETLIST
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
-write_verilog -include_pwr_gnd -remove_cells $physical $out/$design.pwr.v
+write_verilog -include_pwr_gnd -remove_cells $fill $out/$design.pwr.v
 
 # POWER INTENT
 # The netlist is flat, so the UPF's u_link stands for the cells whose names begin with u_link. The
-# cells that the flow added in the link region (clock, repair and hold buffers, ties) sit on VDD_LINK
-# too and are added to PD_LINK by name.
+# cells that the flow added in the link region (clock, repair and hold buffers, ties, antenna diodes)
+# sit on VDD_LINK too and are added to PD_LINK by name.
 set link_supply [$block findNet VDD_LINK]
 set added {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $physical || [string match $::env(FLOORPLAN_LINK_INSTANCE).* [$inst getName]]} {
+    if {[[$inst getMaster] getName] in $fill || [string match $::env(FLOORPLAN_LINK_INSTANCE).* [$inst getName]]} {
         continue
     }
     set pin [$inst findITerm VDD]

@@ -18,9 +18,11 @@ set block [ord::get_db_block]
 set cells 0
 set masters {}
 set open_supplies 0
+set instances [open $::env(VIEW_INSTANCES) w]
 foreach inst [$block getInsts] {
     incr cells
     dict incr masters [[$inst getMaster] getName]
+    puts $instances "[$inst getName] [[$inst getMaster] getName]"
     if {$supply} {
         foreach pin [$inst getITerms] {
             if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
@@ -30,6 +32,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+close $instances
 set missing 0
 if {!$supply} {
     foreach name [dict keys $masters] {

@@ -12,7 +12,9 @@ foreach corner $corners {
     }
 }
 foreach mode $sdc_modes {
-    lappend views_expected spfi_port_$mode.sdc "create_clock -name core_clk"
+    foreach corner $corners {
+        lappend views_expected spfi_port_${mode}_$corner.sdc "create_clock -name core_clk"
+    }
 }
 
 set missing {}

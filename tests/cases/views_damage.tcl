@@ -90,6 +90,32 @@ switch $damage {
         edit spfi_port.lef $from [string map [list "AREA $value LAYER Metal3" "AREA $changed LAYER Metal3"] $from]
         puts "s_axis_tvalid Metal3 partial metal area $value um2 made $changed um2"
     }
+    diode {
+        # The first antenna diode is left out of the supply netlist
+        set handle [open $views/spfi_port.pwr.v]
+        set text [read $handle]
+        close $handle
+        if {![regexp -indices -line {^ sg13g2_antennanp (\S+) \(} $text start name]} {
+            error "no antenna diode in spfi_port.pwr.v"
+        }
+        set finish [string first ");\n" $text [lindex $start 1]]
+        set diode [string range $text {*}$name]
+        edit spfi_port.pwr.v [string range $text [lindex $start 0] [expr {$finish + 2}]] ""
+        puts "$diode removed from spfi_port.pwr.v"
+    }
+    spef_corner {
+        # The slow SPEF takes the fast corner's capacitance unit
+        set handle [open $views/spfi_port_fast.spef]
+        set head [read $handle 2000]
+        close $handle
+        regexp -line {^\*C_UNIT .*$} $head fast_unit
+        set handle [open $views/spfi_port_slow.spef]
+        set head [read $handle 2000]
+        close $handle
+        regexp -line {^\*C_UNIT .*$} $head slow_unit
+        edit spfi_port_slow.spef $slow_unit $fast_unit
+        puts "spfi_port_slow.spef given '$fast_unit' for '$slow_unit'"
+    }
     default {
         error "no damage $damage"
     }
