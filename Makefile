@@ -188,6 +188,13 @@ power_sources: $(pdn_db)
 	@mv $(SOURCES_TOML).new $(SOURCES_TOML)
 	@cat $(SOURCES_TOML)
 
+# Checksums of the final layout, to compare a rebuild with a release. The GDS is digested with the
+# dates in its headers left out, since KLayout stamps them with the time of writing.
+.PHONY: layout_digest
+layout_digest: $(final_gds)
+	@cd $(BUILD)/final && sha256sum $(DESIGN).final.def $(DESIGN).final.odb
+	@$(PYTHON_EXE) flow/gds_digest.py $(final_gds)
+
 # The routed layout from its GDS
 .PHONY: picture_final
 picture_final: $(BUILD)/final/final.png
