@@ -1,11 +1,11 @@
 # HAND-OFF VIEWS
-# Written from the final layout (VIEWS_FROM) into VIEWS_DIR: GDS, abstract LEF, a timing model per
-# corner for the functional and the link-off mode, SPEF per corner, SDC per mode and corner, the netlist
-# with and without supply pins, the UPF and the scan description with its summary
+# Written from the final layout (VIEWS_FROM) into VIEWS_DIR: GDS, abstract LEF, a timing model and its
+# early model per corner for each mode, SPEF per corner, SDC per mode and corner, the netlist with and
+# without supply pins, the UPF and the scan description with its summary
 VIEWS_FROM ?= $(BUILD)/final
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CORNERS := slow typ fast
-VIEWS_MODEL_MODES := func linkoff
+VIEWS_MODEL_MODES := func linkoff shift
 VIEWS_SDC_MODES := func linkoff shift
 VIEWS_OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
@@ -49,7 +49,7 @@ views_extract:
 
 views_models:
 	$(foreach mode,$(VIEWS_MODEL_MODES),$(foreach corner,$(VIEWS_CORNERS),\
-	    $(call views_session,model_$(mode)_$(corner),VIEW_WRITE=model VIEW_MODE=$(mode) VIEW_CORNER=$(corner),flow/views.tcl)$(newline)))
+	    $(call views_session,model_$(mode)_$(corner),VIEW_MODE=$(mode) VIEW_CORNER=$(corner),flow/views.tcl)$(newline)))
 
 views_sdc:
 	$(foreach mode,$(VIEWS_SDC_MODES),$(foreach corner,$(VIEWS_CORNERS),\
@@ -77,9 +77,9 @@ endef
 VIEWS ?= $(VIEWS_DIR)
 VIEWS_CHECK_OUT ?= build/checks/views
 VIEWS_MODELS ?= $(foreach mode,$(VIEWS_MODEL_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode):$(corner)))
-# The models are written without the derates, so each group's slack through a model must lie within
-# 20 ps of the block timed without them. The setup and hold values are scalars and the output tables
-# are read between load points, which left at most 6 ps on r07.
+# The models carry the SDC's derates, so each group's slack through a model must lie within 20 ps of
+# the block timed with them. The setup and hold values are scalars, and the output tables are read
+# between load points and take the load's own delay without derates, which left at most 4.1 ps on r14.
 VIEWS_SLACK_TOLERANCE := 0.02
 
 .PHONY: check_views_liberty
@@ -162,4 +162,6 @@ check_views_fails: $(if $(filter $(VIEWS_DIR),$(VIEWS)),$(views_manifest))
 	$(call views_failure,antenna_value,lef,s_axis_tvalid ANTENNAPARTIALMETALAREA on Metal3 is)
 	$(call views_failure,diode,netlists,spfi_port.pwr.v lacks 1 of the layout's instances with devices)
 	$(call views_failure,spef_corner,timing,func slow setup)
+	$(call views_failure,derates,liberty,m_axis_tready in setup)
+	$(call views_failure,supply,liberty,lane_rx_valid[0] related_power_pin VDD_CORE against VDD_LINK)
 	@echo "PASS check_views_fails each read-back fails on its damaged view"

@@ -14,9 +14,8 @@ read_verilog $views/spfi_port.v
 link_design spfi_port
 set ::clock_tree_built 1
 
-# The model is written with no driver on the clock ports, as flow/views.tcl reads the SDC, and without
-# derates. The block is timed that way first, and then with the mode's electrical constraints read
-# again as they stand.
+# The model is written with no driver on the clock ports, as flow/views.tcl reads the SDC, and with the
+# SDC's derates, so the block is timed that way
 rename set_driving_cell set_driving_cell_on_all
 proc set_driving_cell {args} {
     set ports [lindex $args end]
@@ -29,6 +28,11 @@ proc set_driving_cell {args} {
     }
     uplevel 1 [list set_driving_cell_on_all {*}[lrange $args 0 end-1] $kept]
 }
+
+# The SDC chooses the register that the port budgets count from by the clock arrivals that it finds,
+# so the parasitics are read before it, as the sign-off and the model writer read them, and again after
+# it for the loads that it sets
+read_spef $views/spfi_port_$corner.spef
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $views/spfi_port_$corner.spef
@@ -57,20 +61,6 @@ proc group_slack {direction ports delay} {
     return $worst
 }
 
-proc measure {label} {
-    set lines {}
-    foreach {group direction clock budget patterns} $::port_groups {
-        set ports [group_ports $direction $patterns]
-        if {[llength $ports] == 0} {
-            error "group $group $direction matches no port"
-        }
-        foreach {check delay} {setup max hold min} {
-            lappend lines [list $label $group $direction $check [llength $ports] [group_slack $direction $ports $delay]]
-        }
-    }
-    return $lines
-}
-
 # The rising edge's arrival at a register's clock pin
 proc rise_arrival {pin side} {
     set vertex [lindex [$pin vertices] 0]
@@ -86,32 +76,30 @@ proc rise_arrival {pin side} {
     return [tcl::mathfunc::$side {*}$found]
 }
 
-# AS THE MODEL IS WRITTEN
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
-set results [measure nominal]
+# GROUP SLACKS
+set results {}
+foreach {group direction clock budget patterns} $port_groups {
+    set ports [group_ports $direction $patterns]
+    if {[llength $ports] == 0} {
+        error "group $group $direction matches no port"
+    }
+    foreach {check delay} {setup max hold min} {
+        lappend results [list block $group $direction $check [llength $ports] [group_slack $direction $ports $delay]]
+    }
+}
 
-# The neighbours of the model's wrapper are clocked at the arrival of the register that the port
-# budgets count from
-set latencies {}
+# REFERENCE REGISTERS
+# The input delays count from the late arrival at the reference register for setup and from the early
+# one for hold, and the output delays the other way round. The model's wrapper clocks its neighbours
+# at these arrivals.
 foreach key [lsort [array names ::clock_arrival::chosen]] {
     set pin $::clock_arrival::chosen($key)
     lassign [split $key ,] clock
-    set late [rise_arrival $pin max]
-    set early [rise_arrival $pin min]
-    lappend latencies [list latency $clock [format %.4f [expr {($late + $early) / 2.0}]] [format %.4f $late] [format %.4f $early] [get_full_name $pin]]
+    lappend results [list latency $clock [format %.4f [rise_arrival $pin min]] [format %.4f [rise_arrival $pin max]] [get_full_name $pin]]
 }
 
-# AS THE BLOCK IS SIGNED OFF
-rename set_driving_cell {}
-rename set_driving_cell_on_all set_driving_cell
-source [file join [file dirname $::env(VIEW_SDC)] spfi_port_electrical.sdc]
-lappend results {*}[measure block]
-
 set handle [open $::env(VIEW_RESULT) w]
-foreach line [concat $results $latencies] {
+foreach line $results {
     puts $handle $line
 }
 close $handle

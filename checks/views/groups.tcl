@@ -21,7 +21,18 @@ set port_groups {
     power_good     in   core_clk  -     {link_pwr_good}
     power          out  core_clk  -     {link_iso link_pwr_req}
 }
-set clock_periods {core_clk 7.5 apb_clk 20.0}
+
+# Clock periods by mode, and the budgets that a mode changes. Scan shift runs both clocks at 40 ns and
+# gives the scan pins 10 ns outside the block on each side.
+set mode_clock_periods {
+    func     {core_clk 7.5 apb_clk 20.0}
+    linkoff  {core_clk 7.5 apb_clk 20.0}
+    shift    {core_clk 40.0 apb_clk 40.0}
+}
+set mode_budgets {
+    shift    {scan_core 10.0 scan_apb 10.0}
+}
+
 set uncertainty {setup 0.2 hold 0.05}
 set output_load 0.020                                       ;# pF
 
@@ -33,4 +44,11 @@ proc port_matches {name patterns} {
         }
     }
     return 0
+}
+
+proc group_budget {mode group budget} {
+    if {[dict exists $::mode_budgets $mode $group]} {
+        return [dict get $::mode_budgets $mode $group]
+    }
+    return $budget
 }

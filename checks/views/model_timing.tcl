@@ -3,7 +3,10 @@ source [file join [file dirname [info script]] groups.tcl]
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
-read_liberty $::env(VIEW_MODEL)
+
+# The early model gives the block's delays to the hold checks, as at the chip top
+read_liberty -max $::env(VIEW_MODEL)
+read_liberty -min $::env(VIEW_MODEL_EARLY)
 read_verilog $::env(VIEW_WRAPPER).v
 link_design spfi_port_neighbours
 read_sdc $::env(VIEW_WRAPPER).sdc

@@ -8,7 +8,8 @@ set views_expected [list spfi_port.gds "" spfi_port.lef "MACRO spfi_port" spfi_p
 foreach corner $corners {
     lappend views_expected spfi_port_$corner.spef "*SPEF"
     foreach mode $model_modes {
-        lappend views_expected [expr {$mode eq "func" ? "spfi_port_$corner.lib" : "spfi_port_${mode}_$corner.lib"}] {cell ("spfi_port")}
+        set model [expr {$mode eq "func" ? "spfi_port_$corner" : "spfi_port_${mode}_$corner"}]
+        lappend views_expected $model.lib {cell ("spfi_port")} ${model}_early.lib {cell ("spfi_port")}
     }
 }
 foreach mode $sdc_modes {

@@ -116,6 +116,29 @@ switch $damage {
         edit spfi_port_slow.spef $slow_unit $fast_unit
         puts "spfi_port_slow.spef given '$fast_unit' for '$slow_unit'"
     }
+    derates {
+        # The setup values of m_axis_tready go back to those of the model written without derates,
+        # in the model and in its early model
+        set texts {}
+        foreach file {logs/model_func_slow.underated.lib spfi_port_slow.lib} {
+            set handle [open $views/$file]
+            set text [read $handle]
+            close $handle
+            set block [string range $text [string first {pin("m_axis_tready")} $text] end]
+            set setup [string first "timing_type : setup_rising;" $block]
+            lappend texts [string range $block $setup [string first "\n      \}" $block $setup]]
+        }
+        lassign $texts to from
+        edit spfi_port_slow.lib $from $to
+        edit spfi_port_slow_early.lib $from $to
+        puts "m_axis_tready setup [regexp -all -inline {[\d.]+(?=")} $from] ns made [regexp -all -inline {[\d.]+(?=")} $to] ns"
+    }
+    supply {
+        # lane_rx_valid[0], a lane input on VDD_LINK, is given VDD_CORE in the model
+        set pin "pin(\"lane_rx_valid\[0\]\") \{\n      related_power_pin : "
+        edit spfi_port_slow.lib ${pin}VDD_LINK ${pin}VDD_CORE
+        puts "lane_rx_valid\[0\] related_power_pin made VDD_CORE"
+    }
     default {
         error "no damage $damage"
     }
