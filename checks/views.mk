@@ -72,6 +72,19 @@ define newline
 
 endef
 
+# DERATE PROBE
+# Not a check: shows whether write_timing_model applies the session's derates, which decides how the
+# models get them (flow/views.tcl)
+.PHONY: views_derate_probe
+views_derate_probe:
+	@mkdir -p build/checks/derate_probe
+	@VIEWS=$(VIEWS_DIR) STAGE_DIR=$(abspath build/checks/derate_probe) $(VIEWS_OPENROAD) checks/views/derate_probe.tcl \
+	    > build/checks/derate_probe/session.log 2>&1 || { tail -n 20 build/checks/derate_probe/session.log; exit 1; }
+	@grep '^derates' build/checks/derate_probe/session.log | tee build/checks/derate_probe/probe.log
+	@cd build/checks/derate_probe && for late in 1.0 1.5; do \
+	    if cmp -s model_1.05.lib model_$$late.lib; then echo "model_1.05.lib and model_$$late.lib are identical"; \
+	    else echo "model_1.05.lib and model_$$late.lib differ"; fi; done | tee -a probe.log
+
 # READ-BACK CHECKS
 # Each reads the views in VIEWS (the hand-off folder by default) and ends on its own PASS or FAIL line
 VIEWS ?= $(VIEWS_DIR)

@@ -513,10 +513,14 @@ Views
 
 ``make views`` writes the hand-off views from the final database into
 ``build/flow/views/``, with a manifest of the files and their sizes, and
-``check_views`` reads them back in five parts: all 19 files present, each
-timing model against the block timed flat without derates, the abstract's
-pins and taps, both netlists linked against the kit, and the UPF against the
-supply of every cell. On the views of r14 all five passed.
+``check_views`` reads them back in six parts: every file present, each
+timing model against the block timed flat with its derates, flat timing
+with the views' netlist, SPEF and SDC against the sign-off's slacks, the
+abstract's pins, taps and antenna figures, both netlists against the layout
+and the kit, and the UPF against the supply of every cell. Each part but
+the file list is seen to fail on a damaged copy of its view
+(``check_views_fails``, ten cases). The figures below are from the views of r14's layout written in
+run r16.
 
 .. list-table::
    :header-rows: 1
@@ -526,20 +530,21 @@ supply of every cell. On the views of r14 all five passed.
    * - layout
      - ``spfi_port.gds``, the flow's GDS
    * - abstract
-     - ``spfi_port.lef``, signal pins on their edges, supply pins at the 16
-       taps on TopMetal1
+     - ``spfi_port.lef``, signal pins on their edges with their antenna
+       figures, supply pins at the 16 taps on TopMetal1
    * - timing models
-     - ``spfi_port_{slow,typ,fast}.lib`` for ``func`` and
-       ``spfi_port_linkoff_{slow,typ,fast}.lib`` for ``linkoff``
+     - ``spfi_port_{slow,typ,fast}.lib`` for ``func``,
+       ``spfi_port_linkoff_{slow,typ,fast}.lib`` for ``linkoff`` and
+       ``spfi_port_shift_{slow,typ,fast}.lib`` for ``shift``, each with an
+       early model ``..._early.lib``
    * - parasitics
-     - ``spfi_port_{slow,typ,fast}.spef``, the nominal extraction, scaled
-       for the slow and fast corners by the spread of the kit's maximum and
-       minimum rule sets (about 17%)
+     - ``spfi_port_{slow,typ,fast}.spef``, the sign-off's extraction
    * - constraints
-     - ``spfi_port_{func,linkoff,shift}.sdc``, as read on the final database
+     - ``spfi_port_{func,linkoff,shift}_{slow,typ,fast}.sdc``, as read on the
+       final database with that corner's parasitics
    * - netlists
-     - ``spfi_port.v`` without fill cells, ``spfi_port.pwr.v`` with the
-       supply connections
+     - ``spfi_port.v`` and ``spfi_port.pwr.v`` (with the supply
+       connections), every instance but the fill cells
    * - power intent
      - ``spfi_port.upf``
    * - scan
@@ -547,18 +552,96 @@ supply of every cell. On the views of r14 all five passed.
    * - list
      - ``manifest.txt``, each view with its size in bytes
 
-The link-off models carry the arcs of the ``linkoff`` mode, with the clamps
-on and the link clock stopped. The chip top times each mode with its own
-model.
+Timing models
+~~~~~~~~~~~~~
+
+Each model carries the block's own on-chip variation, the 5% derates of
+its constraints (late 1.05 and early 0.95 on cell and net delays, clock
+paths included). OpenSTA's ``write_timing_model`` ignores the session's
+derates, so the views write every cell and net arc of the block with its
+derated delay annotated, check that the annotated session times as the
+derated one, and write the model from it. The chip top must therefore set
+no derate on the block's instance. Where the top derates the whole design,
+it sets the derate of that instance back to 1.0 (``set_timing_derate
+-early 1.0`` and ``-late 1.0``, with ``-cell_delay``, on the instance), or
+the block is derated twice.
+
+A Liberty arc holds one delay table, which the model writer fills from the
+late paths. Each model therefore has an early model with the same checks
+and the early delays, which the top reads as the minimum library
+(``read_liberty -min``, or ``-liberty_min`` of its scene). A top that reads
+the model alone takes output hold from the late delays, about 0.26 ns
+optimistic on ``m_axis`` at the slow corner.
+
+Through the models, every port group's setup and hold slack lies within
+4.0 ps of the block timed flat with its derates, over all nine models (the
+read-back's limit is 20 ps). The models leave out the driving cell on the
+clock ports, since the model writer would count it into every arc, and the
+read-back compares them with the block timed the same way. The link-off
+models carry the arcs with the clamps on and the link clock stopped, and
+the shift models the scan ports at the 40 ns shift clock. The chip top
+times each mode with its own model.
+
+Every model has ``pg_pin`` groups for ``VDD_CORE``, ``VDD_LINK`` and
+``VSS`` at the corner's voltage, and each pin names its supplies. The 160
+lane pins are on ``VDD_LINK``, the other 264 on ``VDD_CORE``. An output
+takes the supply of the cell that drives it, and an input that of the
+cells it reaches, ``VDD_CORE`` if any of them is on it. ``scan_in[6:7]``
+and ``scan_out[6:7]`` are on ``VDD_CORE``, since they pass the clamps. The
+read-back compares every pin with the power-aware netlist.
+
+Parasitics, constraints and netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SPEF is the sign-off's extraction, written by the procedure that the
+flow's ECO uses: the kit's nominal rules with the technology LEF's cut
+resistances, and capacitance scaled by 1.12 at the slow corner and 0.88 at
+the fast one through the file's capacitance unit. The three files equal
+the sign-off's apart from their date line. The SDC is written per mode and
+corner after that corner's parasitics are read, since the port budgets
+count from the register whose clock arrival is nearest the mean, and the
+parasitics decide which one that is.
+
+Both netlists hold every instance of the layout except the 128,861 fill
+cells (``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``), which contain no
+device, so the 50,559 instances include the antenna diodes that the SPEF
+names. The power-aware netlist is the one for the chip's LVS and
+power-aware checks.
+
+Flat timing of the block with the views' netlist, SPEF and SDC gives the
+sign-off's worst setup and hold slack in every mode at every corner (18
+figures, none more than 0.1 ps apart).
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+Every connected signal pin of the abstract carries its antenna figures
+from the final layout: ``ANTENNAGATEAREA`` on inputs (the gate area on the
+pin's net), ``ANTENNADIFFAREA`` on outputs (the driver's diffusion, and any
+diode), and ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` for
+each layer, in um2. A layer's figure is the merged area of the pin's whole
+net on that layer inside the block, the most that a wire joined at the pin
+can see there. No port net carries a diode. The block's own ratio of metal
+to gate area reaches 94 at ``scan_in[6]``, against the kit's limit of 200,
+so the chip's wire into such an input must stay within the rest. The 21
+unused ``apb_pwdata[31:11]`` pins carry no figures.
 
 Known limits
 ------------
 
-- The timing models carry no on-chip variation. Timed through the models,
-  the ``core_clk`` input groups show 0.25 to 0.35 ns more setup slack and
-  up to 0.25 ns more hold slack than the block timed flat with the 5%
-  derates of its constraints (``check_views`` on r14, slow corner). The top
-  must keep that margin on those groups or derate the models itself.
+- The models derate the delay tables at the load points of the Liberty
+  tables, and the part of an output delay that follows the load is taken
+  from the driving cell's table without the derate. Through the models,
+  output setup reads up to 4.0 ps better than the block (r16, slow corner).
+- The models hold no driving cell on the clock ports. Timed with the
+  ``sg13g2_buf_2`` on the clock port that the block's SDC sets,
+  ``m_axis_tready`` setup reads 17 ps less (slow corner); the chip's own
+  clock tree stands in its place.
+- The reset pins, ``link_pwr_good``, ``link_iso`` and ``link_pwr_req`` are
+  bounded inside the block at 7.5 ns without clock latency, which a model's
+  arcs, counted from the clock, cannot express. The read-back prints their
+  slacks through the models but does not compare them, and the top treats
+  them as levels.
 - The models must be timed with propagated clocks, as the read-back times
   them against neighbour registers clocked through a tree.
 - Power, drop and tap currents leave out glitch power, since the sign-off
@@ -566,11 +649,15 @@ Known limits
 - The SRAM internals are the kit's and were not checked by DRC or LVS, and
   the sign-off DRC did not check density (r14).
 - The extraction rules are nominal only. The sign-off forms the slow and
-  fast corners by scaling their capacitance by 1.12 and 0.88, and the views
-  scale resistance and capacitance by about 1.17 and 0.83, so flat timing
-  with the views' SPEF is somewhat more pessimistic than the sign-off. On
-  r14 it gives a worst setup slack of 0.058 ns at the slow corner against
-  the sign-off's 0.226 ns (our own session on the final database).
+  fast corners by scaling capacitance by 1.12 and 0.88 and leaves
+  resistance at nominal, and the views' SPEF does the same.
+- A pin's antenna figures count the whole net inside the block on each
+  layer, also where it joins the pin only through a higher layer (45 pins),
+  and no ratio of the block's own below the pin layer
+  (``ANTENNAMAXAREACAR``) is written.
+- An input that reaches cells of both domains would take ``VDD_CORE`` as
+  its supply in the models. No port of r14 does, so that rule has not been
+  exercised.
 - When power good falls while ``LINK_ON`` stays 1, ``link_pwr_req`` is low
   for one core cycle (7.5 ns) before the port asks again. A board that must
   see the request fall before it restores the supply will miss it.

@@ -163,6 +163,13 @@ The hand-off views hold two scan files:
   are on no chain. The script stops the view build when a chain spans two
   domains or two clocks.
 
+The chip top times the scan ports at the shift clock with the shift-mode
+timing models ``spfi_port_shift_{slow,typ,fast}.lib`` and their early models,
+and the SDC ``spfi_port_shift_<corner>.sdc``, which leaves 10 ns of the 40 ns
+shift clock outside the block on every scan pin. The read-back of the views
+holds each scan group through the models within 4.0 ps of the block timed
+with its derates (r16).
+
 A shift of a marker through every chain of the final netlist is checked by
 ``check_scan_shift``, which saw every chain of r14 at the length that its
 scan description gives (6,820 flip-flops in all).

@@ -14,3 +14,4 @@ r12,2026-12-26,01d769d,signoff,4,37211,,0,-0.087,0,,3457094,51.9,scan_out gates 
 r13,2026-12-26,9dc7f09,eco,4,,,,,0,,3457094,,"March C-, chains end on settling flops; check_x_after_reset passes on the placed netlist; ECO failed the clock tree (far channel branch slew 0.488 ns with the trunk laid again, trunk nets broken open when left in place); not signed off",-0.061,0.004,-0.001,-0.190,-0.002
 r14,2026-12-26,ecc88ce,signoff,4,37220,0.226,0,0.054,0,0,3457094,52.0,"relay for each half's far channel; one ECO round (second skipped); SIGNOFF PASS; every own check passes",-0.061,-0.000,0.011,-0.635,0.226
 r15,2026-12-26,060216e,signoff,4,37220,0.226,0,0.054,0,0,3457094,52.0,"make signoff on a clean checkout: layout identical to r14 (same DEF), SIGNOFF PASS with record, every own check passes, 74.8 min",-0.061,-0.000,0.011,-0.635,0.226
+r16,2026-12-26,f2a2832,views,4,37220,0.226,0,0.054,0,0,3457094,52.0,"make gds on a clean checkout with thread counts set per stage: DEF and database identical to r14, GDS identical but for header dates; views of release 1.0.1 on that layout: flat timing with the views equals the sign-off in 3 modes x 3 corners, models within 4.0 ps of the block with derates",-0.061,-0.000,0.011,-0.635,0.226

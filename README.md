@@ -121,14 +121,12 @@ Open and known weaknesses:
   router broke them open when they were left in place (r07, r13). The
   relays of r14 keep the rerouted trunk within the slew limit, and
   `check_clock_tree` judges the result after the last round.
-- The timing models carry no on-chip variation (see Hand-off views).
-- The views' SPEF scales resistance and capacitance differently from the
-  sign-off's corners: flat timing of r14 with it reads 0.058 ns of setup
-  slack at the slow corner against the sign-off's 0.226 ns. It also names
-  the antenna diodes' instances, which the views netlist leaves out, so
-  `check_views` drops them with a warning; and its block slacks differ from
-  a database session with the same SPEF by up to 0.08 ns (`m_axis_tready`
-  setup 0.459 against 0.381 ns), cause not found.
+- The timing models need their early models for output hold, take the
+  load-dependent part of an output delay without the derate (4.0 ps at
+  most) and hold no driving cell on the clock ports (see the integration
+  note).
+- The abstract's antenna figures count each pin's whole net on a layer,
+  and no ratio below the pin layer (`ANTENNAMAXAREACAR`) is written.
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS
 counts as signed off. No check of the project stands in for one of its
@@ -138,26 +136,50 @@ measure.
 ## Hand-off views
 
 `make views` writes the views of the final layout under `build/flow/views/`
-(`checks/views.mk`), and `make check_views` reads each one back. The
-views of run r14 were built this way and all five read-backs passed:
+(`checks/views.mk`), and `make check_views` reads each one back. The views
+of r14's layout were built this way in run r16, and all six read-backs
+passed:
 
 | View | Files |
 |---|---|
-| Layout | `spfi_port.gds`, abstract `spfi_port.lef` (pins on their planned edges, signals up to Metal5, the 16 supply taps on TopMetal1, nothing on TopMetal2) |
-| Timing models | `spfi_port_{slow,typ,fast}.lib` and the link-off models `spfi_port_linkoff_{slow,typ,fast}.lib`, one session per corner, written without the clock ports' driving cell |
-| Netlists | `spfi_port.v` (no fill or diodes) and `spfi_port.pwr.v` with `VDD_CORE`, `VDD_LINK` and `VSS` |
-| Parasitics and constraints | `spfi_port_{slow,typ,fast}.spef`, `spfi_port_{func,linkoff,shift}.sdc` |
+| Layout | `spfi_port.gds`, abstract `spfi_port.lef` (pins on their planned edges with their antenna figures, signals up to Metal5, the 16 supply taps on TopMetal1, nothing on TopMetal2) |
+| Timing models | `spfi_port_{slow,typ,fast}.lib`, `spfi_port_linkoff_*.lib` and `spfi_port_shift_*.lib`, each with an early model `*_early.lib`; one session per corner, the sign-off's derates in the delays, supply pins on every port |
+| Netlists | `spfi_port.v` and `spfi_port.pwr.v` (with `VDD_CORE`, `VDD_LINK` and `VSS`), every instance but fill |
+| Parasitics and constraints | `spfi_port_{slow,typ,fast}.spef`, the sign-off's extraction; `spfi_port_<mode>_<corner>.sdc` for the three modes at each corner |
 | Power intent | `spfi_port.upf`, with the cells that the flow put on `VDD_LINK` |
 | Test | `spfi_port.scandef` and the generated chain table `spfi_port_scan.rst`; scan and MBIST use are described in the test access note |
 
-The read-backs: OpenSTA times each Liberty model in a wrapper that registers
-every port, within 0.02 ns of the block's own timing without derates; the
-LEF's pins against the plan; both netlists linked against the kit and the
-macros; the UPF against the power-aware netlist. Each is seen to fail on a
-damaged view (`make check_views_fails`). The models carry no on-chip
-variation: against the block's own timing with its 5% derates they are
-about 0.3 ns optimistic on input setup and up to 0.25 ns on input hold, so
-the chip top keeps that margin. The integration note gives the rest.
+The read-backs: OpenSTA times each of the nine models in a wrapper that
+registers every port, within 20 ps of the block's own timing with its
+derates (4.0 ps at most in r16), and checks each pin's supply against the
+power-aware netlist; flat timing with the views' netlist, SPEF and SDC
+gives the sign-off's worst setup and hold slack in all three modes at all
+three corners, within 10 ps (0.1 ps at most in r16); the LEF's pins
+against the plan and their antenna figures against the final DEF; both
+netlists against the layout's instances, the SPEF and the kit; the UPF
+against the power-aware netlist. Each but the file list is seen to fail on
+a damaged view (`make check_views_fails`, ten cases). The integration note gives the
+rest.
+
+What changed from release 1.0, where the views did not yet show the chip
+top the block that was signed off:
+- The SPEF is extracted by the procedure of the flow's ECO stage
+  (`flow/parasitics.tcl`), capacitance scaled by 1.12 and 0.88 as the
+  sign-off does. Release 1.0 scaled resistance and capacitance by the kit's
+  rule spread, and flat timing with it read 0.058 ns of setup slack against
+  the sign-off's 0.226 ns.
+- Both netlists hold the antenna diodes (release 1.0 left them out, and the
+  SPEF's parasitics of their 33 nets were dropped); only the fill cells,
+  which contain no device, are left out.
+- The models carry the derates (OpenSTA's `write_timing_model` ignores the
+  session's, so they go in as annotated delays), come with early models for
+  hold, have supply pins, and the shift mode has its own. Release 1.0's
+  models were about 0.3 ns optimistic on input setup.
+- The SDC is written per corner, with the parasitics read before the
+  constraints, as the sign-off reads them. The 0.08 ns offset that release
+  1.0's read-back showed came from reading the SDC first: the port budgets
+  then counted from a register that the timer picked without parasitics.
+- The abstract's pins carry antenna figures.
 
 ## Building
 
@@ -169,7 +191,8 @@ the chip top keeps that margin. The integration note gives the rest.
 | `make model` | the two Murphi models (outside CI); `make model_faults` runs the broken variants |
 | `make picture`, `picture_final` | the placed and the routed layout pictures; the placed one also writes where each unit's registers landed |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `final` | the flow, one stage each, databases under `build/flow/` |
-| `make views`, `check_views` | the hand-off views of the final layout under `build/flow/views/`, and their read-back checks |
+| `make views`, `check_views` | the hand-off views of the final layout under `build/flow/views/`, and their read-back checks (`check_views_fails` runs each on a damaged view) |
+| `make layout_digest` | checksums of the final DEF and database, and of the GDS without its header dates |
 | `make own_checks` | every own check on the final layout |
 | `make power_sources` | rewrites `signoff/spfi_port.sources.toml` from the grid stage's taps |
 | `make macro_power` | each macro type's power at one read and one write a cycle |
