@@ -14,6 +14,13 @@ sign-off passed on r14, with 29 checks passed and five not applicable, a
 worst setup slack of 0.226 ns at the slow corner and a worst hold slack of
 0.054 ns at the fast corner.
 
+Release 1.0.1 keeps r14's layout byte for byte (run r17 rebuilt it from
+the release commit) and changes the hand-off views only. Compared with
+release 1.0, the SPEF is now the sign-off's extraction, both netlists hold
+the antenna diodes, the timing models carry the block's derates, early
+models and supply pins, the shift mode has models, the SDC is written per
+corner, and the abstract's pins carry antenna figures (see Views).
+
 Outline and pins
 ----------------
 

@@ -15,3 +15,4 @@ r13,2026-12-26,9dc7f09,eco,4,,,,,0,,3457094,,"March C-, chains end on settling f
 r14,2026-12-26,ecc88ce,signoff,4,37220,0.226,0,0.054,0,0,3457094,52.0,"relay for each half's far channel; one ECO round (second skipped); SIGNOFF PASS; every own check passes",-0.061,-0.000,0.011,-0.635,0.226
 r15,2026-12-26,060216e,signoff,4,37220,0.226,0,0.054,0,0,3457094,52.0,"make signoff on a clean checkout: layout identical to r14 (same DEF), SIGNOFF PASS with record, every own check passes, 74.8 min",-0.061,-0.000,0.011,-0.635,0.226
 r16,2026-12-26,f2a2832,views,4,37220,0.226,0,0.054,0,0,3457094,52.0,"make gds on a clean checkout with thread counts set per stage: DEF and database identical to r14, GDS identical but for header dates; views of release 1.0.1 on that layout: flat timing with the views equals the sign-off in 3 modes x 3 corners, models within 4.0 ps of the block with derates",-0.061,-0.000,0.011,-0.635,0.226
+r17,2026-12-26,93f2953,signoff,4,37220,0.226,0,0.054,0,0,3457094,52.0,"release 1.0.1: make gds on a clean checkout gives r14 layout (DEF, database, GDS digest); signoff --release SIGNOFF PASS (30 checks in the workspace, lock passing); own checks, 6 view read-backs and 10 damaged views pass",-0.061,-0.000,0.011,-0.635,0.226

@@ -29,19 +29,34 @@ a clean checkout of commit 756d476, with the layout that the flow of commit
 ecc88ce built, printed SIGNOFF PASS (29 checks, with DRC and LVS), and
 every own check passed on the same layout (`make own_checks`).
 `signoff/pending` is empty (record `runs/r14_signoff.rst`). Run r15 then
-ran `make signoff` on a clean checkout of commit 060216e, which pins the
-stages' thread counts to r14's: the flow rebuilt the same layout (the
-final DEF is byte for byte r14's), the sign-off passed with 30 checks, its
-record check among them, and every own check passed, in 75 minutes
-(record `runs/r15_clean_rebuild.rst`). Later commits change records and
-documents only.
+ran `make signoff` on a clean checkout of commit 060216e: the flow rebuilt
+the same layout (the final DEF is byte for byte r14's), the sign-off passed
+with 30 checks, its record check among them, and every own check passed,
+in 75 minutes (record `runs/r15_clean_rebuild.rst`).
+
+**Release 1.0.1** is r14's layout with new hand-off views
+(see Hand-off views for what changed). Run r17 built it from a clean
+checkout of commit 93f2953 with `make gds`: the final DEF and database are
+byte for byte r14's, and the GDS differs only in its header dates (`make
+layout_digest`). `signoff run signoff/spfi_port.toml --release` on that
+layout printed SIGNOFF PASS with `signoff/pending` empty, with 30 checks
+passed on a worktree of the commit inside the workspace (the lock check
+among them) and 29 on the clone, where the lock had nothing to compare;
+`make views`, `make own_checks` (every own check, the six view read-backs
+among them) and `make check_views_fails` passed on the same layout (record
+`runs/r17_release_1_0_1.rst`). Commit 93f2953 is tagged `spfi_port-1.0.1`.
+Each flow stage's thread count is now one setting of that stage in
+`flow/flow.mk` (4 up to placement, 8 from the clock tree on), and the
+stage's log names the count that ran; release 1.0's flow started the clock
+tree and global route at 8 threads and then set 4 inside them, with the
+same result.
 
 **Release 1.0** is run r14's layout. `signoff run signoff/spfi_port.toml
 --release` on a clean checkout of commit d4485b4 (the r14 record committed,
 `signoff/pending` empty) printed SIGNOFF PASS with 30 checks passed, the
 record check among them, and frozen, rebuilt, levels and faults not
-applicable. The hand-off views of the release are those that `make views`
-writes from that layout (see Hand-off views).
+applicable. Its views are described in run r16's record, which compares
+them with those of release 1.0.1.
 
 **RTL freeze** was declared at commit e70cb13. Four changes followed it,
 each for a report line or a failing check and each listed with its reason
@@ -197,8 +212,8 @@ top the block that was signed off:
 | `make power_sources` | rewrites `signoff/spfi_port.sources.toml` from the grid stage's taps |
 | `make macro_power` | each macro type's power at one read and one write a cycle |
 
-A clean clone of commit 4c74ec0 ran `.ci/run` with an empty HOME and no kit
-variables set in 568 s: the function checks (design, bench 15 of 15,
+A clean clone of commit 93f2953 ran `.ci/run` with an empty HOME and no kit
+variables set in 623 s: the function checks (design, bench 15 of 15,
 mutants, coverage; the lock is not applicable in a clone outside the
 workspace), the flow through detailed placement with the floorplan check,
 and the early sign-off of the placed database: 3 passed, 0 failed.
