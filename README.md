@@ -142,6 +142,12 @@ Open and known weaknesses:
   note).
 - The abstract's antenna figures count each pin's whole net on a layer,
   and no ratio below the pin layer (`ANTENNAMAXAREACAR`) is written.
+- The asynchronous pins (resets, power good, isolation and power request)
+  are bounded inside the block by `set_max_delay` without clock latency,
+  which the models' clock-based arcs cannot express; the read-back prints
+  their slacks through the models but does not compare them.
+- The power-aware netlist was compared with the layout and linked against
+  the kit, but not run through a chip-level LVS.
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS
 counts as signed off. No check of the project stands in for one of its
