@@ -40,6 +40,122 @@ applicable: frozen, rebuilt, levels, faults``, the lock check passing.
 ``signoff/pending`` is empty. The figures are r14's: setup slack 0.22611
 ns, hold slack 0.054056 ns, 167.86 mW, die 3,537,539 um2.
 
+Every mode and corner
+---------------------
+
+Setup and hold WNS in ns, from r17's files. "Sign-off" is the
+``--release`` run's report, "flat" the block timed with the views'
+netlist, SPEF and SDC (``check_views_timing``, limit 10 ps). "Ports, block"
+is the worst slack over the port groups with a budget in the block timed
+flat with its derates, and "ports, model" the same through the timing
+model in its wrapper (``check_views_liberty``, each group within 20 ps).
+The port columns leave out the registers inside, so they differ from the
+first two. The shift mode's ports are timed at the 40 ns shift clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, sign-off
+     - Setup, flat
+     - Setup, ports, block
+     - Setup, ports, model
+     - Hold, sign-off
+     - Hold, flat
+     - Hold, ports, block
+     - Hold, ports, model
+   * - func
+     - slow
+     - 0.2261
+     - 0.2261
+     - 0.4535
+     - 0.4535
+     - 0.0832
+     - 0.0832
+     - 0.2953
+     - 0.2953
+   * - func
+     - typ
+     - 1.8293
+     - 1.8293
+     - 1.8391
+     - 1.8391
+     - 0.0847
+     - 0.0847
+     - 0.1571
+     - 0.1571
+   * - func
+     - fast
+     - 2.6041
+     - 2.6041
+     - 2.6096
+     - 2.6096
+     - 0.0541
+     - 0.0541
+     - 0.0690
+     - 0.0690
+   * - linkoff
+     - slow
+     - 0.2888
+     - 0.2888
+     - 0.4551
+     - 0.4551
+     - 0.0832
+     - 0.0832
+     - 0.2939
+     - 0.2939
+   * - linkoff
+     - typ
+     - 1.8278
+     - 1.8278
+     - 1.8377
+     - 1.8377
+     - 0.0847
+     - 0.0847
+     - 0.1584
+     - 0.1584
+   * - linkoff
+     - fast
+     - 2.5988
+     - 2.5988
+     - 2.6044
+     - 2.6044
+     - 0.0541
+     - 0.0541
+     - 0.0737
+     - 0.0737
+   * - shift
+     - slow
+     - 5.2241
+     - 5.2241
+     - 25.7825
+     - 25.7864
+     - 0.0832
+     - 0.0832
+     - 0.2953
+     - 0.2953
+   * - shift
+     - typ
+     - 6.1497
+     - 6.1497
+     - 27.4278
+     - 27.4307
+     - 0.0847
+     - 0.0847
+     - 0.1571
+     - 0.1571
+   * - shift
+     - fast
+     - 6.6866
+     - 6.6866
+     - 28.3310
+     - 28.3335
+     - 0.0541
+     - 0.0541
+     - 0.0690
+     - 0.0690
+
 Views and own checks
 --------------------
 
