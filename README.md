@@ -44,7 +44,8 @@ passed on a worktree of the commit inside the workspace (the lock check
 among them) and 29 on the clone, where the lock had nothing to compare;
 `make views`, `make own_checks` (every own check, the six view read-backs
 among them) and `make check_views_fails` passed on the same layout (record
-`runs/r17_release_1_0_1.rst`). Commit 93f2953 is tagged `spfi_port-1.0.1`.
+`runs/r17_release_1_0_1.rst`). Commit 93f2953 is tagged `spfi_port-1.0.1`;
+later commits change records and documents only.
 Each flow stage's thread count is now one setting of that stage in
 `flow/flow.mk` (4 up to placement, 8 from the clock tree on), and the
 stage's log names the count that ran; release 1.0's flow started the clock
