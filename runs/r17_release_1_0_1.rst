@@ -40,6 +40,23 @@ applicable: frozen, rebuilt, levels, faults``, the lock check passing.
 ``signoff/pending`` is empty. The figures are r14's: setup slack 0.22611
 ns, hold slack 0.054056 ns, 167.86 mW, die 3,537,539 um2.
 
+Picture and report lines
+------------------------
+
+The layout is r14's, so its picture is ``runs/img/r14_final.png``. Lines
+from r17's own reports:
+
+::
+
+  global route (flow/grt/grt.log)
+  Total          1686122        417769           24.78%             0 /  0 /  0
+  sign-off report.json
+  setup_slack_ns 0.226112  hold_slack_ns 0.054056  power_mw 167.86  drc_violations 0  router_violations 0
+  drop (ir/*.log)
+  VDD_CORE  Worstcase IR drop: 7.36e-03 V  Percentage drop  : 0.61 %
+  VDD_LINK  Worstcase IR drop: 1.46e-03 V  Percentage drop  : 0.12 %
+  VSS       Worstcase IR drop: 9.00e-03 V  ir_drop_pct 0.75
+
 Every mode and corner
 ---------------------
 

@@ -18,7 +18,8 @@ capture registers and the packet counters come on top (record
 
 ![Routed layout, run r14](runs/img/r14_final.png)
 
-The picture is the routed and filled layout of run r14: the link region on
+The picture is the routed and filled layout of run r14, which run r17
+rebuilt unchanged for release 1.0.1: the link region on
 the west, the clamp strip beside it, the twelve macros in facing rows with
 the channels, the corridor and the central band between them, and the
 Metal5 and TopMetal1 grid over everything. The placed picture of the same
@@ -116,7 +117,8 @@ bound measured in every run; constraints for the three modes and the UPF;
 the flow from synthesis to a routed, filled GDS with the planned clock
 tree and up to two ECO rounds on the routed database; the whole sign-off;
 the project's own sign-off scripts, each seen to fail on a planted fault;
-the hand-off views with their read-back checks.
+the hand-off views with their read-back checks, which since release 1.0.1
+time, check and connect as the sign-off saw the block (runs r16 and r17).
 
 Open and known weaknesses:
 - Four mutants survive the bench. Three drop the reset of a register that
