@@ -221,11 +221,12 @@ top the block that was signed off:
 | `make power_sources` | rewrites `signoff/spfi_port.sources.toml` from the grid stage's taps |
 | `make macro_power` | each macro type's power at one read and one write a cycle |
 
-A clean clone of commit 93f2953 ran `.ci/run` with an empty HOME and no kit
-variables set in 623 s: the function checks (design, bench 15 of 15,
+A clean clone of commit 0903c3b ran `.ci/run` with an empty HOME and no kit
+variables set in 654 s: the function checks (design, bench 15 of 15,
 mutants, coverage; the lock is not applicable in a clone outside the
 workspace), the flow through detailed placement with the floorplan check,
-and the early sign-off of the placed database: 3 passed, 0 failed.
+and the early sign-off of the placed database: 3 passed, 0 failed. Commit
+93f2953 passed the same way in 623 s. Later commits change the README only.
 
 `build/` is a scratch folder (a link to a cache folder on the development
 machines). Every result is rebuilt from the committed files.
