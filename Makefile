@@ -195,6 +195,13 @@ layout_digest: $(final_gds)
 	@cd $(BUILD)/final && sha256sum $(DESIGN).final.def $(DESIGN).final.odb
 	@$(PYTHON_EXE) flow/gds_digest.py $(final_gds)
 
+# Power at the peak workload by group, unit and register, from the sign-off's own power run
+POWER_FROM ?= $(SIGNOFF_OUT)
+.PHONY: power_report
+power_report:
+	python3 flow/power_report.py $(POWER_FROM)/power/instances.tsv $(POWER_FROM)/activity/activity.tcl \
+	    $(BUILD)/final/$(DESIGN).final.v
+
 # The routed layout from its GDS
 .PHONY: picture_final
 picture_final: $(BUILD)/final/final.png

@@ -88,6 +88,13 @@ to_ns = "peak_end_ns"
 macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 6.10
 macro_mw.RM_IHPSG13_2P_256x16_c2_bm_bist = 3.29
 
+# GOALS
+# Release 1.1: the peak workload's power, over the window above and with the macros counted as the
+# drop budget counts them
+[[goal]]
+figure = "power_mw"
+max = 150
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
