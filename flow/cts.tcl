@@ -90,30 +90,47 @@ puts "channels north $north_channels south $south_channels"
 # Every load of the pin's net is taken off it. Sinks of the clamp strip get a small branch of their own,
 # macro clock pins go to the macro leaves, and every other register to the branch of its area: the
 # band, the north or south half of the east column, or one side of the corridor in one channel.
+# The clock gates of register groups hang on branches of their own, one per zone, so that balancing
+# sets their later registers against the rest.
+proc is_clock_gate {inst} {
+    return [string match *slgcp* [[$inst getMaster] getName]]
+}
+
 set clock_net [port_net core_clk]
 set zones [dict create strip {} band {} east_north {} east_south {} macro {}]
 set gate_clock ""
+set group_gates {}
 foreach pin [$clock_net getITerms] {
     set inst [$pin getInst]
     lassign [$inst getLocation] x y
     set x [um $x]
     set y [um $y]
+    set suffix [expr {[is_clock_gate $inst] ? "_gated" : ""}]
     if {[[$inst getMaster] isBlock]} {
         dict lappend zones macro $pin
-    } elseif {[string match *slgcp* [[$inst getMaster] getName]]} {
+        continue
+    } elseif {[$inst getName] eq $::env(CTS_LINK_GATE)} {
         set gate_clock $pin
+        continue
     } elseif {[in_group $inst CLAMPS]} {
-        dict lappend zones strip $pin
+        set zone strip
     } elseif {$x >= $east_x} {
-        dict lappend zones [expr {$y >= $band_y ? "east_north" : "east_south"}] $pin
+        set zone [expr {$y >= $band_y ? "east_north" : "east_south"}]
     } elseif {$y > $band_top || $y < $band_bottom} {
-        dict lappend zones [channel_name [nearest_channel $y]]_[expr {$x < $corridor_x ? "west" : "east"}] $pin
+        set zone [channel_name [nearest_channel $y]]_[expr {$x < $corridor_x ? "west" : "east"}]
     } else {
-        dict lappend zones band $pin
+        set zone band
     }
+    if {$suffix ne "" && $zone eq "strip"} {
+        error "clock gate [$inst getName] lies in the clamp strip"
+    }
+    if {$suffix ne ""} {
+        lappend group_gates $inst
+    }
+    dict lappend zones $zone$suffix $pin
 }
 if {$gate_clock eq ""} {
-    error "the link clock gate is not on core_clk"
+    error "the link clock gate $::env(CTS_LINK_GATE) is not on core_clk"
 }
 set gate [$gate_clock getInst]
 
@@ -128,8 +145,14 @@ foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
     }
     set y [um [lindex [[$pin getInst] getLocation] 1]]
     set slice [expr {min($::env(CTS_LINK_BRANCHES) - 1, int(($y - $link_bottom) / $slice_height))}]
-    dict lappend zones link$slice $pin
+    if {[is_clock_gate [$pin getInst]]} {
+        lappend group_gates [$pin getInst]
+        dict lappend zones link${slice}_gated $pin
+    } else {
+        dict lappend zones link$slice $pin
+    }
 }
+puts "[llength $group_gates] clock gates of register groups"
 dict for {zone pins} $zones {
     puts "zone $zone [llength $pins] clock pins"
 }
@@ -171,6 +194,13 @@ for {set slice 0} {$slice < $::env(CTS_LINK_BRANCHES)} {incr slice} {
     drive $spine [list [input_of $buffer]]
     drive $buffer [dict get $zones link$slice]
     lappend tree_nets clock_branch_link${slice}_net
+    if {[dict exists $zones link${slice}_gated]} {
+        lassign [centroid [dict get $zones link${slice}_gated]] x y
+        set buffer [add_buffer clock_branch_link${slice}_gated $branch $x $y LINK]
+        drive $spine [list [input_of $buffer]]
+        drive $buffer [dict get $zones link${slice}_gated]
+        lappend tree_nets clock_branch_link${slice}_gated_net
+    }
 }
 
 # TRUNK ALONG THE CENTRAL BAND
@@ -217,7 +247,7 @@ dict for {zone pins} $zones {
     } else {
         set driver $trunk_centre
     }
-    set buffer [add_buffer clock_branch_$zone $trunk $x $y]
+    set buffer [add_buffer clock_branch_$zone [expr {[string match *_gated $zone] ? $branch : $trunk}] $x $y]
     drive $driver [list [input_of $buffer]]
     drive $buffer $pins
     lappend tree_nets clock_branch_${zone}_net
@@ -289,13 +319,23 @@ if {[llength [dict get $zones macro]] != 48 || $index != 6} {
 }
 
 # TREES BELOW THE BRANCHES
+# Each clock gate's own net is listed too, since the builder leaves a net behind a gate unbuffered
+# otherwise. The nets are renamed first, because the builder finds no net whose name has brackets.
+# The builder's dummy loads are left out: in r14 they were 300 buf_16 cells drawing 1.96 mW of their
+# own at the peak workload, and without them the branch means on r14's placement moved by at most
+# 5 ps.
 set before [cell_names]
 lappend tree_nets [[port_net apb_clk] getName]
+foreach inst $group_gates {
+    set net [[$inst findITerm GCLK] getNet]
+    $net rename clock_gated_[string trim [regsub -all {[^A-Za-z0-9]+} [$inst getName] _] _]
+    lappend tree_nets [$net getName]
+}
 clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list $::env(CTS_BUFFERS) -root_buf $branch \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -dont_use_dummy_load
 
 # Long leaf wires of the builder's trees break the clock slew limit, so they get repeaters
 set_propagated_clock [all_clocks]
@@ -340,6 +380,9 @@ proc subtree_buffers {net} {
             set output [$inst findITerm X]
             if {$output eq "NULL"} {
                 set output [$inst findITerm Y]
+            }
+            if {$output eq "NULL"} {
+                set output [$inst findITerm GCLK]
             }
             if {![$pin isInputSignal] || ![[$inst getMaster] isCore] || $output eq "NULL"} {
                 continue

@@ -125,6 +125,8 @@ export PLACE_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 # The kit's fanout limit of 8 holds on clock nets too.
 export CTS_TRUNK_CELL = sg13g2_buf_16
 export CTS_BRANCH_CELL = sg13g2_buf_8
+# The clock gate at the root of the link subtree; every other gate belongs to a register group
+export CTS_LINK_GATE = u_link_clkgate.u_cell
 export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
