@@ -2,6 +2,7 @@
 module spfi_lane_tx (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_enable,
     input  wire [1:0]   link_state,
 
     // RENDERED CYCLE
@@ -42,17 +43,28 @@ module spfi_lane_tx (
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_entry
             wire       write = cycle_valid & (write_pointer[2:0] == i);
+            wire       entry_clk;
             reg [71:0] stored;
             reg        stored_live;
 
-            always @(posedge clk or negedge rst_n) begin
+            // ENTRY CLOCK GATE
+            spfi_clkgate u_gate (
+                .clk         (clk),
+                .enable      (write),
+                .test_enable (scan_enable),
+                .gclk        (entry_clk)
+            );
+
+            // The gate passes an edge only with a write, so the entry loads on every edge
+            always @(posedge entry_clk or negedge rst_n) begin
                 if (!rst_n)
                     stored <= 72'd0;
-                else if (write)
+                else
                     stored <= {cycle_kflag, cycle_data};
             end
 
-            // An entry stays live only while the RUN it was rendered in lasts.
+            // An entry stays live only while the RUN it was rendered in lasts. The bit
+            // stays on the ungated clock because it is also cleared outside RUN.
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     stored_live <= 1'b0;

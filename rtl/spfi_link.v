@@ -45,7 +45,7 @@ module spfi_link #(
     input  wire [7:0]   txr_flag1,
 
     // TEST
-    input  wire         scan_en,        // unused until scan insertion
+    input  wire         scan_en,
     input  wire [1:0]   scan_in,        // unused until scan insertion
     output wire [1:0]   scan_out        // tied 0 until scan insertion
 );
@@ -137,6 +137,7 @@ module spfi_link #(
     ) u_rx_realign (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_enable   (scan_en),
         .run           (run),
         .r2_valid      (r2_valid),
         .r2_data       (r2_data),
@@ -204,6 +205,7 @@ module spfi_link #(
     spfi_lane_tx u_lane_tx (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_enable   (scan_en),
         .link_state    (link_state),
         .cycle_valid   (cycle_valid),
         .cycle_live    (cycle_live),

@@ -4,6 +4,7 @@ module spfi_rx_realign #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_enable,
     input  wire         run,            // from spfi_tx_wordgen
 
     // FROM SPFI_RX_CLASSIFY
@@ -176,10 +177,12 @@ module spfi_rx_realign #(
     generate
         for (v = 0; v < NUM_VC; v = v + 1) begin : g_hold
             wire        update = write & vc_hit[v];
+            wire        hold_clk;
             reg  [2:0]  count;
             reg  [55:0] bytes;
             integer     k;
 
+            // The count stays on the ungated clock because it is also cleared outside RUN.
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     count <= 3'd0;
@@ -189,14 +192,23 @@ module spfi_rx_realign #(
                     count <= residual_new;
             end
 
+            // The hold's gate opens on every update of the VC. The per-byte condition
+            // below depends on the residual loop, too late for the gate's enable.
+            spfi_clkgate u_gate (
+                .clk         (clk),
+                .enable      (update),
+                .test_enable (scan_enable),
+                .gclk        (hold_clk)
+            );
+
             // A byte below the residual keeps its value unless the cycle ends the
             // packet or completes a word.
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge hold_clk or negedge rst_n) begin
                 if (!rst_n)
                     bytes <= 56'd0;
                 else
                     for (k = 0; k < 7; k = k + 1)
-                        if (update & (r2_has_end | carry | ~below[k]))
+                        if (r2_has_end | carry | ~below[k])
                             bytes[8*k +: 8] <= r2_has_end ? tail_bytes[8*k +: 8] : rotated[9*k +: 8];
             end
 
