@@ -22,7 +22,10 @@ module spfi_apb (
     output wire [31:0] acc_wdata,
     input  wire        rsp_valid,
     input  wire [31:0] rsp_rdata,
-    input  wire        rsp_error
+    input  wire        rsp_error,
+
+    // TEST
+    input  wire        scan_enable      // opens the clock gate of the response
 );
 
     // APB RESET
@@ -202,11 +205,19 @@ module spfi_apb (
 
     // The response is kept through a core reset, because the APB side may still take it
     // in the two cycles before it sees the acknowledge fall.
-    always @(posedge core_clk) begin
-        if ((core_state == C_WAIT) && rsp_valid) begin
-            response_rdata <= rsp_rdata;
-            response_error <= rsp_error;
-        end
+    wire response_clk;
+
+    spfi_clkgate u_response_gate (
+        .clk         (core_clk),
+        .enable      ((core_state == C_WAIT) && rsp_valid),
+        .test_enable (scan_enable),
+        .gclk        (response_clk)
+    );
+
+    // The gate passes an edge only for a response, so the registers load on every edge
+    always @(posedge response_clk) begin
+        response_rdata <= rsp_rdata;
+        response_error <= rsp_error;
     end
 
     // OUTPUTS

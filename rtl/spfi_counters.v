@@ -16,7 +16,10 @@ module spfi_counters #(
     input  wire [2:0]  tx_pkt_vc,
     input  wire        rx_pkt,
     input  wire [2:0]  rx_pkt_vc,
-    input  wire        rx_pkt_err
+    input  wire        rx_pkt_err,
+
+    // TEST
+    input  wire        scan_enable      // opens every clock gate
 );
 
     // ADDRESS DECODE
@@ -60,6 +63,10 @@ module spfi_counters #(
     wire [31:0] rx_sum  = rx_flat[32*rx_event_vc +: 32] + 32'd1;
     wire [31:0] err_sum = err_flat[32*rx_event_vc +: 32] + 32'd1;
 
+    // Each counter has its own clock gate, open for its clear and its increment. The gates also
+    // open while the reset is held, because a simulation that starts in reset sees no falling
+    // edge and resets these flops only on clock edges. A counter that gets an edge out of reset
+    // and without its clear therefore increments.
     genvar v;
     generate
         for (v = 0; v < NUM_VC; v = v + 1) begin : g_vc
@@ -71,30 +78,55 @@ module spfi_counters #(
             wire rx_hit  = rx_event & (rx_event_vc == v);
             wire err_hit = rx_hit & rx_event_err;
 
-            always @(posedge clk or negedge rst_n) begin
+            wire tx_clk;
+            wire rx_clk;
+            wire err_clk;
+
+            spfi_clkgate u_tx_gate (
+                .clk         (clk),
+                .enable      ((hit & (access_kind == 2'd0)) | tx_hit | ~rst_n),
+                .test_enable (scan_enable),
+                .gclk        (tx_clk)
+            );
+
+            spfi_clkgate u_rx_gate (
+                .clk         (clk),
+                .enable      ((hit & (access_kind == 2'd1)) | rx_hit | ~rst_n),
+                .test_enable (scan_enable),
+                .gclk        (rx_clk)
+            );
+
+            spfi_clkgate u_err_gate (
+                .clk         (clk),
+                .enable      ((hit & (access_kind == 2'd2)) | err_hit | ~rst_n),
+                .test_enable (scan_enable),
+                .gclk        (err_clk)
+            );
+
+            always @(posedge tx_clk or negedge rst_n) begin
                 if (!rst_n)
                     tx_count <= 32'd0;
                 else if (hit && (access_kind == 2'd0))
                     tx_count <= 32'd0;
-                else if (tx_hit)
+                else
                     tx_count <= tx_sum;
             end
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge rx_clk or negedge rst_n) begin
                 if (!rst_n)
                     rx_count <= 32'd0;
                 else if (hit && (access_kind == 2'd1))
                     rx_count <= 32'd0;
-                else if (rx_hit)
+                else
                     rx_count <= rx_sum;
             end
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge err_clk or negedge rst_n) begin
                 if (!rst_n)
                     err_count <= 32'd0;
                 else if (hit && (access_kind == 2'd2))
                     err_count <= 32'd0;
-                else if (err_hit)
+                else
                     err_count <= err_sum;
             end
 
@@ -123,10 +155,19 @@ module spfi_counters #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire read_clk;
+
+    spfi_clkgate u_read_gate (
+        .clk         (clk),
+        .enable      (acc_valid | ~rst_n),
+        .test_enable (scan_enable),
+        .gclk        (read_clk)
+    );
+
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n)
             read_reg <= 32'd0;
-        else if (acc_valid)
+        else
             read_reg <= selected;
     end
 

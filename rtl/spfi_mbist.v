@@ -26,7 +26,10 @@ module spfi_mbist (
     output wire         bist_rd_en,
     output wire [7:0]   bist_rd_addr,
     input  wire [159:0] tx_rd_data,
-    input  wire [159:0] rx_rd_data
+    input  wire [159:0] rx_rd_data,
+
+    // TEST
+    input  wire         scan_enable     // opens the clock gates of the captures
 );
 
     // STATES
@@ -208,10 +211,31 @@ module spfi_mbist (
         end
     end
 
-    always @(posedge clk) begin
+    // Only the compare reads the captures, and only those loaded while compare_1 is set, so each
+    // buffer's captures are clocked through a gate that opens in just those cycles. Outside the test
+    // they hold their last value.
+    wire tx_capture_clk;
+    wire rx_capture_clk;
+
+    spfi_clkgate u_tx_capture_gate (
+        .clk         (clk),
+        .enable      (compare_1),
+        .test_enable (scan_enable),
+        .gclk        (tx_capture_clk)
+    );
+
+    spfi_clkgate u_rx_capture_gate (
+        .clk         (clk),
+        .enable      (compare_1),
+        .test_enable (scan_enable),
+        .gclk        (rx_capture_clk)
+    );
+
+    always @(posedge tx_capture_clk)
         tx_capture <= tx_rd_data;
+
+    always @(posedge rx_capture_clk)
         rx_capture <= rx_rd_data;
-    end
 
     wire [31:0] expect_word = expect_invert_2 ? ~BACKGROUND : BACKGROUND;
     wire [159:0] expect_buffer = {expect_word[15:0], expect_word, expect_word,

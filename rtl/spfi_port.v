@@ -322,7 +322,8 @@ module spfi_port #(
         .pack_word      (pack_word),
         .pack_flag      (pack_flag),
         .pack_double    (pack_double),
-        .pack_eep       (pack_eep)
+        .pack_eep       (pack_eep),
+        .scan_enable    (scan_en)
     );
 
     // TRANSMIT BUFFER
@@ -383,7 +384,8 @@ module spfi_port #(
         .bist_wr_data  (bist_wr_data),
         .bist_rd_en    (bist_rd_en),
         .bist_rd_addr  (bist_rd_addr),
-        .bist_rd_data  (tx_bist_rd_data)
+        .bist_rd_data  (tx_bist_rd_data),
+        .scan_enable   (scan_en)
     );
 
     // RECEIVE BUFFER
@@ -458,7 +460,8 @@ module spfi_port #(
         .bist_wr_data    (bist_wr_data),
         .bist_rd_en      (bist_rd_en),
         .bist_rd_addr    (bist_rd_addr),
-        .bist_rd_data    (rx_bist_rd_data)
+        .bist_rd_data    (rx_bist_rd_data),
+        .scan_enable     (scan_en)
     );
 
     // RECEIVE OUTPUT
@@ -502,7 +505,8 @@ module spfi_port #(
         .read_parity0    (read_parity0),
         .read_byte1      (read_byte1),
         .read_flag1      (read_flag1),
-        .read_parity1    (read_parity1)
+        .read_parity1    (read_parity1),
+        .scan_enable     (scan_en)
     );
 
     // CREDIT
@@ -552,7 +556,8 @@ module spfi_port #(
         .acc_wdata   (acc_wdata),
         .rsp_valid   (rsp_valid),
         .rsp_rdata   (rsp_rdata),
-        .rsp_error   (rsp_error)
+        .rsp_error   (rsp_error),
+        .scan_enable (scan_en)
     );
 
     // COUNTERS
@@ -561,17 +566,18 @@ module spfi_port #(
     spfi_counters #(
         .NUM_VC (NUM_VC)
     ) u_counters (
-        .clk        (core_clk),
-        .rst_n      (core_rst_sync_n),
-        .acc_valid  (acc_valid),
-        .acc_write  (acc_write),
-        .acc_addr   (acc_addr),
-        .rdata      (counter_rdata),
-        .tx_pkt     (evt_tx_pkt),
-        .tx_pkt_vc  (evt_tx_pkt_vc),
-        .rx_pkt     (evt_rx_pkt),
-        .rx_pkt_vc  (evt_rx_pkt_vc),
-        .rx_pkt_err (evt_rx_pkt_err)
+        .clk         (core_clk),
+        .rst_n       (core_rst_sync_n),
+        .acc_valid   (acc_valid),
+        .acc_write   (acc_write),
+        .acc_addr    (acc_addr),
+        .rdata       (counter_rdata),
+        .tx_pkt      (evt_tx_pkt),
+        .tx_pkt_vc   (evt_tx_pkt_vc),
+        .rx_pkt      (evt_rx_pkt),
+        .rx_pkt_vc   (evt_rx_pkt_vc),
+        .rx_pkt_err  (evt_rx_pkt_err),
+        .scan_enable (scan_en)
     );
 
     // REGISTERS
@@ -611,7 +617,8 @@ module spfi_port #(
         .tx_tdest_chg  (evt_tdest_chg),
         .tx_tdest_drop (evt_tdest_drop),
         .rx_parity     (evt_rx_parity),
-        .tx_parity     (evt_tx_parity)
+        .tx_parity     (evt_tx_parity),
+        .scan_enable   (scan_en)
     );
 
     // MEMORY TEST
@@ -638,7 +645,8 @@ module spfi_port #(
         .bist_rd_en   (bist_rd_en),
         .bist_rd_addr (bist_rd_addr),
         .tx_rd_data   (tx_bist_rd_data),
-        .rx_rd_data   (rx_bist_rd_data)
+        .rx_rd_data   (rx_bist_rd_data),
+        .scan_enable  (scan_en)
     );
 
     // SCAN

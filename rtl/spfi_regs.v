@@ -38,7 +38,10 @@ module spfi_regs #(
     input  wire        tx_tdest_chg,
     input  wire        tx_tdest_drop,
     input  wire        rx_parity,
-    input  wire        tx_parity
+    input  wire        tx_parity,
+
+    // TEST
+    input  wire        scan_enable      // opens every clock gate
 );
 
     // READ SELECTS
@@ -108,12 +111,24 @@ module spfi_regs #(
     end
 
     // ERR
-    // A new error is kept when software clears the same bit in the same cycle
+    // A new error is kept when software clears the same bit in the same cycle.
+    // ERR and each event count have their own clock gate, open for the register's write and its
+    // events. The gates also open while the reset is held, because a simulation that starts in
+    // reset sees no falling edge and resets these flops only on clock edges. An event count that
+    // gets an edge out of reset and without its write therefore increments.
     wire [10:0] err_set = {tx_parity, rx_parity, tx_tdest_drop, tx_tdest_chg, tx_tkeep_err,
                            rx_overflow, link_evt[4:0]};
     reg  [10:0] err_reg;
+    wire        err_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    spfi_clkgate u_err_gate (
+        .clk         (clk),
+        .enable      (write_err | (err_set != 11'd0) | ~rst_n),
+        .test_enable (scan_enable),
+        .gclk        (err_clk)
+    );
+
+    always @(posedge err_clk or negedge rst_n) begin
         if (!rst_n)
             err_reg <= 11'd0;
         else if (write_err)
@@ -126,31 +141,55 @@ module spfi_regs #(
     reg [15:0] restarts;
     reg [31:0] tx_dropped;
     reg [31:0] tx_fmt_err;
+    wire       restarts_clk;
+    wire       tx_dropped_clk;
+    wire       tx_fmt_err_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    spfi_clkgate u_restarts_gate (
+        .clk         (clk),
+        .enable      (write_restarts | (link_evt[5] & (restarts != 16'hFFFF)) | ~rst_n),
+        .test_enable (scan_enable),
+        .gclk        (restarts_clk)
+    );
+
+    spfi_clkgate u_tx_dropped_gate (
+        .clk         (clk),
+        .enable      (write_tx_dropped | tx_tdest_drop | ~rst_n),
+        .test_enable (scan_enable),
+        .gclk        (tx_dropped_clk)
+    );
+
+    spfi_clkgate u_tx_fmt_err_gate (
+        .clk         (clk),
+        .enable      (write_tx_fmt_err | tx_tkeep_err | tx_tdest_chg | ~rst_n),
+        .test_enable (scan_enable),
+        .gclk        (tx_fmt_err_clk)
+    );
+
+    always @(posedge restarts_clk or negedge rst_n) begin
         if (!rst_n)
             restarts <= 16'd0;
         else if (write_restarts)
             restarts <= 16'd0;
-        else if (link_evt[5] && (restarts != 16'hFFFF))
+        else
             restarts <= restarts + 16'd1;
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge tx_dropped_clk or negedge rst_n) begin
         if (!rst_n)
             tx_dropped <= 32'd0;
         else if (write_tx_dropped)
             tx_dropped <= 32'd0;
-        else if (tx_tdest_drop)
+        else
             tx_dropped <= tx_dropped + 32'd1;
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge tx_fmt_err_clk or negedge rst_n) begin
         if (!rst_n)
             tx_fmt_err <= 32'd0;
         else if (write_tx_fmt_err)
             tx_fmt_err <= 32'd0;
-        else if (tx_tkeep_err || tx_tdest_chg)
+        else
             tx_fmt_err <= tx_fmt_err + 32'd1;
     end
 

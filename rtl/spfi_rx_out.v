@@ -41,7 +41,10 @@ module spfi_rx_out #(
     input  wire [7:0]        read_parity0,
     input  wire [7:0]        read_byte1,        // byte 0 of word n+1
     input  wire              read_flag1,
-    input  wire              read_parity1
+    input  wire              read_parity1,
+
+    // TEST
+    input  wire              scan_enable        // opens every clock gate
 );
 
     // A beat issued in cycle t can be taken at the edge ending cycle t+4, and its slot
@@ -236,14 +239,25 @@ module spfi_rx_out #(
 
     // Every beat is written at the tail. The tail only advances when the beat does not
     // go straight to the output register, which keeps m_axis_tready off the entries.
+    // Each entry has its own clock gate. The gates also open while the reset is held,
+    // because a simulation that starts in reset sees no falling edge and resets the
+    // entries only on clock edges. An entry loads on every other edge it gets.
     generate
         for (j = 0; j < 4; j = j + 1) begin : g_queue
             reg [76:0] entry;
+            wire       entry_clk;
 
-            always @(posedge clk or negedge rst_n) begin
+            spfi_clkgate u_gate (
+                .clk         (clk),
+                .enable      ((beat_valid && (queue_write == j)) | ~rst_n),
+                .test_enable (scan_enable),
+                .gclk        (entry_clk)
+            );
+
+            always @(posedge entry_clk or negedge rst_n) begin
                 if (!rst_n)
                     entry <= 77'd0;
-                else if (beat_valid && (queue_write == j))
+                else
                     entry <= beat;
             end
 

@@ -53,7 +53,10 @@ module spfi_rxbuf #(
     input  wire [31:0]          bist_wr_data,
     input  wire                 bist_rd_en,
     input  wire [7:0]           bist_rd_addr,
-    output wire [159:0]         bist_rd_data
+    output wire [159:0]         bist_rd_data,
+
+    // TEST
+    input  wire                 scan_enable         // opens every clock gate
 );
 
     function integer bits_for;
@@ -72,6 +75,7 @@ module spfi_rxbuf #(
     localparam ROWS    = NUM_VC * HALF;         // rows in use in each bank
     localparam INDEX_W = bits_for(REGION - 1);
     localparam COUNT_W = 8;
+    localparam GROUPS  = (HALF + 15) / 16;      // map rows of a VC and bank under one clock gate
 
     localparam [INDEX_W-1:0] LAST_INDEX = REGION - 1;
     localparam [INDEX_W:0]   REGION_SUM = REGION;
@@ -83,6 +87,7 @@ module spfi_rxbuf #(
 
     genvar v;
     genvar j;
+    genvar g;
     integer i;
 
     wire [INDEX_W*NUM_VC-1:0] write_index_flat;
@@ -242,43 +247,93 @@ module spfi_rxbuf #(
     // single write port. Only stored words are looked up, so emptying the regions also
     // empties the map.
 
-    reg  [ROWS-1:0] map0_end;
-    reg  [ROWS-1:0] map0_first;
-    reg  [ROWS-1:0] map1_end;
-    reg  [ROWS-1:0] map1_first;
+    wire [ROWS-1:0] map0_end;
+    wire [ROWS-1:0] map0_first;
+    wire [ROWS-1:0] map1_end;
+    wire [ROWS-1:0] map1_first;
 
     wire [HALF-1:0] row0_hot;
     wire [HALF-1:0] row1_hot;
+    wire [INDEX_W-6:0] group0 = write_after[INDEX_W-1:5];
+    wire [INDEX_W-6:0] group1 = write_at[INDEX_W-1:5];
 
+    // Each VC has one clock gate per bank and group of 16 rows, open in the cycles that write
+    // the group, error end markers included. The gates also open while the reset is held,
+    // because a simulation that starts in reset sees no falling edge and resets these flops
+    // only on clock edges.
     generate
         for (j = 0; j < HALF; j = j + 1) begin : g_row_hot
             assign row0_hot[j] = ((write_after >> 1) == j);
             assign row1_hot[j] = ((write_at >> 1) == j);
         end
 
-        for (v = 0; v < NUM_VC; v = v + 1) begin : g_map
+        for (v = 0; v < NUM_VC; v = v + 1) begin : g_map_vc
             wire [HALF-1:0] hit0 = {HALF{bank0_word & write_hit[v]}} & row0_hot;
             wire [HALF-1:0] hit1 = {HALF{bank1_word & write_hit[v]}} & row1_hot;
-            integer k;
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    map0_end[HALF*v +: HALF]   <= {HALF{1'b0}};
-                    map0_first[HALF*v +: HALF] <= {HALF{1'b0}};
-                    map1_end[HALF*v +: HALF]   <= {HALF{1'b0}};
-                    map1_first[HALF*v +: HALF] <= {HALF{1'b0}};
-                end else begin
-                    for (k = 0; k < HALF; k = k + 1) begin
-                        if (hit0[k]) begin
-                            map0_end[HALF*v + k]   <= |bank0_flags;
-                            map0_first[HALF*v + k] <= bank0_flags[0];
-                        end
-                        if (hit1[k]) begin
-                            map1_end[HALF*v + k]   <= |bank1_flags;
-                            map1_first[HALF*v + k] <= bank1_flags[0];
+            for (g = 0; g < GROUPS; g = g + 1) begin : g_group
+                localparam FIRST = 16 * g;
+                localparam SIZE  = (HALF - FIRST < 16) ? HALF - FIRST : 16;
+                localparam [INDEX_W-6:0] GROUP = g;
+
+                wire bank0_load = bank0_word & write_hit[v] & (group0 == GROUP);
+                wire bank1_load = bank1_word & write_hit[v] & (group1 == GROUP);
+                wire bank0_clk;
+                wire bank1_clk;
+
+                spfi_clkgate u_bank0_gate (
+                    .clk         (clk),
+                    .enable      (bank0_load | ~rst_n),
+                    .test_enable (scan_enable),
+                    .gclk        (bank0_clk)
+                );
+
+                spfi_clkgate u_bank1_gate (
+                    .clk         (clk),
+                    .enable      (bank1_load | ~rst_n),
+                    .test_enable (scan_enable),
+                    .gclk        (bank1_clk)
+                );
+
+                reg [SIZE-1:0] end_bank0;
+                reg [SIZE-1:0] first_bank0;
+                reg [SIZE-1:0] end_bank1;
+                reg [SIZE-1:0] first_bank1;
+                integer k0;
+                integer k1;
+
+                always @(posedge bank0_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        end_bank0   <= {SIZE{1'b0}};
+                        first_bank0 <= {SIZE{1'b0}};
+                    end else begin
+                        for (k0 = 0; k0 < SIZE; k0 = k0 + 1) begin
+                            if (hit0[FIRST + k0]) begin
+                                end_bank0[k0]   <= |bank0_flags;
+                                first_bank0[k0] <= bank0_flags[0];
+                            end
                         end
                     end
                 end
+
+                always @(posedge bank1_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        end_bank1   <= {SIZE{1'b0}};
+                        first_bank1 <= {SIZE{1'b0}};
+                    end else begin
+                        for (k1 = 0; k1 < SIZE; k1 = k1 + 1) begin
+                            if (hit1[FIRST + k1]) begin
+                                end_bank1[k1]   <= |bank1_flags;
+                                first_bank1[k1] <= bank1_flags[0];
+                            end
+                        end
+                    end
+                end
+
+                assign map0_end[HALF*v + FIRST +: SIZE]   = end_bank0;
+                assign map0_first[HALF*v + FIRST +: SIZE] = first_bank0;
+                assign map1_end[HALF*v + FIRST +: SIZE]   = end_bank1;
+                assign map1_first[HALF*v + FIRST +: SIZE] = first_bank1;
             end
         end
     endgenerate

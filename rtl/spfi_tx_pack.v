@@ -28,7 +28,10 @@ module spfi_tx_pack #(
     output reg  [63:0]       pack_word,         // bytes and end marker
     output reg  [7:0]        pack_flag,         // end-marker flag per byte
     output reg               pack_double,       // a word holding only the end marker follows
-    output reg               pack_eep           // that marker is EEP
+    output reg               pack_eep,          // that marker is EEP
+
+    // TEST
+    input  wire              scan_enable        // opens the clock gate of the spare entry
 );
 
     localparam [7:0] CHAR_EOP = 8'hFD;
@@ -54,7 +57,6 @@ module spfi_tx_pack #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head  <= {BEAT_W{1'b0}};
-            spare <= {BEAT_W{1'b0}};
             count <= 2'd0;
             ready <= 1'b0;
         end else begin
@@ -62,11 +64,29 @@ module spfi_tx_pack #(
                 head <= (count == 2'd2) ? spare : beat_in;
             else if (push & (count == 2'd0))
                 head <= beat_in;
-            if (push & (count_next == 2'd2))
-                spare <= beat_in;
             count <= count_next;
             ready <= ~hold & (count_next != 2'd2);
         end
+    end
+
+    // The spare entry fills only when the head is held, so it has its own clock gate. The gate
+    // also opens while the reset is held, because a simulation that starts in reset sees no
+    // falling edge and resets the entry only on clock edges. The entry loads on every other edge
+    // it gets.
+    wire spare_clk;
+
+    spfi_clkgate u_spare_gate (
+        .clk         (clk),
+        .enable      ((push & (count_next == 2'd2)) | ~rst_n),
+        .test_enable (scan_enable),
+        .gclk        (spare_clk)
+    );
+
+    always @(posedge spare_clk or negedge rst_n) begin
+        if (!rst_n)
+            spare <= {BEAT_W{1'b0}};
+        else
+            spare <= beat_in;
     end
 
     assign s_axis_tready = ready;

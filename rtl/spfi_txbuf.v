@@ -56,7 +56,10 @@ module spfi_txbuf #(
     input  wire [31:0]       bist_wr_data,
     input  wire              bist_rd_en,
     input  wire [7:0]        bist_rd_addr,
-    output wire [159:0]      bist_rd_data
+    output wire [159:0]      bist_rd_data,
+
+    // TEST
+    input  wire              scan_enable        // opens every clock gate
 );
 
     localparam REGION  = 2 * (256 / NUM_VC);
@@ -64,6 +67,7 @@ module spfi_txbuf #(
     localparam INDEX_W = (REGION > 64) ? 7 : 6;
     localparam ROW_W   = INDEX_W - 1;
     localparam ROWS    = NUM_VC * HALF;
+    localparam GROUPS  = (HALF + 15) / 16;      // map rows of a VC and bank under one clock gate
 
     localparam [INDEX_W-1:0] LAST_INDEX = REGION - 1;
 
@@ -72,6 +76,7 @@ module spfi_txbuf #(
 
     genvar v;
     genvar r;
+    genvar g;
     integer i;
 
     // Pointers are a word index within the region. The stored count is kept in
@@ -188,6 +193,9 @@ module spfi_txbuf #(
     wire [3*ROWS-1:0] map0;
     wire [3*ROWS-1:0] map1;
 
+    // Each VC has one clock gate per bank and group of 16 rows, open in the cycles that write
+    // the group. The gates also open while the reset is held, because a simulation that starts
+    // in reset sees no falling edge and resets these flops only on clock edges.
     generate
         for (r = 0; r < HALF; r = r + 1) begin : g_row_hot
             assign local_hot0[r] = (sel_local0 == r);
@@ -195,20 +203,46 @@ module spfi_txbuf #(
         end
 
         for (v = 0; v < NUM_VC; v = v + 1) begin : g_map_vc
+            wire [GROUPS-1:0] bank0_clk;
+            wire [GROUPS-1:0] bank1_clk;
+
+            for (g = 0; g < GROUPS; g = g + 1) begin : g_gate
+                localparam [ROW_W-5:0] GROUP = g;
+
+                wire bank0_load = bank0_write & pack_hot[v] & (sel_local0[ROW_W-1:4] == GROUP);
+                wire bank1_load = bank1_write & pack_hot[v] & (sel_local1[ROW_W-1:4] == GROUP);
+
+                spfi_clkgate u_bank0_gate (
+                    .clk         (clk),
+                    .enable      (bank0_load | ~rst_n),
+                    .test_enable (scan_enable),
+                    .gclk        (bank0_clk[g])
+                );
+
+                spfi_clkgate u_bank1_gate (
+                    .clk         (clk),
+                    .enable      (bank1_load | ~rst_n),
+                    .test_enable (scan_enable),
+                    .gclk        (bank1_clk[g])
+                );
+            end
+
             for (r = 0; r < HALF; r = r + 1) begin : g_map_row
                 reg [2:0] entry0;
                 reg [2:0] entry1;
 
-                always @(posedge clk or negedge rst_n) begin
-                    if (!rst_n) begin
+                always @(posedge bank0_clk[r / 16] or negedge rst_n) begin
+                    if (!rst_n)
                         entry0 <= 3'd0;
+                    else if (bank0_write & pack_hot[v] & local_hot0[r])
+                        entry0 <= bank0_entry;
+                end
+
+                always @(posedge bank1_clk[r / 16] or negedge rst_n) begin
+                    if (!rst_n)
                         entry1 <= 3'd0;
-                    end else begin
-                        if (bank0_write & pack_hot[v] & local_hot0[r])
-                            entry0 <= bank0_entry;
-                        if (bank1_write & pack_hot[v] & local_hot1[r])
-                            entry1 <= bank1_entry;
-                    end
+                    else if (bank1_write & pack_hot[v] & local_hot1[r])
+                        entry1 <= bank1_entry;
                 end
 
                 assign map0[3*(v*HALF + r) +: 3] = entry0;
