@@ -513,7 +513,11 @@ The link registers are reset asynchronously, so in silicon the reset level
 clears them without a clock. The clocked edges also make a simulation agree
 with that. A simulation that starts with the link reset already low sees no
 falling edge, and only a clock edge with the reset held resets the link
-registers there.
+registers there. The link's gated groups (lane skid entries and realigner
+holds) get no such edge, since their gates stay closed in reset. Each of
+their bytes is written before it is read, so their start value is never
+seen. The core's gated groups are read before they are written (counters,
+maps, ``ERR``), so their gates also open while the core reset is asserted.
 
 Modes
 -----
@@ -727,7 +731,9 @@ Eight chains: 0 to 4 in the core domain on ``core_clk``, 5 holds the
 ``apb_clk`` registers of the bridge, 6 and 7 are in the link domain. Each
 chain stays within one domain and one clock, so no lockup latch is needed.
 No chain ends on a synchronizer's first stage. The link chains enter and
-leave through ``u_iso``. The placement stage threads each chain by location
+leave through ``u_iso``. A chain may pass through registers behind
+different clock gates of its domain, since ``scan_en`` opens every gate in
+shift. The placement stage threads each chain by location
 and writes the chains in shift order as the scan description
 (``spfi_port.scandef``, DEF ``SCANCHAINS`` with the clock as the partition),
 which the later stages carry to ``build/flow/final/``.
@@ -829,6 +835,16 @@ grow the branches:
 - The trunk, hub, channel relay and spine nets route at double width and
   spacing. Clock nets use Metal3 to Metal5.
 
+Register groups that load in few cycles sit behind clock gates of their own
+(see "Clock gating" below). The gates are one more level of the tree. In each
+zone (the band, a side of the corridor in one channel, a half of the east
+column, a slice of the link region) the gates' clock pins hang on a branch of
+their own, ``clock_branch_<zone>_gated`` (``sg13g2_buf_8``), fed from the same
+driver as the zone's register branch, and the builder grows a tree below each
+gate. A gated register thus sees the branch, the builder's tree to its gate,
+the gate and the gate's own tree, about one gate delay more than an ungated
+register of the zone before balancing. The builder adds no dummy loads.
+
 The builder balances each branch alone, so the script measures each branch's
 mean sink arrival and puts ``sg13g2_buf_2`` delay stages in front of the early
 branches until they meet the latest one; the macro branches are padded to
@@ -871,7 +887,8 @@ structure of the RTL, and a bench run from a random start showed the link
 leaving a reset that had never acted on it. We changed the RTL for each of
 them, and each has a row of the design review table (P1 to P3). A planted
 memory fault that the memory test passed over is the reason for the fourth
-change (P4).
+change (P4). The fifth (P5) is release 1.1's power reduction, made for the
+power report of release 1.0.1.
 
 1. **Copies of the clamp register** (``spfi_pwrctl``, ``spfi_iso``,
    ``spfi_port`` and the UPF). From the r07 sign-off report::
@@ -930,6 +947,87 @@ change (P4).
    RTL, the same check finds every planted fault in exactly its macro:
    stuck cells in a 256x32 and a 256x16 macro, aliases between rows of
    unlike and of like background, and stuck address bits 0, 3 and 7.
+
+5. **Clock gating of idle register groups** (``spfi_txbuf``,
+   ``spfi_rxbuf``, ``spfi_counters``, ``spfi_rx_out``, ``spfi_tx_pack``,
+   ``spfi_regs``, ``spfi_apb``, ``spfi_mbist``, ``spfi_lane_tx``,
+   ``spfi_rx_realign``). From the sign-off's power run of release 1.0.1 on
+   bench run ``peak``, split by ``make power_report`` (run r18)::
+
+      power_mw 167.86: macros 82.79, registers 40.67, clock network 37.65, combinational 6.74
+      registers 6852, with an enable 4986 (29.07 mW of 40.67 mW)
+      u_txbuf.g_map_vc.g_map_row.entry0  768 bits  4.46 mW  0.0000 Q toggles a cycle
+
+   Every flip-flop was clocked in every cycle, and its clock pin alone drew
+   about 5.8 uW. The groups in the table below now sit behind gates of their
+   own (see "Clock gating").
+
+Clock gating
+~~~~~~~~~~~~
+
+A register group whose load condition is idle in most cycles of the peak
+workload is clocked through its own ``spfi_clkgate`` (``sg13g2_slgcp_1``,
+a latch-based gate). The gate's enable is the OR of every condition that
+loads the group, and also holds the gate open while the group's reset is
+asserted (see "Minimum reset length"). Where the gate opens only for one
+load, the group loads on every edge that it gets. The test enable is
+``scan_en``, straight from the pin for core gates and through the
+core-to-link path for link gates, so every gate is open in scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Flip-flops
+     - Enable
+   * - transmit end-word map
+     - 32 (per VC, bank and 16 rows)
+     - 1,536
+     - bank write of the VC into the 16 rows
+   * - receive end-word map
+     - 32 (per VC, bank and 16 rows)
+     - 1,024
+     - bank write of the VC into the 16 rows, error end markers included
+   * - per-VC counters and the read register
+     - 13
+     - 416
+     - the counter's clear or increment; an access
+   * - receive output queue
+     - 4 (per entry)
+     - 304
+     - a beat written to the entry
+   * - packer spare entry
+     - 1
+     - 77
+     - a push while the head is held
+   * - ``ERR`` and the event counts
+     - 4
+     - 91
+     - the register's write or its event
+   * - APB response
+     - 1
+     - 33
+     - the response of an access
+   * - MBIST capture registers
+     - 2
+     - 320
+     - a compare cycle of the test
+   * - transmit lane skid entries (link)
+     - 8 (per entry)
+     - 576
+     - a write of the entry
+   * - realigner hold bytes (link)
+     - 4 (per VC)
+     - 224
+     - an update of the VC's hold
+
+Core gates sit on ``VDD_CORE`` and take only core or clamped link signals,
+and link gates sit inside ``u_link`` below the link gate, so no core register
+is clocked through a ``VDD_LINK`` cell and link-off leaves every core gate's
+enable defined. The gate's latch closes at the rising edge at the gate,
+which is about one gate and one tree level earlier than at its registers,
+and the clock-gating setup check there is timed like any other path.
 
 Sign-off scripts
 ----------------

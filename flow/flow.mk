@@ -146,6 +146,8 @@ export CTS_HOLD_MARGIN = 0.05
 export GRT_TRUNK_NETS = clock_root_net clock_trunk_west_net clock_trunk_centre_net clock_hub_north_net clock_hub_south_net clock_channel_relay_north_net clock_channel_relay_south_net clock_link_spine_net
 export GRT_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export GRT_ANTENNA_MARGIN = 20
+# Slew margin of the repair on global routes, in percent of the kit's limit
+export GRT_SLEW_MARGIN = 50
 
 # DETAILED ROUTING
 export ROUTE_SEED = 42

@@ -56,7 +56,10 @@ close $handle
 # REPAIR
 set before [cell_names]
 global_route -start_incremental
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+# Slew is held well below the kit's limit here. Extracted wire load scatters by about a fifth per net
+# around the global routes' estimate, and a weak driver at 1.5 to 2.5 ns of slew turns that into half
+# a nanosecond once routed (r14's register read path).
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 adopt_new_cells $before
