@@ -19,7 +19,7 @@ foreach region [$block getRegions] {
 # cells are drawn as logic
 set units {
     u_rxbuf.bank*_wr_*  rx_write
-    u_rxbuf.map*        rx_map
+    u_rxbuf.g_map_vc*   rx_map
     u_rxbuf.*           rx_buffer
     u_txbuf.capture_*   tx_capture
     u_txbuf.g_map_vc*   tx_map
