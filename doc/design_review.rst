@@ -4,9 +4,11 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 reading of the plan against the requirements added cases R1 to R6, and the
-specification work added S1 to S3. Rows P1 to P4 are changes to the frozen
+specification work added S1 to S3. Rows P1 to P5 are changes to the frozen
 RTL, each made for a line of a sign-off report, a failing bench run or a
-failing check. Each
+failing check. Change P5 (clock gating) changes the clock structure, so its
+plan was reviewed in the same way before its RTL, and G1 to G5 are the
+faults that review showed. Each
 row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it.
 A run named here is a run of the testbench (``+test=NAME``) unless it is a
@@ -259,3 +261,73 @@ ran on run r14.
      - ``check_mbist_faults`` (stuck cells, aliases of like and unlike
        background, stuck address bits 0, 3 and 7, each found in exactly its
        macro, on the netlist synthesized in run r13); ``mbist``; ``check_mbist``
+   * - P5
+     - Run r18, the power report of release 1.0.1 on bench run ``peak``:
+       167.9 mW, of which 40.7 mW in registers and 37.7 mW in the clock
+       network. Every flip-flop is clocked in every cycle, and 4,986 of them
+       load through an enable, most of them in few cycles (the end-word maps'
+       2,560 flip-flops change in about one cycle in 32).
+     - medium
+     - 111 clock gates on the idle register groups, 99 in the core and 12 in
+       the link (see "Clock gating" in the specification), each on a gated
+       branch of its zone in the clock tree.
+     - every bench run; sign-off power on the release 1.1 layout;
+       ``check_clock_tree``; ``check_scan_shift``
+   * - G1
+     - Bench run ``power_on`` from a random start
+       (``+verilator+rand+reset+2``) with the counters gated by their load
+       conditions alone: 8 of seeds 1 to 60 read a counter as nonzero after
+       reset (seed 5: ``TX_PKTS`` reads 0xbb38b012). A simulation that starts
+       in reset sees no falling edge, the gate's enable is low, and the
+       gated flip-flops get no clock edge to reset them.
+     - medium
+     - The enables of the core's gated groups also hold the gate open while
+       the core reset is asserted. The link's gated groups (skid entries,
+       hold bytes) are written before they are read and need no such term.
+     - ``power_on``, ``regs`` and ``resets`` from random starts (100 seeds of
+       ``power_on`` passed on the changed RTL)
+   * - G2
+     - The plan gated the register file by its write strobes. ``start_reg``
+       of ``CTRL`` is loaded in every cycle and would stay set after one
+       start, and ``ERR``, ``RESTARTS``, ``TX_DROPPED`` and ``TX_FMT_ERR``
+       are also changed by hardware events, which a gate opened only for the
+       write would lose.
+     - medium
+     - Each register's gate opens for its write and for every event that
+       changes it. ``CTRL`` and ``read_select`` stay ungated.
+     - ``mbist``, ``errors``, ``txrules``, ``regs``
+   * - G3
+     - A gate hangs on the gated branch of one zone, and balancing pads whole
+       branches only. On r14's placement 73 of 95 planned groups spread over
+       two or three zones, the MBIST captures of one buffer over three channel
+       sides, and a trial layout (run r19) put
+       ``u_mbist.tx_capture[67]`` at 3.19 ns of insertion after global route,
+       five tree levels below its gate, against a 3.0 ns limit and 0.15 ns of
+       skew headroom.
+     - high
+     - The MBIST captures have one gate per macro (12 in place of 2), and
+       the early gates of each gated branch are padded in front of their
+       clock pin to the branch's latest gate before the branches are
+       balanced.
+     - per-gate lines of the clock tree's ``balance.txt``;
+       ``check_clock_tree`` on the release 1.1 layout
+   * - G4
+     - An MBIST capture gate opened on ``S_RUN`` misses the last read, whose
+       capture edge ends ``S_DRAIN``, and ``MBIST_FAIL`` then reads 0xFFF.
+       The plan also said that every gated flip-flop has a reset, which the
+       MBIST captures and the APB response do not.
+     - low
+     - The captures' gates open on ``compare_1``, the cycle after each read.
+       The specification names the gated groups without a reset.
+     - ``mbist``, ``check_mbist``, ``check_mbist_faults``,
+       ``check_x_after_reset``
+   * - G5
+     - The plan's figures: about 4,300 gated flip-flops and 15 to 20 mW of
+       clock power recovered. The listed groups hold 4,645 bits, and the
+       leaf buffers that feed them draw 16.4 of the 24.3 mW of leaf power, so
+       13.7 to 20.9 mW is the range. A closed gate still draws about 2.8 uW.
+     - low
+     - The specification gives the counts from the synthesized netlist
+       (4,601 flip-flops behind 111 gates), and the result is taken from the
+       sign-off's power run.
+     - sign-off power on the release 1.1 layout

@@ -970,7 +970,9 @@ workload is clocked through its own ``spfi_clkgate`` (``sg13g2_slgcp_1``,
 a latch-based gate). The gate's enable is the OR of every condition that
 loads the group, and also holds the gate open while the group's reset is
 asserted (see "Minimum reset length"). Where the gate opens only for one
-load, the group loads on every edge that it gets. The test enable is
+load, the group loads on every edge that it gets. The MBIST captures and the
+APB response have no reset, as before, and their gates open only for their
+loads. The test enable is
 ``scan_en``, straight from the pin for core gates and through the
 core-to-link path for link gates, so every gate is open in scan shift.
 
@@ -1010,7 +1012,7 @@ core-to-link path for link gates, so every gate is open in scan shift.
      - 33
      - the response of an access
    * - MBIST capture registers
-     - 2
+     - 12 (per macro)
      - 320
      - a compare cycle of the test
    * - transmit lane skid entries (link)

@@ -51,6 +51,17 @@ and leave it through the gates of ``u_iso``. The timing of shift is the
 ``shift`` mode of the constraints: both clocks at 40 ns and 10 ns of budget
 on each side of the scan pins.
 
+From release 1.1 on, 3,801 core and 800 link flip-flops are clocked
+through 111 clock gates of their register groups (``sg13g2_slgcp_1``).
+``scan_en`` is every gate's test enable, straight from the pin for the 99
+core gates and through the core-to-link path of ``u_iso`` for the 12 link
+gates, so while ``scan_en`` is high every gated flip-flop is clocked on every
+edge and shifts like any other. In the capture cycle (``scan_en`` low) a
+gate passes the edge only if its functional enable is set, so a gated
+flip-flop whose group does not load in that cycle keeps its shifted value.
+The ``shift`` mode of the constraints holds ``scan_en`` at 1, which times
+every gated flip-flop's shift paths with its gate open.
+
 No gate stands at the ``scan_out`` pins. Each pin is driven from the last
 flip-flop of its chain through buffers only, and for chains 6 and 7 through
 a clamp of ``u_iso`` as well, so it follows that flip-flop in every cycle,

@@ -305,11 +305,11 @@ proc sink_pins_below {net} {
 
 # Arrivals count from the clock's rising edge; the latest path at a clock pin is that of its falling
 # edge, half a period later
-proc mean_arrival {branch} {
+proc mean_arrival {branch {output X}} {
     sta::worst_slack_cmd max
     set sum 0.0
     set count 0
-    foreach pin [sink_pins_below [[$branch findITerm X] getNet]] {
+    foreach pin [sink_pins_below [[$branch findITerm $output] getNet]] {
         set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
         set path [sta::vertex_worst_arrival_path [lindex [[get_pins $name] vertices] 0] max]
         if {$path eq "NULL"} {
@@ -323,14 +323,15 @@ proc mean_arrival {branch} {
 
 # Delay buffers go in front of a branch, beside it and in its domain. The resizer inserts them, so that
 # its parasitics stay consistent for the repairs that follow; it appends a number to the name.
-proc pad_branch {branch stages} {
+proc pad_branch {branch stages {input A}} {
     lassign [$branch getLocation] x y
     set group [$branch getGroup]
+    set base [string trim [regsub -all {[^A-Za-z0-9]+} [$branch getName] _] _]
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set name clock_delay_[$branch getName]_[incr ::delay_count]
-        insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins [get_pins [$branch getName]/A] \
+        set name clock_delay_${base}_[incr ::delay_count]
+        insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins [get_pins -of_objects [get_cells [$branch getName]] -filter "lib_pin_name == $input"] \
             -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
-        set delay [[[[input_of $branch] getNet] getFirstOutput] getInst]
+        set delay [[[[$branch findITerm $input] getNet] getFirstOutput] getInst]
         if {![string match $name* [$delay getName]]} {
             error "delay buffer $name was not inserted"
         }
@@ -353,13 +354,63 @@ proc branch_buffers {} {
     return $branches
 }
 
+# Clock gates of register groups, each with the gated branch that it hangs on
+proc gates_by_branch {} {
+    set found {}
+    dict for {name branch} [branch_buffers] {
+        if {![string match *_gated $name]} {
+            continue
+        }
+        set queue [list [[$branch findITerm X] getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} {
+                    continue
+                }
+                set inst [$pin getInst]
+                if {[$inst findITerm GCLK] ne "NULL"} {
+                    dict lappend found $name $inst
+                } elseif {[set output [$inst findITerm X]] ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The gates of one branch differ in their trees' depth and spread, which the branch's padding cannot
+# even out, so the early gates of a branch are padded in front of their clock pin to its latest gate
+proc pad_gates {report round} {
+    set added 0
+    dict for {name gates} [gates_by_branch] {
+        set means {}
+        foreach gate $gates {
+            lappend means [mean_arrival $gate GCLK]
+        }
+        set target [tcl::mathfunc::max {*}$means]
+        foreach gate $gates mean $means {
+            set stages [expr {max(0, int(round(($target - $mean) / $::env(CTS_STAGE_DELAY))))}]
+            if {$stages > 0} {
+                puts $report [format "round %d gate %-48s mean %.3f goal %.3f delay stages %d" $round [$gate getName] $mean $target $stages]
+            }
+            incr added [pad_branch $gate $stages CLK]
+        }
+    }
+    return $added
+}
+
 # Each round measures every branch's mean sink arrival with the parasitics given, and pads the early
-# branches to the latest register branch, or to CTS_MACRO_LEAD ahead of it for the macros
+# branches to the latest register branch, or to CTS_MACRO_LEAD ahead of it for the macros. The gates
+# within each gated branch are evened out first.
 proc balance_branches {parasitics rounds report} {
     set ::delay_count [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clock_delay_*]]
     set branches [branch_buffers]
     set added 0
     for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics $parasitics
+        incr added [pad_gates $report $round]
         estimate_parasitics $parasitics
         set means {}
         dict for {name branch} $branches {

@@ -194,8 +194,8 @@ module spfi_mbist (
     reg          expect_invert_2;
     reg          compare_1;
     reg          compare_2;
-    reg  [159:0] tx_capture;
-    reg  [159:0] rx_capture;
+    wire [159:0] tx_capture;
+    wire [159:0] rx_capture;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -211,31 +211,45 @@ module spfi_mbist (
         end
     end
 
-    // Only the compare reads the captures, and only those loaded while compare_1 is set, so each
-    // buffer's captures are clocked through a gate that opens in just those cycles. Outside the test
-    // they hold their last value.
-    wire tx_capture_clk;
-    wire rx_capture_clk;
+    // Only the compare reads the captures, and only those loaded while compare_1 is set, so the
+    // captures of each macro are clocked through a gate that opens in just those cycles. Each macro
+    // has its own gate because the captures stand beside the macros' pins, in several channels.
+    // Outside the test they hold their last value.
+    genvar m;
+    generate
+        for (m = 0; m < 6; m = m + 1) begin : g_capture
+            localparam FIRST = (m / 3) * 80 + (m % 3) * 32;
+            localparam WIDTH = (m % 3 == 2) ? 16 : 32;
 
-    spfi_clkgate u_tx_capture_gate (
-        .clk         (clk),
-        .enable      (compare_1),
-        .test_enable (scan_enable),
-        .gclk        (tx_capture_clk)
-    );
+            wire             tx_clk;
+            wire             rx_clk;
+            reg  [WIDTH-1:0] tx_word;
+            reg  [WIDTH-1:0] rx_word;
 
-    spfi_clkgate u_rx_capture_gate (
-        .clk         (clk),
-        .enable      (compare_1),
-        .test_enable (scan_enable),
-        .gclk        (rx_capture_clk)
-    );
+            spfi_clkgate u_tx_gate (
+                .clk         (clk),
+                .enable      (compare_1),
+                .test_enable (scan_enable),
+                .gclk        (tx_clk)
+            );
 
-    always @(posedge tx_capture_clk)
-        tx_capture <= tx_rd_data;
+            spfi_clkgate u_rx_gate (
+                .clk         (clk),
+                .enable      (compare_1),
+                .test_enable (scan_enable),
+                .gclk        (rx_clk)
+            );
 
-    always @(posedge rx_capture_clk)
-        rx_capture <= rx_rd_data;
+            always @(posedge tx_clk)
+                tx_word <= tx_rd_data[FIRST +: WIDTH];
+
+            always @(posedge rx_clk)
+                rx_word <= rx_rd_data[FIRST +: WIDTH];
+
+            assign tx_capture[FIRST +: WIDTH] = tx_word;
+            assign rx_capture[FIRST +: WIDTH] = rx_word;
+        end
+    endgenerate
 
     wire [31:0] expect_word = expect_invert_2 ? ~BACKGROUND : BACKGROUND;
     wire [159:0] expect_buffer = {expect_word[15:0], expect_word, expect_word,
