@@ -419,7 +419,15 @@ global_connect
 incr moved [connect_link_supply]
 
 # LEGALIZING
-# The hand-placed trunk is legalized with the rest, then fixed, so that no later repair moves it
+# The builder can leave a buffer of the strip branch straddling the 20 um strip's edge, which the
+# legalizer then cannot place (DPL-0017 on a trial placement), so strip cells are moved inside first.
+# The hand-placed trunk is legalized with the rest, then fixed, so that no later repair moves it.
+foreach inst [[$block findGroup CLAMPS] getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$clamp_box xMin] || [$box xMax] > [$clamp_box xMax]} {
+        $inst setLocation [expr {([$clamp_box xMin] + [$clamp_box xMax] - [[$inst getMaster] getWidth]) / 2}] [$box yMin]
+    }
+}
 set hand_built [lmap inst [$block getInsts] {expr {[string match clock_* [$inst getName]] ? $inst : ""}}]
 set hand_built [lsearch -all -inline -not $hand_built {}]
 legalize cts

@@ -118,6 +118,9 @@ export PLACE_SCAN_END_LIMIT = 20000
 export PLACE_REPAIR_TIMING = 1
 # Copies of the always-on clamp register, one per clamp group
 export PLACE_CLAMP_COPIES = 4
+# Register file, counters and the bridge's core_clk side, held in the central band beside the corridor
+export PLACE_REGISTER_INSTANCES = u_regs u_counters u_apb
+export PLACE_REGISTER_DENSITY = 0.42
 export PLACE_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
 
 # CLOCK TREE
@@ -146,8 +149,10 @@ export CTS_HOLD_MARGIN = 0.05
 export GRT_TRUNK_NETS = clock_root_net clock_trunk_west_net clock_trunk_centre_net clock_hub_north_net clock_hub_south_net clock_channel_relay_north_net clock_channel_relay_south_net clock_link_spine_net
 export GRT_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export GRT_ANTENNA_MARGIN = 20
-# Slew margin of the repair on global routes, in percent of the kit's limit
-export GRT_SLEW_MARGIN = 50
+# Slew margin of the repair on global routes, in percent of the kit's 2.5 ns limit, and its setup
+# margin in ns
+export GRT_SLEW_MARGIN = 60
+export GRT_SETUP_MARGIN = 0.1
 
 # DETAILED ROUTING
 export ROUTE_SEED = 42

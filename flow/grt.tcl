@@ -60,7 +60,9 @@ global_route -start_incremental
 # around the global routes' estimate, and a weak driver at 1.5 to 2.5 ns of slew turns that into half
 # a nanosecond once routed (r14's register read path).
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+# The setup margin covers what the steps after the repair take back. Hold buffers, legalizing, the
+# final routes and the antenna repair took 0.25 ns from a path that the repair had left at +0.005 ns.
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 adopt_new_cells $before
 legalize grt

@@ -10,17 +10,198 @@ source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) -clock $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 set_dont_use $::env(PLACE_DONT_USE)
 
+# REGISTER FILE
+# The register file, the counters and the bridge's core_clk side are kept in the central band against
+# the corridor's foot. Left free, the placer split them across the transmit flag macro, and no
+# vertical layer crosses a macro, so each read went round it on about 1 mm of wire. Only the
+# bridge's crossings to apb_clk, bounded at one core period, now run up the corridor.
+set register_flops {}
+foreach cell [all_registers -clock core_clk -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    foreach pattern $::env(PLACE_REGISTER_INSTANCES) {
+        if {[string match $pattern.* [$inst getName]] && ![string match *lgcp* [[$inst getMaster] getName]]} {
+            dict set register_flops $inst 1
+        }
+    }
+}
+if {[dict size $register_flops] == 0} {
+    error "no core_clk register of $::env(PLACE_REGISTER_INSTANCES) found"
+}
+
+# The logic whose every load is already in the group joins it, working back from the flops' data
+# inputs, so the read multiplexer and the counters' adders go with their registers. Shared logic,
+# ties, clock pins, nets to ports and cells of another group (the clamps) stay out.
+set register_cells $register_flops
+set front [dict keys $register_flops]
+while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {![$pin isInputSignal] || [[$pin getMTerm] getName] eq "CLK" || $net eq "NULL"
+                || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [set driver [$net getFirstOutput]] eq "NULL"} {
+                continue
+            }
+            set cell [$driver getInst]
+            set master [$cell getMaster]
+            if {[dict exists $register_cells $cell] || [$cell findITerm CLK] ne "NULL" || [$master isBlock]
+                || [$cell getGroup] ne "NULL" || [string match sg13g2_tie* [$master getName]]} {
+                continue
+            }
+            set own 1
+            foreach output [$cell getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                if {[llength [[$output getNet] getBTerms]] > 0} {
+                    set own 0
+                }
+                foreach load [[$output getNet] getITerms] {
+                    if {$load ne $output && ![dict exists $register_cells [$load getInst]]} {
+                        set own 0
+                    }
+                }
+            }
+            if {$own} {
+                dict set register_cells $cell 1
+                lappend next $cell
+            }
+        }
+    }
+    set front $next
+}
+set register_area 0.0
+foreach inst [dict keys $register_cells] {
+    set master [$inst getMaster]
+    set register_area [expr {$register_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# The band is the gap between the macro rows that face it, less their halos, and the corridor is the
+# gap between the data macros and the flag macros. The region is a square in the band's top corner at
+# the corridor's east edge, as large as the group needs at PLACE_REGISTER_DENSITY. A region of the
+# band's full height spread the counters' carry chains over 400 um.
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_y0 [$core yMin]
+set band_y1 [$core yMax]
+set data_x1 [$core xMin]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {[$box yMax] <= $middle} {
+        set band_y0 [expr {max($band_y0, [$box yMax] + [$halo yMax])}]
+    } else {
+        set band_y1 [expr {min($band_y1, [$box yMin] - [$halo yMin])}]
+    }
+    if {[[$inst getMaster] getName] eq [lindex $::env(MACRO_NAMES) 0]} {
+        set data_x1 [expr {max($data_x1, [$box xMax])}]
+    }
+}
+set corridor_x1 [$core xMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] > $data_x1} {
+        set corridor_x1 [expr {min($corridor_x1, [[$inst getBBox] xMin])}]
+    }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set register_side [dbu [expr {sqrt($register_area / $::env(PLACE_REGISTER_DENSITY))}]]
+set register_height [expr {min($register_side, $band_y1 - $band_y0)}]
+set register_width [expr {int(ceil(double($register_side) * $register_side / $register_height / $site_width)) * $site_width}]
+set register_x0 [expr {$corridor_x1 - $register_width}]
+set register_y0 [expr {$band_y1 - $register_height}]
+set register_region [odb::dbRegion_create $block REGISTERS]
+$register_region setRegionType INCLUSIVE
+odb::dbBox_create $register_region $register_x0 $register_y0 $corridor_x1 $band_y1
+set register_group [odb::dbGroup_create $register_region REGISTERS]
+foreach inst [dict keys $register_cells] {
+    $register_group addInst $inst
+}
+puts [format "register file: %d flops, %d cells, %.0f um2, region %.1f %.1f %.1f %.1f" [dict size $register_flops] \
+    [dict size $register_cells] $register_area [um $register_x0] [um $register_y0] [um $corridor_x1] [um $band_y1]]
+
+# The placer holds every cell outside a group out of its region, so the buffers that its timing repair
+# puts between two cells of the register file wait at the region's edge. A new cell whose nets reach
+# only the group, directly or through other such cells, moves to the mean position of the cells on its
+# nets, a few rounds for chains.
+proc centre_register_buffers {before} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]] && [$inst getGroup] eq "NULL" && [$inst getPlacementStatus] ne "NONE"} {
+            dict set candidates $inst 1
+        }
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [dict keys $candidates] {
+            set inside 1
+            foreach pin [$inst getITerms] {
+                set net [$pin getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                if {[llength [$net getBTerms]] > 0} {
+                    set inside 0
+                    break
+                }
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {$cell ne $inst && ![dict exists $candidates $cell] && ![in_group $cell REGISTERS]} {
+                        set inside 0
+                        break
+                    }
+                }
+                if {!$inside} {
+                    break
+                }
+            }
+            if {!$inside} {
+                dict unset candidates $inst
+                set changed 1
+            }
+        }
+    }
+    for {set round 0} {$round < 4} {incr round} {
+        foreach inst [dict keys $candidates] {
+            set sum_x 0.0
+            set sum_y 0.0
+            set count 0
+            foreach pin [$inst getITerms] {
+                set net [$pin getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    if {[$other getInst] ne $inst} {
+                        lassign [[$other getInst] getLocation] x y
+                        set sum_x [expr {$sum_x + $x}]
+                        set sum_y [expr {$sum_y + $y}]
+                        incr count
+                    }
+                }
+            }
+            if {$count > 0} {
+                $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+            }
+        }
+    }
+    return [dict size $candidates]
+}
+
 # GLOBAL PLACEMENT
 # The initial placement knows no regions and leaves core cells inside the link region, where the
 # placer then counts them as fixed. Cells start instead at the centre of their own region.
 proc box_centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set core [$block getCoreArea]
 set clamps [lindex [[$block findRegion CLAMPS] getBoundaries] 0]
 set starts [dict create \
     LINK [box_centre [lindex [[$block findRegion LINK] getBoundaries] 0]] \
     CLAMPS [box_centre $clamps] \
+    REGISTERS [box_centre [lindex [$register_region getBoundaries] 0]] \
     - [list [expr {([$clamps xMax] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "NONE"} {
@@ -38,6 +219,16 @@ global_placement -skip_initial_place -timing_driven -density $::env(PLACE_DENSIT
 set adopted [adopt_new_cells $netlist_cells]
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 incr adopted [adopt_new_cells $netlist_cells]
+
+# The register region only guides global placement. Later repair buffers join no group, and the
+# legalizer would push each out of the region, up to half its width from its net (185 um at global
+# route in a trial), so the region goes once its cells are placed.
+set register_buffers [centre_register_buffers $netlist_cells]
+foreach inst [$register_group getInsts] {
+    $register_group removeInst $inst
+}
+odb::dbGroup_destroy $register_group
+odb::dbRegion_destroy $register_region
 
 # SCAN CHAINS
 # Chains 0 to 4 take the core flops on core_clk, chain 5 the apb_clk flops, 6 and 7 the link flops.
@@ -567,6 +758,7 @@ foreach line [split $setup_report \n] {
 }
 set handle [open $out/checks.txt w]
 puts $handle "adopted_link_cells $adopted"
+puts $handle "register_file_buffers_centred $register_buffers"
 puts $handle "link_supply_moved $moved"
 puts $handle $setup_report
 puts $handle "unconstrained_endpoints [llength $unconstrained] $unconstrained"
