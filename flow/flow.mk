@@ -160,10 +160,11 @@ export ROUTE_ANTENNA_ROUNDS = 3
 
 # ECO
 # A round of repair on the routed, extracted database, with only new and resized cells moving
-# The extraction is scaled to the sign-off's slow and fast corners, so the margins only cover the
-# rerouted nets of the round
-export ECO_SETUP_MARGIN = 0.1
-export ECO_HOLD_MARGIN = 0.05
+# The extraction is scaled to the sign-off's slow and fast corners, and on r21 its slacks after the
+# round equalled the sign-off's within 1 ps. The margins are release 1.0's sign-off slacks (+0.226 ns
+# setup, +0.054 ns hold), which release 1.1 must keep, plus a little for the rerouted nets.
+export ECO_SETUP_MARGIN = 0.25
+export ECO_HOLD_MARGIN = 0.065
 
 # FINISHING
 # The stage whose database is filled and streamed: route, eco after one round of repair, or eco2 after
