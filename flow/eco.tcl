@@ -78,6 +78,34 @@ global_route -start_incremental
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# A new buffer on a macro output goes beside the macro's pin, in the channel, so that the macro
+# drives a short wire. The resizer placed one 200 um away on r22, and the macro's pin read 66 fF
+# against its 64 fF limit once routed.
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box [$macro getBBox]
+    foreach pin [$macro getITerms] {
+        set net [$pin getNet]
+        if {![$pin isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        lassign [$pin getAvgXY] found px py
+        set below [expr {$py - [$box yMin] < [$box yMax] - $py}]
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {$inst eq $macro || [dict exists $masters [$inst getName]]} {
+                continue
+            }
+            set height [[$inst getMaster] getHeight]
+            set y [expr {$below ? [$box yMin] - 2 * $height : [$box yMax] + $height}]
+            $inst setLocation [expr {$px - [[$inst getMaster] getWidth] / 2}] $y
+            puts "macro output buffer [$inst getName] beside [$macro getName]/[[$pin getMTerm] getName]"
+        }
+    }
+}
 set diode_nets {}
 foreach {pin net} $diodes {
     $pin connect $net
