@@ -25,7 +25,8 @@ remained:
   lane skid entries lost their enable multiplexers with the gates, so the
   region came out 16.32 um narrower (197.76 against 214.08 um) and the
   macros, corridor and core grid moved west with it. The core's taps moved
-  by 17.76 um, and the tap list that the sign-off reads was r14's. ``make
+  (16.32 um west, the eastern ``VDD_CORE`` tap 29.28 um east), and the tap
+  list that the sign-off reads was r14's. ``make
   power_sources`` now writes the new places.
 - Setup and hold slack (+0.061 and +0.039 ns) are below release 1.0's
   (+0.226 and +0.054 ns), which release 1.1 must keep. The ECO repaired to

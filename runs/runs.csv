@@ -16,3 +16,7 @@ r14,2026-12-26,ecc88ce,signoff,4,37220,0.226,0,0.054,0,0,3457094,52.0,"relay for
 r15,2026-12-26,060216e,signoff,4,37220,0.226,0,0.054,0,0,3457094,52.0,"make signoff on a clean checkout: layout identical to r14 (same DEF), SIGNOFF PASS with record, every own check passes, 74.8 min",-0.061,-0.000,0.011,-0.635,0.226
 r16,2026-12-26,f2a2832,views,4,37220,0.226,0,0.054,0,0,3457094,52.0,"make gds on a clean checkout with thread counts set per stage: DEF and database identical to r14, GDS identical but for header dates; views of release 1.0.1 on that layout: flat timing with the views equals the sign-off in 3 modes x 3 corners, models within 4.0 ps of the block with derates",-0.061,-0.000,0.011,-0.635,0.226
 r17,2026-12-26,93f2953,signoff,4,37220,0.226,0,0.054,0,0,3457094,52.0,"release 1.0.1: make gds on a clean checkout gives r14 layout (DEF, database, GDS digest); signoff --release SIGNOFF PASS (30 checks in the workspace, lock passing); own checks, 6 view read-backs and 10 damaged views pass",-0.061,-0.000,0.011,-0.635,0.226
+r18,2026-12-26,09b51dd,analysis,4,37220,0.226,0,0.054,0,0,3457094,52.0,"power report of release 1.0.1 (r14 layout) at the peak workload: 167.86 mW, registers 40.67 and clock network 37.65 mW; chooses the gated groups; clock tree without dummy loads tried on r14's placement",-0.061,-0.000,0.011,-0.635,0.226
+r19,2026-12-26,23dd6d5,grt,4,,-0.097,-0.097,0.050,0,,3457094,,"first gated RTL (101 gates) through global route: MBIST capture gate's subtree at 3.19 ns of insertion; gates padded per branch and MBIST captures gated per macro after it",-0.217,-0.170,-0.097,,
+r20,2026-12-26,b201465,route,4,,-0.380,-1.466,-0.012,0,,3457094,,"same RTL, global-route repair slew margin 50%; stopped in detailed routing once r19 showed the clock fault",-0.217,-0.170,-0.380,,
+r21,2026-12-26,c6c88ce,signoff,4,34621,0.061,0,0.039,0,0,3457094,,"111 gates; 124.02 mW; routed setup +0.047 against -0.049 at global route; sign-off failed ir only (tap list of r14's grid); slack below r14's",-0.086,0.002,-0.049,0.047,0.061

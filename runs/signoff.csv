@@ -2,16 +2,16 @@ name,figure,value
 spfi_port,bench_packet_cycles_x100,900
 spfi_port,bench_peak_end_ns,35981
 spfi_port,bench_peak_start_ns,15978
-spfi_port,cell_area_um2,861539
+spfi_port,cell_area_um2,846104
 spfi_port,core_area_um2,3.45709e+06
 spfi_port,die_area_um2,3.53754e+06
 spfi_port,excepted_endpoints,396
 spfi_port,exceptions,19
-spfi_port,hold_slack_ns,0.054056
+spfi_port,hold_slack_ns,0.06737
 spfi_port,max_delays_ns,7.5
 spfi_port,period_ns,7.5
-spfi_port,power_mw,167.86
-spfi_port,setup_slack_ns,0.226112
-spfi_port,synth_cells,48948
-spfi_port,timed_endpoints,56264
-spfi_port,wire_length_um,3.03205e+06
+spfi_port,power_mw,124.554
+spfi_port,setup_slack_ns,0.283242
+spfi_port,synth_cells,45380
+spfi_port,timed_endpoints,56599
+spfi_port,wire_length_um,3.01339e+06
