@@ -79,9 +79,11 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# A new buffer on a macro output goes beside the macro's pin, in the channel, so that the macro
-# drives a short wire. The resizer placed one 200 um away on r22, and the macro's pin read 66 fF
-# against its 64 fF limit once routed.
+# A buffer that a macro output drives alone goes beside the macro's pin, in the channel, so that the
+# macro drives a short wire. On r22 the global route's repair had put one 200 um away, the resizer
+# leaves a net driven by a macro as it is, and the pin read 66 fF against its 64 fF limit once routed.
+# A moved buffer is legalized and its nets laid again like a new cell's.
+set moved {}
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue
@@ -92,18 +94,25 @@ foreach macro [$block getInsts] {
         if {![$pin isOutputSignal] || $net eq "NULL"} {
             continue
         }
-        lassign [$pin getAvgXY] found px py
-        set below [expr {$py - [$box yMin] < [$box yMax] - $py}]
-        foreach load [$net getITerms] {
-            set inst [$load getInst]
-            if {$inst eq $macro || [dict exists $masters [$inst getName]]} {
-                continue
-            }
-            set height [[$inst getMaster] getHeight]
-            set y [expr {$below ? [$box yMin] - 2 * $height : [$box yMax] + $height}]
-            $inst setLocation [expr {$px - [[$inst getMaster] getWidth] / 2}] $y
-            puts "macro output buffer [$inst getName] beside [$macro getName]/[[$pin getMTerm] getName]"
+        set loads [lsearch -all -inline -not [lmap load [$net getITerms] {expr {$load eq $pin ? "" : $load}}] {}]
+        if {[llength $loads] != 1} {
+            continue
         }
+        set inst [[lindex $loads 0] getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [$pin getAvgXY] found px py
+        lassign [$inst getLocation] x y
+        if {abs($x - $px) + abs($y - $py) < [dbu 40]} {
+            continue
+        }
+        set height [[$inst getMaster] getHeight]
+        set below [expr {$py - [$box yMin] < [$box yMax] - $py}]
+        set y [expr {$below ? [$box yMin] - 2 * $height : [$box yMax] + $height}]
+        $inst setLocation [expr {$px - [[$inst getMaster] getWidth] / 2}] $y
+        dict set moved [$inst getName] 1
+        puts "macro output buffer [$inst getName] moved beside [$macro getName]/[[$pin getMTerm] getName]"
     }
 }
 set diode_nets {}
@@ -116,7 +125,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved $name]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -132,7 +141,8 @@ set moved [connect_link_supply]
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+        || [dict exists $moved $name]} {
         foreach pin [$inst getITerms] {
             set net [$pin getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
