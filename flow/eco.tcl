@@ -83,7 +83,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # macro drives a short wire. On r22 the global route's repair had put one 200 um away, the resizer
 # leaves a net driven by a macro as it is, and the pin read 66 fF against its 64 fF limit once routed.
 # A moved buffer is legalized and its nets laid again like a new cell's.
-set moved {}
+set relocated {}
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue
@@ -111,7 +111,7 @@ foreach macro [$block getInsts] {
         set below [expr {$py - [$box yMin] < [$box yMax] - $py}]
         set y [expr {$below ? [$box yMin] - 2 * $height : [$box yMax] + $height}]
         $inst setLocation [expr {$px - [[$inst getMaster] getWidth] / 2}] $y
-        dict set moved [$inst getName] 1
+        dict set relocated [$inst getName] 1
         puts "macro output buffer [$inst getName] moved beside [$macro getName]/[[$pin getMTerm] getName]"
     }
 }
@@ -125,7 +125,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved $name]} {
+        && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $relocated $name]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -142,7 +142,7 @@ set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
-        || [dict exists $moved $name]} {
+        || [dict exists $relocated $name]} {
         foreach pin [$inst getITerms] {
             set net [$pin getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
