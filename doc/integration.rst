@@ -8,14 +8,35 @@ switches together with that port's PHYs, while ``VDD_CORE`` and ``VSS`` come
 from the chip grid. This note gives what the chip top needs to place, feed,
 clock and test the block. The ports and registers are specified in the
 interface note (spfi_port interface), and every figure below names the run
-that gave it. All figures are from run r14, the routed and filled layout of
-the RTL with its changes after the freeze, unless a row says otherwise. The
-sign-off passed on r14, with 29 checks passed and five not applicable, a
-worst setup slack of 0.226 ns at the slow corner and a worst hold slack of
-0.054 ns at the fast corner.
+that gave it. The figures are from run r23, the layout of release 1.1,
+unless a row says otherwise. The sign-off passed on r23 with ``--release``,
+with a worst setup slack of +0.294 ns at the slow corner and a worst hold
+slack of +0.0546 ns at the fast corner.
 
-Release 1.0.1 keeps r14's layout byte for byte (run r17 rebuilt it from
-the release commit) and changes the hand-off views only. Compared with
+Release 1.1 changes the block inside the same outline and pins, and the
+chip top sees these changes:
+
+- 111 clock gates (``sg13g2_slgcp_1``) inside the block clock the register
+  groups that load in few cycles, 99 on ``VDD_CORE`` and 12 in the link
+  region below the link gate. The top needs no setting for them, and
+  ``scan_en`` opens them all in scan shift (test access note).
+- Power at the peak workload is 124.6 mW against 167.9 mW, so the taps
+  carry about a quarter less current (IR drop table below).
+- The link region is 16.32 um narrower, so the core's grid moved with it.
+  Of the taps over the core, the ``VSS`` taps and two ``VDD_CORE`` taps moved
+  16.32 um west and the eastern ``VDD_CORE`` tap 29.28 um east (Supplies and
+  taps); the ``VDD_LINK`` taps did not move. The north-edge pins (APB,
+  resets, power control, test and scan) stand above the corridor and moved
+  16.32 um west with it; the lane and stream pins did not move.
+- The clock tree has the gate level, insertion is 2.146 ns and the mean
+  arrival at the registers moved (Clocks), so the port budgets count from
+  a new mean.
+- Every view is new and must replace release 1.0.1's (Views). The
+  timing models, SDC, SPEF and netlists are written by the same procedures
+  as in release 1.0.1.
+
+Release 1.0.1 kept r14's layout byte for byte (run r17 rebuilt it from
+its release commit) and changed the hand-off views only. Compared with
 release 1.0, the SPEF is now the sign-off's extraction, both netlists hold
 the antenna diodes, the timing models carry the block's derates, early
 models and supply pins, the shift mode has models, the SDC is written per
@@ -43,7 +64,7 @@ corridor, alternating between Metal2 and Metal4. No pin is on the south
 edge.
 
 The table is printed by ``doc/pin_map.tcl`` from the final database of run
-r14 (``make openroad_script SCRIPT=doc/pin_map.tcl``, with ``PIN_MAP_ODB``
+r23 (``make openroad_script SCRIPT=doc/pin_map.tcl``, with ``PIN_MAP_ODB``
 naming that database). Positions are pin centres in um from the south-west
 corner of the die.
 
@@ -61,31 +82,31 @@ corner of the die.
      - in, out
      - 83
      - Metal2, Metal4
-     - 963.84 to 1032.48
+     - 947.52 to 1016.16
    * - north
      - ``core_rst_n``
      - in
      - 1
      - Metal4
-     - 1033.44
+     - 1017.12
    * - north
      - ``link_*``
      - in, out
      - 3
      - Metal2, Metal4
-     - 1034.40 to 1035.84
+     - 1018.08 to 1019.52
    * - north
      - ``test_mode``
      - in
      - 1
      - Metal4
-     - 1036.80
+     - 1020.48
    * - north
      - ``scan_*``
      - in, out
      - 17
      - Metal2, Metal4
-     - 1037.76 to 1051.20
+     - 1021.44 to 1034.88
    * - west
      - ``lane_tx_*``
      - in, out
@@ -125,7 +146,7 @@ Supplies and taps
 -----------------
 
 The block has three supply nets on 1.2 V rails: ``VDD_CORE``, ``VDD_LINK``
-(the link region, full height on the west, 10.08 to 224.16 um) and the
+(the link region, full height on the west, 10.08 to 207.84 um) and the
 shared ``VSS``. The grid ends in TopMetal1 straps, 4.0 um wide and running
 north to south, one of each net every 45.6 um. The chip connects to the
 block only at the taps, which are points on those straps in two rows near
@@ -141,7 +162,7 @@ every tap through TopVia2.
      - Rows, y (um)
      - Taps
    * - ``VDD_CORE``
-     - 480.76, 982.36, 1438.36
+     - 464.44, 966.04, 1467.64
      - 515.09, 1545.26
      - 6
    * - ``VDD_LINK``
@@ -149,14 +170,16 @@ every tap through TopVia2.
      - 515.09, 1545.26
      - 4
    * - ``VSS``
-     - 147.88, 594.76, 1324.36
+     - 147.88, 578.44, 1308.04
      - 515.09, 1545.26
      - 6
 
 The tap places come from the grid stage's tap list and are kept in the
 sign-off configuration, from which the drop analysis reads them. Each x is
-the centre of the TopMetal1 strap that holds the tap in the r14 database,
-and every tap point of the configuration lies on its strap.
+the centre of the TopMetal1 strap that holds the tap in the r23 database,
+and every tap point of the configuration lies on its strap. In release 1.0
+the ``VDD_CORE`` taps stood at x = 480.76, 982.36 and 1438.36 um and the
+``VSS`` taps at 147.88, 594.76 and 1324.36 um.
 
 IR drop and what the taps must carry
 ------------------------------------
@@ -177,43 +200,39 @@ between its supply and the taps adds to it.
      - Worst drop in the block
      - At 1.25 times
    * - ``VDD_CORE``
-     - 151
-     - 126
-     - 20.0 to 21.7
-     - 7.37 mV (0.61%)
-     - 9.21 mV
+     - 114.9
+     - 95.7
+     - 12.5 to 18.7
+     - 6.43 mV (0.54%)
+     - 8.04 mV
    * - ``VDD_LINK``
-     - 16.7
-     - 13.9
-     - 3.2 to 3.8
-     - 1.46 mV (0.12%)
-     - 1.83 mV
+     - 9.7
+     - 8.0
+     - 1.7 to 2.3
+     - 1.23 mV (0.10%)
+     - 1.54 mV
    * - ``VSS``
-     - 168
-     - 140
-     - 16.3 to 26.9
-     - 8.99 mV (0.75%)
-     - 11.24 mV
+     - 124.6
+     - 103.8
+     - 13.3 to 21.2
+     - 6.81 mV (0.57%)
+     - 8.51 mV
 
-Power and drop are the sign-off's on r14: 167.9 mW in all at the typical
+Power and drop are the sign-off's on r23: 124.6 mW in all at the typical
 corner on the peak workload (bench run ``peak``, a 20 us window after
 link-up), and the drop per rail from ideal sources at the taps. The power
-of a rail is its current at 1.2 V. The current per tap is summed from the
-current files of that drop analysis over the grid segments that leave each
-tap, and the taps of a rail add up to its current. The last column scales
-the drop linearly.
+of a rail is its current at 1.2 V. The current of a tap is the sum over the
+grid segments that meet the tap's node in the current file of that drop
+analysis, and the taps of a rail add up to its current. The last column
+scales the drop linearly. In release 1.0 (r14) the block drew 167.9 mW,
+151 mW of it on ``VDD_CORE``, and dropped 0.61%, 0.12% and 0.75%.
 
 The simulated workload cannot access every macro in every cycle, so the
 analysis adds to every macro its type's full read and write power at
 133 MHz (8.11 mW for a 256x32 and 4.41 mW for a 256x16 macro, from the
 typical Liberty) less the lowest simulated power of an instance of that
-type on the same run (2.015 and 1.124 mW), that is 6.10 and 3.29 mW. The
-simulated instance powers of r14 lie within 0.054 mW of that lowest one,
-so every macro is counted at its full power or at most 0.054 mW above it.
-The 12 macros take 82.8 mW in all. The worst drop on ``VSS`` lies at a
-clock leaf buffer in the north half of the east column, and the worst on
-``VDD_CORE`` at the transmit macro ``u_txbuf.u_ram_b0_lo`` in the
-north-west.
+type on the same run (2.015 and 1.124 mW on r22 and r23, as on r14), that
+is 6.10 and 3.29 mW. The 12 macros take 82.8 mW in all.
 
 The chip grid must therefore:
 
@@ -223,7 +242,7 @@ The chip grid must therefore:
 - keep each supply less ``VSS`` at every tap at or above 1.08 V (the slow
   corner at which the block is timed) plus the block's own drop on both
   rails. For ``VDD_CORE`` that is 1.128 V with the block at its limit at
-  1.25 times the peak, or 1.101 V with the r14 figures.
+  1.25 times the peak, or 1.097 V with the r23 figures.
 
 Power-up and power-down
 -----------------------
@@ -345,42 +364,44 @@ register their data on ``core_clk`` and balance to those figures.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (r14)
+   * - Figure (r23)
      - Slow
      - Typical
      - Fast
    * - ``core_clk`` mean arrival at the registers
-     - 2.025 ns
-     - 1.281 ns
-     - 0.862 ns
+     - 2.104 ns
+     - 1.331 ns
+     - 0.895 ns
    * - ``core_clk`` latest clock pin (insertion)
-     - 2.050 ns
+     - 2.146 ns
      -
-     - 0.951 ns
+     - 1.009 ns
    * - ``core_clk`` skew over all 6,832 clock pins
-     - 0.448 ns
+     - 0.498 ns
      -
-     - 0.231 ns
+     - 0.239 ns
    * - ``core_clk`` port registers from the mean, at most
-     - 0.089 ns
-     - 0.071 ns
-     - 0.058 ns
+     - 0.079 ns
+     - 0.072 ns
+     - 0.057 ns
    * - ``apb_clk`` mean arrival at the registers
-     - 0.510 ns
-     - 0.315 ns
-     - 0.206 ns
+     - 0.605 ns
+     - 0.378 ns
+     - 0.246 ns
 
 The mean arrivals and the port registers' spread are the sign-off's
 (``clocks``, with its extracted parasitics), and insertion and skew are the
 project's clock tree check on its own extraction (``check_clock_tree``, over
-6,784 register and 48 macro clock pins). The macros' clock pins lead the
-registers by 0.217 ns at the slow corner, by design, and the worst clock
-slew in the tree is 0.182 ns there. The port budgets below count from the
+6,784 register and 48 macro clock pins; the 111 gates of the register
+groups are tree cells, not sinks). The macros' clock pins lead the
+registers by 0.219 ns at the slow corner, by design, and the worst clock
+slew in the tree is 0.319 ns there. The port budgets below count from the
 mean arrival, so the chip's tree should deliver the neighbours' register
 clocks at the arrival of the ``core_clk`` pin plus the mean arrival of the
-table, at each corner. In link-off the link subtree stops and the mean moves
-by 0.001 ns at the slow corner (2.024 ns) and by 0.005 ns at the fast one
-(0.867 ns).
+table, at each corner. In link-off the link subtree stops and the mean is
+2.104 ns at the slow corner and 0.899 ns at the fast one.
+Release 1.0's means were 2.025, 1.281 and 0.862 ns, with 2.050 ns of
+insertion and 0.448 ns of skew.
 
 Resets
 ------
@@ -500,7 +521,8 @@ the link chains are held in reset behind closed clamps until then. The
 memory test runs from APB while the link is off and tests all 12 macros in
 about 2,580 core cycles (March C-; the figure of the final netlist is in
 the test access note).
-``test_mode`` must be low in functional use. No gate stands at the
+``test_mode`` must be low in functional use, and so must ``scan_en``, which
+opens every clock gate of the register groups. No gate stands at the
 ``scan_out`` pins, so each follows the last flip-flop of its chain in every
 mode (chains 6 and 7 through their clamps), and each is known from the core
 reset on (``check_x_after_reset`` on r14).
@@ -526,8 +548,9 @@ with the views' netlist, SPEF and SDC against the sign-off's slacks, the
 abstract's pins, taps and antenna figures, both netlists against the layout
 and the kit, and the UPF against the supply of every cell. Each part but
 the file list is seen to fail on a damaged copy of its view
-(``check_views_fails``, ten cases). The figures below are from the views of r14's layout written in
-run r16.
+(``check_views_fails``, ten cases). The figures below are from the views of
+r23's layout (release 1.1) unless they name release 1.0.1's (r14's layout,
+run r16).
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +604,7 @@ the model alone takes output hold from the late delays, about 0.26 ns
 optimistic on ``m_axis`` at the slow corner.
 
 Through the models, every port group's setup and hold slack lies within
-4.0 ps of the block timed flat with its derates, over all nine models (the
+3.4 ps of the block timed flat with its derates, over all nine models (the
 read-back's limit is 20 ps). The models leave out the driving cell on the
 clock ports, since the model writer would count it into every arc, and the
 read-back compares them with the block timed the same way. The link-off
@@ -609,15 +632,15 @@ corner after that corner's parasitics are read, since the port budgets
 count from the register whose clock arrival is nearest the mean, and the
 parasitics decide which one that is.
 
-Both netlists hold every instance of the layout except the 128,861 fill
-cells (``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``), which contain no
-device, so the 50,559 instances include the antenna diodes that the SPEF
-names. The power-aware netlist is the one for the chip's LVS and
+Both netlists hold every instance of the layout except the fill cells
+(``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``), which contain no device, so
+they include the antenna diodes that the SPEF names (50,559 instances in
+release 1.0.1). The power-aware netlist is the one for the chip's LVS and
 power-aware checks.
 
 Flat timing of the block with the views' netlist, SPEF and SDC gives the
 sign-off's worst setup and hold slack in every mode at every corner (18
-figures, none more than 0.1 ps apart).
+figures, each within 10 ps; 0.1 ps at most in release 1.0.1).
 
 Antenna figures
 ~~~~~~~~~~~~~~~
@@ -639,7 +662,8 @@ Known limits
 - The models derate the delay tables at the load points of the Liberty
   tables, and the part of an output delay that follows the load is taken
   from the driving cell's table without the derate. Through the models,
-  output setup reads up to 4.0 ps better than the block (r16, slow corner).
+  output setup reads up to 4.0 ps better than the block (r16, slow corner;
+  3.4 ps on r23 over every group).
 - The models hold no driving cell on the clock ports. Timed with the
   ``sg13g2_buf_2`` on the clock port that the block's SDC sets,
   ``m_axis_tready`` setup reads 17 ps less (slow corner); the chip's own
@@ -649,12 +673,16 @@ Known limits
   arcs, counted from the clock, cannot express. The read-back prints their
   slacks through the models but does not compare them, and the top treats
   them as levels.
+- The port budgets and their slack table (Port budgets) are release 1.0's
+  figures from r14's flat timing and were not recomputed on r23; the
+  read-back of r23's models times every group against the block within
+  3.4 ps.
 - The models must be timed with propagated clocks, as the read-back times
   them against neighbour registers clocked through a tree.
 - Power, drop and tap currents leave out glitch power, since the sign-off
   takes its activity from a simulation without cell delays.
 - The SRAM internals are the kit's and were not checked by DRC or LVS, and
-  the sign-off DRC did not check density (r14).
+  the sign-off DRC did not check density (r14, r23).
 - The extraction rules are nominal only. The sign-off forms the slow and
   fast corners by scaling capacitance by 1.12 and 0.88 and leaves
   resistance at nominal, and the views' SPEF does the same.
@@ -663,8 +691,8 @@ Known limits
   and no ratio of the block's own below the pin layer
   (``ANTENNAMAXAREACAR``) is written.
 - An input that reaches cells of both domains would take ``VDD_CORE`` as
-  its supply in the models. No port of r14 does, so that rule has not been
-  exercised.
+  its supply in the models. No port of r14 or r23 does, so that rule has
+  not been exercised.
 - When power good falls while ``LINK_ON`` stays 1, ``link_pwr_req`` is low
   for one core cycle (7.5 ns) before the port asks again. A board that must
   see the request fall before it restores the supply will miss it.

@@ -866,10 +866,11 @@ workload cannot access every macro in every cycle, so the analysis adds to
 every macro, per type, the full read and write power at 133 MHz (8.11 mW
 for a 256x32 and 4.41 mW for a 256x16 macro, from ``make macro_power``)
 less the lowest simulated power of an instance of that type on the peak
-run (2.015 and 1.124 mW on run r14), that is 6.10 and 3.29 mW. On run r14
-the power was 167.9 mW and the drop 0.75% on ``VSS``, 0.61% on
+run (2.015 and 1.124 mW on runs r14 and r23), that is 6.10 and 3.29 mW.
+On run r14 the power was 167.9 mW and the drop 0.75% on ``VSS``, 0.61% on
 ``VDD_CORE`` and 0.12% on ``VDD_LINK``, fed at the tap rows, against the
-1.6% limit.
+1.6% limit. With the clock gates of release 1.1 (run r23) the power is
+124.6 mW and the drop 0.57% on ``VSS``, 0.54% on ``VDD_CORE`` and 0.10% on ``VDD_LINK``.
 
 RTL freeze
 ----------

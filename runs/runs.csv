@@ -20,3 +20,5 @@ r18,2026-12-26,09b51dd,analysis,4,37220,0.226,0,0.054,0,0,3457094,52.0,"power re
 r19,2026-12-26,23dd6d5,grt,4,,-0.097,-0.097,0.050,0,,3457094,,"first gated RTL (101 gates) through global route: MBIST capture gate's subtree at 3.19 ns of insertion; gates padded per branch and MBIST captures gated per macro after it",-0.217,-0.170,-0.097,,
 r20,2026-12-26,b201465,route,4,,-0.380,-1.466,-0.012,0,,3457094,,"same RTL, global-route repair slew margin 50%; stopped in detailed routing once r19 showed the clock fault",-0.217,-0.170,-0.380,,
 r21,2026-12-26,c6c88ce,signoff,4,34621,0.061,0,0.039,0,0,3457094,,"111 gates; 124.02 mW; routed setup +0.047 against -0.049 at global route; sign-off failed ir only (tap list of r14's grid); slack below r14's",-0.086,0.002,-0.049,0.047,0.061
+r22,2026-12-26,eb0debf,signoff,4,34621,0.283,0,0.067,0,0,3457094,51.1,"register file in the band, global-route repair to 1.0 ns slew; routed +0.079 before the ECO against +0.102 at global route; 124.55 mW; sign-off failed electrical only (one macro output 66.11 of 64 fF)",-0.251,-0.011,0.102,0.079,0.268
+r23,2026-12-26,2f83404,signoff,4,34621,0.294,0,0.055,0,0,3457094,51.1,"release 1.1: r22's routes, ECO moves buffers beside macro pins; signoff --release SIGNOFF PASS (30 checks), every own check and view read-back passes, 124.55 mW",-0.251,-0.011,0.102,0.079,0.294

@@ -8,104 +8,116 @@ the lanes against credit from the far end. It is one flat level with 12
 two-port SRAM macros, and its lane-side logic sits on `VDD_LINK`, a supply
 that the board switches off for cold sparing.
 
-The plan counted about 30,000 cells; the synthesized netlist has 37,220
-logic cells (buffers and ties aside, sign-off's `size` check on run r14) at
+The plan counted about 30,000 cells; the synthesized netlist has 34,621
+logic cells (buffers and ties aside, sign-off's `size` check on run r22) at
 `NUM_VC` = 4, the smallest count over the accepted VC numbers. Most of the
 logic does not scale with the VC count: the two end-word maps are held in
-flip-flops (about 9,000 cells), and the lane output queue, the read-data
-capture registers and the packet counters come on top (record
+flip-flops (about 9,000 cells in release 1.0), and the lane output queue,
+the read-data capture registers and the packet counters come on top (record
 `runs/r02_num_vc.rst`).
 
-![Routed layout, run r14](runs/img/r14_final.png)
+![Routed layout, release 1.1](runs/img/r22_final.png)
 
-The picture is the routed and filled layout of run r14, which run r17
-rebuilt unchanged for release 1.0.1: the link region on
-the west, the clamp strip beside it, the twelve macros in facing rows with
-the channels, the corridor and the central band between them, and the
-Metal5 and TopMetal1 grid over everything. The placed picture of the same
-placement, with registers coloured by unit, is `runs/img/r13_place.png`.
+The picture is the routed and filled layout of release 1.1 (run r22's
+placement and routes): the link region on the west, the clamp strip beside
+it, the twelve macros in facing rows with the channels, the corridor and the
+central band between them, and the Metal5 and TopMetal1 grid over
+everything. The placed picture, with registers coloured by unit, is
+`runs/img/r22_place.png`; the register file, counters and bridge are the
+block in the band at the corridor's foot.
 
-**Signed off: run r14.** `signoff run signoff/spfi_port.toml --record` on
-a clean checkout of commit 756d476, with the layout that the flow of commit
-ecc88ce built, printed SIGNOFF PASS (29 checks, with DRC and LVS), and
-every own check passed on the same layout (`make own_checks`).
-`signoff/pending` is empty (record `runs/r14_signoff.rst`). Run r15 then
-ran `make signoff` on a clean checkout of commit 060216e: the flow rebuilt
-the same layout (the final DEF is byte for byte r14's), the sign-off passed
-with 30 checks, its record check among them, and every own check passed,
-in 75 minutes (record `runs/r15_clean_rebuild.rst`).
+## Releases
 
-**Release 1.0.1** is r14's layout with new hand-off views
-(see Hand-off views for what changed). Run r17 built it from a clean
-checkout of commit 93f2953 with `make gds`: the final DEF and database are
-byte for byte r14's, and the GDS differs only in its header dates (`make
-layout_digest`). `signoff run signoff/spfi_port.toml --release` on that
-layout printed SIGNOFF PASS with `signoff/pending` empty, with 30 checks
-passed on a worktree of the commit inside the workspace (the lock check
-among them) and 29 on the clone, where the lock had nothing to compare;
-`make views`, `make own_checks` (every own check, the six view read-backs
-among them) and `make check_views_fails` passed on the same layout (record
-`runs/r17_release_1_0_1.rst`). Commit 93f2953 is tagged `spfi_port-1.0.1`;
-later commits change records and documents only.
-Each flow stage's thread count is now one setting of that stage in
-`flow/flow.mk` (4 up to placement, 8 from the clock tree on), and the
-stage's log names the count that ran; release 1.0's flow started the clock
-tree and global route at 8 threads and then set 4 inside them, with the
-same result.
+| Release | Commit | Layout | What changed |
+|---|---|---|---|
+| 1.1 | 2f83404 | r23 (r22's placement and routes, ECO again) | clock gates on the idle register groups (111 gates, 4,601 flip-flops; change P5), the register file held in the central band, repair at global route to 1.0 ns of slew; 124.6 mW at the peak workload against 167.9 mW |
+| 1.0.1 | 93f2953 | r14 (rebuilt by r17) | the hand-off views made true to the sign-off; layout unchanged |
+| 1.0 | d4485b4 | r14 | first signed-off layout, the frozen RTL with changes P1 to P4 |
 
-**Release 1.0** is run r14's layout. `signoff run signoff/spfi_port.toml
---release` on a clean checkout of commit d4485b4 (the r14 record committed,
-`signoff/pending` empty) printed SIGNOFF PASS with 30 checks passed, the
-record check among them, and frozen, rebuilt, levels and faults not
-applicable. Its views are described in run r16's record, which compares
-them with those of release 1.0.1.
+A release is rebuilt from its commit alone: `git checkout COMMIT`, then
+`make gds` (about 40 minutes at the flow's thread counts), `make views` and
+`make signoff`. Release 1.0.1 stays buildable that way: on a clean checkout
+of commit 93f2953, `make gds` gave r14's DEF and database byte for byte and
+`make layout_digest` printed r14's GDS digest (run r17, whose record lists
+the checksums). The commits are named here, since tags do not travel with
+the repository.
 
-**RTL freeze** was declared at commit e70cb13. Four changes followed it,
+**Signed off: release 1.1, run r23.** `signoff run signoff/spfi_port.toml
+--release` on a worktree of commit 2f83404 inside the workspace, with
+the layout of that commit's flow, printed SIGNOFF PASS (30 checks passed, DRC, LVS, record and lock among them) with
+`signoff/pending` empty, and `make own_checks` (every own check, the view
+read-backs among them) and `make views` passed on the same layout (record
+`runs/r23_release_1_1.rst`). The layout was built in two steps: r22's
+flow of commit eb0debf through detailed routing, which the release commit
+leaves unchanged, and then the ECO stages of the release commit on that
+routed database. A `make gds` or `make signoff` on a clean checkout of the
+release commit was not run for this release, so a rebuild byte for byte is
+not shown for it (run r17 showed it for release 1.0.1).
+
+**Release 1.0.1** is r14's layout with new hand-off views. Run r17 built it
+from a clean checkout of commit 93f2953 with `make gds` (the final DEF and
+database byte for byte r14's), and `signoff run signoff/spfi_port.toml
+--release` on that layout printed SIGNOFF PASS with `signoff/pending` empty;
+`make views`, `make own_checks` and `make check_views_fails` passed (record
+`runs/r17_release_1_0_1.rst`). **Release 1.0** is run r14's layout,
+signed off with `--release` on commit d4485b4 (record
+`runs/r14_signoff.rst`; run r15 rebuilt it from a clean checkout of commit
+060216e).
+
+**RTL freeze** was declared at commit e70cb13. Five changes followed it,
 each for a report line or a failing check and each listed with its reason
-in the specification's RTL freeze section and in review rows P1 to P4:
+in the specification's RTL freeze section and in review rows P1 to P5:
 copies of the always-on clamp register by clamp group, the transmit parity
 check registered a cycle later, the link reset held for 16 clock edges when
-test mode is entered, and March C- in the memory test.
+test mode is entered, March C- in the memory test, and clock gating of the
+idle register groups (release 1.1), whose plan was reviewed before its RTL
+(rows G1 to G5).
 
 ## Targets and results
 
-The figures come from run r14 (flow of commit ecc88ce on the RTL of commit
-adecde0; record `runs/r14_signoff.rst`), with the own checks run by `make
-own_checks` on the same layout, except where a row names another source.
+The figures come from release 1.1's layout, run r23 (the flow of commit
+006b035: r22's placement, clock tree and routes with the ECO run again),
+with `signoff run --release` and the own checks (`make own_checks`) on that
+layout, except where a row names another source. Release 1.0's figures
+(run r14) stand beside them.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.1 (r23) | Release 1.0 (r14) |
 |---|---|---|---|
-| Throughput, 64-byte packets on all VCs | at most 900 (100 x cycles per packet) | 900 | r14, bench run `workload` |
-| Logic cells (buffers aside), `NUM_VC` nearest 30,000 | planned 30,000; sign-off allows 90,000 | 37,220 at `NUM_VC` = 4 | r14, `signoff` |
-| Die area | at most 3,540,000 um2 | 3,537,539 um2 (1716.96 x 2060.35 um, height 1.2 times the width) | r14, `signoff` |
-| Utilization after placement with scan | 52% | 51.99% without the clock tree, delay cells and diodes, 53.85% with them | r14, `check_utilization` |
-| Clock insertion, slow corner | at most 3.0 ns | 2.050 ns | r14, `check_clock_tree` |
-| Clock skew over every clock pin, macros included | at most 0.6 ns | 0.448 ns | r14, `check_clock_tree` |
-| Clock slew at every tree pin, all corners and modes | at most 0.40 ns (SDC) | 0.182 ns | r14, `check_clock_tree` |
-| Setup, three modes, slow and fast corners, extracted | no negative slack | +0.226 ns | r14, `signoff` |
-| Hold, three modes, slow and fast corners, extracted | no negative slack | +0.054 ns | r14, `signoff` |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | r14, `signoff` |
-| Static IR drop per rail at the peak workload | 1.6% | `VSS` 0.75%, `VDD_CORE` 0.61%, `VDD_LINK` 0.12% | r14, `signoff` |
-| DRC (kit deck) and LVS | clean | clean | r14, `signoff` |
-| Final netlist against the synthesized netlist and the RTL | equal | equiv and rtl pass | r14, `signoff` |
-| Lane pins to receive-buffer write | at most 5 cycles | 5 | r14, `check_rx_latency` |
-| Isolation, four-state simulation of the final netlist | no unknown in the core | pass | r14, `check_isolation` |
-| No control output unknown after reset, final netlist | none | none | r14, `check_x_after_reset` |
-| MBIST on all 12 macros, final netlist | pass | pass, 2,581 cycles | r14, `check_mbist` |
-| MBIST finds planted faults (stuck cells, address faults) | exactly the faulty macro | 8 of 8 cases | r14, `check_mbist_faults` |
-| Byte parity flags a flipped parity bit | `ERR` bit 10 (transmit), 9 (receive) | both set, none without a fault | r14, `check_parity_faults` |
-| Scan shift through every chain | pass | 8 chains pass | r14, `check_scan_shift` |
-| Hand-off views read back | pass | 5 read-backs pass | r14, `check_views` |
-| Line and branch coverage | 90% | 100% and 100% | r14, `signoff` |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | r14, `signoff` |
+| Throughput, 64-byte packets on all VCs | at most 900 (100 x cycles per packet) | 900 | 900 |
+| Power at the peak workload (bench run `peak`) | at most 150 mW (release 1.1 goal) | 124.6 mW | 167.9 mW |
+| Logic cells (buffers aside), `NUM_VC` nearest 30,000 | planned 30,000; sign-off allows 90,000 | 34,621 at `NUM_VC` = 4 | 37,220 |
+| Die area | at most 3,540,000 um2 | 3,537,539 um2 (1716.96 x 2060.35 um) | the same |
+| Utilization after placement with scan | 52% (51% to 53%) | 51.13% without the clock tree, delay cells and diodes | 51.99% |
+| Clock insertion, slow corner | at most 3.0 ns | 2.146 ns | 2.050 ns |
+| Clock skew over every clock pin, macros included | at most 0.6 ns | 0.498 ns | 0.448 ns |
+| Clock slew at every tree pin, all corners and modes | at most 0.40 ns (SDC) | 0.319 ns | 0.182 ns |
+| Setup, three modes, slow and fast corners, extracted | at least r14's +0.226 ns (release 1.1) | +0.294 ns | +0.226 ns |
+| Hold, three modes, slow and fast corners, extracted | at least r14's +0.054 ns (release 1.1) | +0.0546 ns | +0.054 ns |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over |
+| Static IR drop per rail at the peak workload | 1.6% | `VSS` 0.57%, `VDD_CORE` 0.54%, `VDD_LINK` 0.10% | `VSS` 0.75%, `VDD_CORE` 0.61%, `VDD_LINK` 0.12% |
+| DRC (kit deck) and LVS | clean | clean | clean |
+| Final netlist against the synthesized netlist and the RTL | equal | equiv and rtl pass | pass |
+| Lane pins to receive-buffer write | at most 5 cycles | 5 | 5 |
+| Isolation, four-state simulation of the final netlist | no unknown in the core | pass | pass |
+| No control output unknown after reset, final netlist | none | none | none |
+| MBIST on all 12 macros, final netlist | pass | pass, 2,581 cycles | pass, 2,581 cycles |
+| MBIST finds planted faults (stuck cells, address faults) | exactly the faulty macro | 8 of 8 cases | 8 of 8 |
+| Byte parity flags a flipped parity bit | `ERR` bit 10 (transmit), 9 (receive) | both set, none without a fault | the same |
+| Scan shift through every chain | pass | 8 chains, 6,820 flip-flops | 8 chains |
+| Hand-off views read back | pass | 6 of 6 read-backs pass | 6 read-backs pass (r17) |
+| Line and branch coverage | 90% | 100% and 100% | 100% and 100% |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | 27 of 30 and 19 of 20 |
 
-Power is 167.9 mW on the peak workload (bench run `peak`: 1-byte packets at
-line rate both ways with a new VC in every cycle, a 20 us window after
-link-up), 82.8 mW of it in the macros. The drop analysis adds to every
-macro its type's full read and write power at 133 MHz less the lowest
-simulated power of an instance of that type, as the specification's drop
-budget says (6.10 mW for a 256x32 and 3.29 mW for a 256x16 macro, from
-`make macro_power` and r14's simulated instance powers).
+Power is taken over the peak workload's window (1-byte packets at line
+rate both ways with a new VC in every cycle, 20 us from 400 cycles after
+link-up) at the typical corner. The macros count 82.8 mW of it: the drop
+analysis adds to every macro its type's full read and write power at
+133 MHz less the lowest simulated power of an instance of that type, as the
+specification's drop budget says, which is 6.10 mW for a 256x32 and 3.29 mW
+for a 256x16 macro on both layouts (8.11 and 4.41 mW at full access, 2.015
+and 1.124 mW lowest simulated). Registers and the clock network took 78.3
+mW in release 1.0 and 35.8 mW now (records `runs/r18_power_report.rst`
+and `runs/r22_release_1_1_layout.rst`).
 
 ## What is closed and what is open
 
@@ -121,20 +133,36 @@ the hand-off views with their read-back checks, which since release 1.0.1
 time, check and connect as the sign-off saw the block (runs r16 and r17).
 
 Open and known weaknesses:
-- Four mutants survive the bench. Three drop the reset of a register that
+- Five mutants survive the bench. Three drop the reset of a register that
   a held reset on a running clock clears anyway within two edges
   (`u_credit` age of VC 3, the second power-good synchronizer stage, the
-  lane queue's pop); no pin can tell them apart. The fourth
-  (`serve_left >= 2` in `u_rxbuf` made always true) only lets the first
-  beat of some packets leave one cycle earlier; the specification states no
-  latency from a buffer write to `m_axis` that it would break.
+  lane queue's pop); no pin can tell them apart. One (`serve_left >= 2` in
+  `u_rxbuf` made always true) only lets the first beat of some packets
+  leave one cycle earlier; the specification states no latency from a
+  buffer write to `m_axis` that it would break. The fifth, new in the
+  control draw of release 1.1's RTL, inverts `~in_run` in
+  `u_lane_tx.next_pops` (logic that the gating left as it was); it was not
+  analysed further, and the bench is locked for this release.
 - MBIST reads port B only, so a fault on a macro's port A read path is not
   seen; the port never reads port A in use either.
-- Placement is guided by region only for the clamp strip, the link region
-  and the clamp register copies. The west half of the central band stays
-  empty and the logic gathers in the east (`runs/img/r13_place.png`;
-  register positions by unit in `runs/r13_march_chain_ends.rst`); every
-  path meets timing with it.
+- Of the clock gates: the MBIST captures and the APB response have no reset
+  and hold their last load, the receive output queue's first entry is
+  loaded in every cycle of the peak workload (every beat is written at the
+  tail), `ERR`'s gate also opens for an event on a bit that is already set,
+  and 99 core gate enables carry the core reset so that a simulation that
+  starts in reset resets the gated registers.
+- The worst clock slew rose from 0.182 to 0.319 ns (limit 0.40 ns) with the
+  gates' own trees, and utilization fell to 51.13%, near the lower end of
+  the floorplan check's window, since the gates removed about 2,600 enable
+  multiplexers.
+- The floorplan sizes the link region from the link's cell area, so release
+  1.1's region is 16.32 um narrower than release 1.0's, and the taps over
+  the core moved with the grid (16.32 um west, the eastern `VDD_CORE` tap
+  29.28 um east; integration note).
+- Placement is guided by region for the clamp strip, the link region, the
+  clamp register copies and, from release 1.1, the register file with the
+  counters and the bridge's core side. The band west of x = 650 um stays
+  mostly empty, since nothing in the data flow pulls logic there.
 - Each ECO round lays the clock trunk's nets again whole, since the
   router broke them open when they were left in place (r07, r13). The
   relays of r14 keep the rerouted trunk within the slew limit, and
@@ -160,9 +188,10 @@ measure.
 ## Hand-off views
 
 `make views` writes the views of the final layout under `build/flow/views/`
-(`checks/views.mk`), and `make check_views` reads each one back. The views
-of r14's layout were built this way in run r16, and all six read-backs
-passed:
+(`checks/views.mk`), and `make check_views` reads each one back. Release
+1.1's views were built this way on r23's layout, and 6 of 6 read-backs pass. They are
+written by the same procedures as release 1.0.1's, and every one of them is
+new, since the layout is:
 
 | View | Files |
 |---|---|
@@ -175,18 +204,18 @@ passed:
 
 The read-backs: OpenSTA times each of the nine models in a wrapper that
 registers every port, within 20 ps of the block's own timing with its
-derates (4.0 ps at most in r16), and checks each pin's supply against the
+derates (3.4 ps at most on r23), and checks each pin's supply against the
 power-aware netlist; flat timing with the views' netlist, SPEF and SDC
 gives the sign-off's worst setup and hold slack in all three modes at all
-three corners, within 10 ps (0.1 ps at most in r16); the LEF's pins
+three corners, within 10 ps; the LEF's pins
 against the plan and their antenna figures against the final DEF; both
 netlists against the layout's instances, the SPEF and the kit; the UPF
 against the power-aware netlist. Each but the file list is seen to fail on
 a damaged view (`make check_views_fails`, ten cases). The integration note gives the
 rest.
 
-What changed from release 1.0, where the views did not yet show the chip
-top the block that was signed off:
+What changed in release 1.0.1 from release 1.0, where the views did not yet
+show the chip top the block that was signed off:
 - The SPEF is extracted by the procedure of the flow's ECO stage
   (`flow/parasitics.tcl`), capacitance scaled by 1.12 and 0.88 as the
   sign-off does. Release 1.0 scaled resistance and capacitance by the kit's
@@ -219,14 +248,15 @@ top the block that was signed off:
 | `make layout_digest` | checksums of the final DEF and database, and of the GDS without its header dates |
 | `make own_checks` | every own check on the final layout |
 | `make power_sources` | rewrites `signoff/spfi_port.sources.toml` from the grid stage's taps |
+| `make power_report` | the peak workload's power by group, unit and register, from the sign-off's power run |
 | `make macro_power` | each macro type's power at one read and one write a cycle |
 
-A clean clone of commit 0903c3b ran `.ci/run` with an empty HOME and no kit
-variables set in 654 s: the function checks (design, bench 15 of 15,
+A clean clone of commit 71e0b0a ran `.ci/run` with an empty HOME and no kit
+variables set in 722 s: the function checks (design, bench 15 of 15,
 mutants, coverage; the lock is not applicable in a clone outside the
 workspace), the flow through detailed placement with the floorplan check,
-and the early sign-off of the placed database: 3 passed, 0 failed. Commit
-93f2953 passed the same way in 623 s. Later commits change the README only.
+and the early sign-off of the placed database: 3 passed, 0 failed. The
+later commits change the ECO stage, which CI does not reach, and documents.
 
 `build/` is a scratch folder (a link to a cache folder on the development
 machines). Every result is rebuilt from the committed files.
