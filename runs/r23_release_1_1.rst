@@ -99,3 +99,9 @@ Report lines
   VSS       Percentage drop : 0.57 %
   global route (r22, grt/grt.log)
   Total          1689825        418523           24.77%             0 /  0 /  0
+
+Pictures: ``runs/img/r23_final.png`` (routed and filled, the release
+layout) and ``runs/img/r22_place.png`` (the placement, which r23 shares).
+
+Not run: ``make gds`` or ``make signoff`` on a clean checkout of commit
+2f83404, so that the flow rebuilds this layout byte for byte is not shown.

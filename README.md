@@ -16,10 +16,10 @@ flip-flops (about 9,000 cells in release 1.0), and the lane output queue,
 the read-data capture registers and the packet counters come on top (record
 `runs/r02_num_vc.rst`).
 
-![Routed layout, release 1.1](runs/img/r22_final.png)
+![Routed layout, release 1.1](runs/img/r23_final.png)
 
-The picture is the routed and filled layout of release 1.1 (run r22's
-placement and routes): the link region on the west, the clamp strip beside
+The picture is the routed and filled layout of release 1.1 (run r23: r22's
+placement and routes after the release ECO): the link region on the west, the clamp strip beside
 it, the twelve macros in facing rows with the channels, the corridor and the
 central band between them, and the Metal5 and TopMetal1 grid over
 everything. The placed picture, with registers coloured by unit, is
