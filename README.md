@@ -132,7 +132,16 @@ the project's own sign-off scripts, each seen to fail on a planted fault;
 the hand-off views with their read-back checks, which since release 1.0.1
 time, check and connect as the sign-off saw the block (runs r16 and r17).
 
+Release 1.1 closed the power goal (124.6 mW against 150 mW) with clock gates
+whose plan was reviewed first, and the routing gap of release 1.0 at its
+cause (run r22: +0.102 ns at global route, +0.079 ns routed before the ECO);
+every target above is met on r23.
+
 Open and known weaknesses:
+- Release 1.1's layout was built from r22's routed database and the release
+  commit's ECO; `make signoff` on a clean checkout of commit 2f83404 was not
+  run, so a rebuild byte for byte is not shown for this release. Hold slack
+  exceeds release 1.0's by only 0.6 ps.
 - Five mutants survive the bench. Three drop the reset of a register that
   a held reset on a running clock clears anyway within two edges
   (`u_credit` age of VC 3, the second power-good synchronizer stage, the
