@@ -260,12 +260,13 @@ show the chip top the block that was signed off:
 | `make power_report` | the peak workload's power by group, unit and register, from the sign-off's power run |
 | `make macro_power` | each macro type's power at one read and one write a cycle |
 
-A clean clone of commit 71e0b0a ran `.ci/run` with an empty HOME and no kit
-variables set in 722 s: the function checks (design, bench 15 of 15,
+A clean clone of commit cdb29dc (the release 1.1 records; commit 71e0b0a
+passed the same way in 722 s) ran `.ci/run` with an empty HOME and no kit
+variables set in 726 s: the function checks (design, bench 15 of 15,
 mutants, coverage; the lock is not applicable in a clone outside the
 workspace), the flow through detailed placement with the floorplan check,
-and the early sign-off of the placed database: 3 passed, 0 failed. The
-later commits change the ECO stage, which CI does not reach, and documents.
+and the early sign-off of the placed database: 3 passed, 0 failed. Later
+commits change the README and the r23 record only.
 
 `build/` is a scratch folder (a link to a cache folder on the development
 machines). Every result is rebuilt from the committed files.
