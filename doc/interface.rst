@@ -281,8 +281,10 @@ seen, and every later cycle until RUN, write nothing.
 
 On the transmit side, a packet of which some characters left the port before
 the restart is not sent again. The characters that were still in the
-pipeline (at most 8 cycles) are lost, so a packet whose end marker was issued
-in the last 8 cycles before the restart may not arrive at the far end. A
+pipeline are lost: at most 9 cycles, the 8 of the link's queue and the one
+held at the pins while ``lane_tx_ready`` is low. A packet whose end marker
+was issued in the last 9 cycles before the restart may therefore not arrive
+at the far end. A
 packet whose first cycle was issued in those cycles may not arrive either,
 whatever its length, since the rest of it is discarded.
 
@@ -500,7 +502,7 @@ has at least 2 wait states and that each case ends with or without
    * - 0x010
      - ``RESTARTS``
      - RO, clear on write
-     - 15:0 restarts since the count was cleared (saturates)
+     - 15:0 entries to INIT since the count was cleared (below, saturates)
    * - 0x014
      - ``MBIST_FAIL``
      - RO
@@ -516,7 +518,7 @@ has at least 2 wait states and that each case ends with or without
    * - 0x100 + 16v
      - ``TX_PKTS[v]``
      - RO, clear on write
-     - packets of VC v whose end marker went to the link
+     - packets of VC v whose end marker entered the link (below)
    * - 0x104 + 16v
      - ``RX_PKTS[v]``
      - RO, clear on write
@@ -531,6 +533,47 @@ register clears it, and no register clears on read. A read returns the value
 of the register in the core cycle in which the bridge samples it, and that
 value is held until the APB side has taken it. The outcome of a clear or a
 read that meets an event is given under "Where requests meet".
+
+Restarts and transmitted packets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``RESTARTS`` counts the link's entries to INIT that the core sees:
+
+- one at each power-up, in the cycle in which the clamps open (``link_iso``
+  falls). The link enters INIT from OFF 3 cycles earlier, behind the closed
+  clamps, and that entry is counted once, here,
+- one for each restart that the link makes while the clamps are open, for
+  an error, for INIT received in RUN or for the valid timeout.
+
+With looped-back lanes a power-up therefore adds exactly 1. A restart made
+in the cycles between the link's entry to INIT and the clamps' opening is
+not counted. The clamps closing (``LINK_ON`` written 0, or power good lost)
+ends the run for the core as a restart does, but the link goes to OFF and
+not to INIT, so it is not counted, and the power-up that follows adds 1. In
+test mode the clamps open together with the link reset's release, so the
+entry from OFF reaches the core as the link's own restart and is counted
+once as well.
+
+``TX_PKTS[v]`` counts the packets of VC v whose end marker (EOP or EEP)
+entered the link, that is, whose cycle passed the clamps while they were
+open. The scheduler decides a cycle 3 cycles before it reaches the link, so
+the cycles that it decides in the last 3 cycles before the clamps close
+reach closed clamps. They do not enter the link and are not counted, and
+their packets are lost like the unsent rest of a partly sent packet and are
+not sent again. In test mode the scheduler issues nothing, so ``TX_PKTS``
+does not change.
+
+An end marker that entered the link is counted even when a restart or the
+link reset comes before it leaves on the lanes. With ``lane_tx_ready`` high
+a cycle leaves on the lanes 3 cycles after it entered the link, and at a
+link-off the link reset comes 2 cycles after ``link_iso`` rises, so an end
+marker that entered in the cycle before ``link_iso`` rose is counted and
+never sent. While ``lane_tx_ready`` is low the link's queue holds up to 8
+cycles more, and these are lost too. After traffic with a link-off and a new
+link-up, with ``lane_tx_ready`` high throughout, each ``TX_PKTS[v]`` is at
+least the end markers of VC v that left on the lanes, and the sum over all
+VCs exceeds theirs by exactly the end marker that entered in that cycle (0
+or 1, since at most one packet ends in a cycle).
 
 Power and test
 --------------
@@ -570,8 +613,11 @@ clamps and raises ``link_iso`` at once, asserts the link reset 2 cycles
 later, stops the link clock 2 cycles after that, and then drops
 ``link_pwr_req``. If ``link_pwr_good`` falls while the link is on, the clamps
 close at once and the sequence continues as for an off request, while
-``LINK_ON`` stays 1 and the port asks for power again. The clamps closing is
-a restart as seen from the core.
+``LINK_ON`` stays 1 and the port asks for power again. For the core the
+clamps closing is a restart: its transmit side drops the rest of partly sent
+packets and its receive side ends open packets with EEP, as listed under
+"Restart handshake". ``RESTARTS`` does not count it (see "Restarts and
+transmitted packets").
 
 ``test_mode`` high forces ``link_iso`` low at once, since ``VDD_LINK`` must
 be on for test. The clamps open, and a link reset that the power sequence
