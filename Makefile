@@ -216,7 +216,7 @@ CI_OUT := build/ci
 .PHONY: ci ci_function ci_flow ci_early
 ci:
 	@mkdir -p $(CI_OUT); passed=0; failed=0; \
-	for step in ci_function ci_flow ci_early; do \
+	for step in ci_function ci_flow ci_early eco1_ci; do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
 	    else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
 	done; \
@@ -261,3 +261,6 @@ own_checks:
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi
+
+# FUNCTIONAL ECOS
+include eco/eco1.mk

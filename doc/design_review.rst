@@ -8,7 +8,9 @@ specification work added S1 to S3. Rows P1 to P5 are changes to the frozen
 RTL, each made for a line of a sign-off report, a failing bench run or a
 failing check. Change P5 (clock gating) changes the clock structure, so its
 plan was reviewed in the same way before its RTL, and G1 to G5 are the
-faults that review showed. Each
+faults that review showed. Rows E1 and E2 are faults found after release
+1.1 by reading the RTL against the interface note, fixed by the functional
+ECO of release 1.2 on the frozen layout. Each
 row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it.
 A run named here is a run of the testbench (``+test=NAME``) unless it is a
@@ -331,3 +333,30 @@ ran on run r14.
        (4,601 flip-flops behind 111 gates), and the result is taken from the
        sign-off's power run.
      - sign-off power on the release 1.1 layout
+   * - E1
+     - After reset, ``CTRL`` = 1 with power good and looped-back lanes.
+       The link enters INIT from OFF 3 cycles before the clamps open, so its
+       restart event is clamped, and ``RESTARTS`` reads 0 after every
+       functional link-up (1 after a test-mode start). The note says that a
+       restart and entering INIT from OFF are the same event. No bench run
+       read the count before clearing it.
+     - medium
+     - ``RESTARTS`` also counts the clamps' opening in functional use
+       (``link_start`` from ``spfi_pwrctl`` into the count's gate). The
+       interface note defines the count, including the clamps closing
+       (not counted) and test mode.
+     - ``linkoff`` (counts after each power-up and link-off),
+       ``power_on`` (test mode, then a power-up); both fail on release 1.1
+   * - E2
+     - 1-byte packets back to back on VCs 0 to 3, then ``CTRL`` = 0. The
+       cycles that the scheduler decided in the 3 cycles before the clamps
+       closed reach closed clamps and never enter the link, but their end
+       markers are counted: ``TX_PKTS`` added up to 400 against 396 end
+       markers taken from the lanes.
+     - medium
+     - The transmit event enters ``u_counters`` only while the clamps are
+       open (AND with ``link_up``). The note defines ``TX_PKTS`` as the end
+       markers that entered the link, with the one cycle that a link-off
+       can still lose at the lanes.
+     - ``linkoff`` (1-byte packets across a link-off, per-VC and summed
+       counts against the lanes); fails on release 1.1

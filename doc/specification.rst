@@ -889,7 +889,9 @@ leaving a reset that had never acted on it. We changed the RTL for each of
 them, and each has a row of the design review table (P1 to P3). A planted
 memory fault that the memory test passed over is the reason for the fourth
 change (P4). The fifth (P5) is release 1.1's power reduction, made for the
-power report of release 1.0.1.
+power report of release 1.0.1. The sixth (E1 and E2) is release 1.2's
+correction of two register counts, made after the chip top had taken
+release 1.1, and so made as a functional ECO on release 1.1's layout.
 
 1. **Copies of the clamp register** (``spfi_pwrctl``, ``spfi_iso``,
    ``spfi_port`` and the UPF). From the r07 sign-off report::
@@ -963,6 +965,30 @@ power report of release 1.0.1.
    about 5.8 uW. The groups in the table below now sit behind gates of their
    own (see "Clock gating").
 
+6. **Two register counts, as an ECO on the frozen layout** (``spfi_pwrctl``,
+   ``spfi_regs``, ``spfi_port``; release 1.2). Reading the RTL against the
+   interface note showed two counts that the note does not allow, and the
+   bench run ``linkoff``, with checks added for them, fails on release 1.1's
+   RTL::
+
+      ERROR ... in power-up: RESTARTS after the first power-up: register 0x010 reads
+            0x00000000, expected 0x00000001 under mask 0x0000ffff
+      ERROR ... in 1-byte packets across a link-off: TX_PKTS add up to 400 against 396
+            end markers taken from the lanes, not 0 to 1 more
+
+   ``RESTARTS`` missed the entry to INIT at every functional power-up,
+   because the link's restart event comes while the clamps are still closed,
+   and ``TX_PKTS`` counted the end markers of the cycles that reach the
+   clamps after they closed at a link-off. ``spfi_pwrctl`` now gives
+   ``link_start``, high in the cycle before the clamps open in functional
+   use, which opens the ``RESTARTS`` gate as the link's restart event does,
+   and the transmit event enters ``u_counters`` only while ``link_up`` is
+   high. The interface note defines both counts ("Restarts and transmitted
+   packets"). The chip top had integrated release 1.1, so ``rtl/``, the
+   bench and the flow's scripts stay as they were, the changes are patches
+   in ``eco/eco1/``, and the patched RTL's netlist comes into release 1.1's
+   database as new cells (see "Functional ECO").
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -1031,6 +1057,50 @@ is clocked through a ``VDD_LINK`` cell and link-off leaves every core gate's
 enable defined. The gate's latch closes at the rising edge at the gate,
 which is about one gate and one tree level earlier than at its registers,
 and the clock-gating setup check there is timed like any other path.
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+A change after the chip top has taken a release is made on that release's
+layout, so that the top sees no change at the pins and no new placement.
+``rtl/``, the bench and the flow's stage scripts stay as the release has
+them, and ``make gds`` keeps building the release. The RTL and bench changes
+are patches in ``eco/eco1/``, and ``make eco1`` builds release 1.2 from
+release 1.1's final database in these steps:
+
+#. The patches are applied to copies of ``rtl/`` and ``tb/`` under
+   ``build/eco1/source``, and the patched RTL is synthesized by
+   ``flow/synth.tcl`` with the release's settings.
+#. ``flow/eco_patch.py`` compares that netlist with the release's final
+   netlist. Registers, macros, clock gates, clamps and ports are start points
+   that both share by name. Every net of both netlists gets a simulated value
+   over 16,384 random patterns of the start points, drawn in slices with a
+   probability of a one from 0.02 to 0.98, so that rare conditions such as a
+   full 16-bit count take both values. An input of a register, macro, clock
+   gate or output port whose value differs between the two netlists has
+   changed, and its cone in the new netlist is copied back to the first nets
+   whose values the release already has. Only the gates in between are new.
+   Scan outputs, which the flow rewires after synthesis, are left out.
+#. ``flow/eco1.tcl`` adds the new gates and nets to the release database,
+   moves the changed pins onto them and removes the gates that are left
+   without loads. Each new gate stands beside the load that its cone serves,
+   except one whose inputs all come from one spot far from it, which stands
+   beside its inputs in a stronger size. An input whose net ends more than
+   150 um away gets a ``sg13g2_buf_4`` of its own beside that net. The fill
+   cells are taken out, the new cells are legalized with every cell of the
+   release locked, and the fill comes back, with the same names where its
+   gap is unchanged. Only the nets whose pins changed lose their wires, and
+   the router lays them again from new global routes. Metal fill on Metal1
+   to Metal5 is taken off for the router and laid again in the finishing
+   step. TopMetal1, which carries the grid, keeps its own.
+#. The finished layout is extracted as the sign-off extracts it, and
+   functional timing at the slow and fast corners must meet the ECO's setup
+   and hold goals (+0.226 and +0.054 ns) on the whole block and through the
+   new cells before the GDS is written.
+
+The equivalence of the result with the patched RTL is the sign-off's
+``equiv`` and ``rtl`` checks, and ``[frozen]`` in
+``signoff/spfi_port_eco1.toml`` compares the layout with release 1.1's.
 
 Sign-off scripts
 ----------------

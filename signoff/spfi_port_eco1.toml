@@ -1,0 +1,43 @@
+include = ["signoff/spfi_port_eco1.limits.toml", "signoff/spfi_port.sources.toml", "signoff/spfi_port.common.toml"]
+design = "eco/eco1/design.json"
+
+# The patched RTL's netlist from the base's synthesis script, and the ECO's layout
+[files]
+synth = "build/eco1/flow/synth/spfi_port.synth.v"
+odb = "build/eco1/flow/final/spfi_port.final.odb"
+gds = "build/eco1/flow/final/spfi_port.gds"
+
+# FROZEN LAYOUT
+# Release 1.1's layout as 'make gds' builds it. TopMetal1 holds the grid's straps and keeps its fill.
+[frozen]
+start = "build/flow/final/spfi_port.final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal1"]
+# The two gates of the old RESTARTS enable that the patch leaves without loads. Fill cells are not
+# counted as placed cells, so those that the new cells replace need no entry.
+except = ["_17175_", "_17176_"]
+reason = "the old count enable's last two gates drive nothing once the new enable is in, and are swept"
+
+# GOALS
+# The fix is five gates on existing nets and the two gates of the old counting cone that it leaves
+# without loads. Each new cell joins at most three existing nets, and the nets of the swept gates and
+# of the pins that change net are laid again.
+[[goal]]
+figure = "cells_added"
+max = 12
+
+[[goal]]
+figure = "nets_rerouted"
+max = 20
+
+[[goal]]
+figure = "power_mw"
+max = 150
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.226
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.054
