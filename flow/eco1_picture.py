@@ -10,8 +10,12 @@ margin = 25.0
 # NEW CELLS
 # Their places from the ECO's report, in um at the lower left corner
 cells = []
+masters = {}
 with open(report_file) as handle:
     for line in handle:
+        found = re.match(r"cell_added (\S+) (\S+)", line)
+        if found:
+            masters[found.group(1)] = found.group(2)
         found = re.match(r"placed (\S+) at (\S+) (\S+)", line)
         if found:
             cells.append((found.group(1), float(found.group(2)), float(found.group(3))))
@@ -22,18 +26,15 @@ layout = db.Layout()
 layout.read(gds_file)
 top = layout.top_cell()
 marks = layout.layer(db.LayerInfo(250, 0, "eco"))
-instances = {}
-for instance in top.each_inst():
-    instances[instance.cell.name] = instances.get(instance.cell.name, 0) + 1
 for name, x, y in cells:
+    point = db.DPoint(x + 0.1, y + 0.1)
     box = None
     for instance in top.each_inst():
-        found = instance.dbbox()
-        if abs(found.left - x) < 0.01 and abs(found.bottom - y) < 0.01 and not instance.cell.name.startswith("sg13g2_fill"):
-            box = found
+        if instance.cell.name == masters[name] and instance.dbbox().contains(point):
+            box = instance.dbbox()
             break
     if box is None:
-        raise SystemExit(f"no cell of the GDS at {x} {y} for {name}")
+        raise SystemExit(f"no {masters[name]} of the GDS at {x} {y} for {name}")
     top.shapes(marks).insert(box.enlarged(0.3, 0.3))
 
 # PICTURES

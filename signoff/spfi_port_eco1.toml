@@ -19,16 +19,16 @@ except = ["_17175_", "_17176_"]
 reason = "the old count enable's last two gates drive nothing once the new enable is in, and are swept"
 
 # GOALS
-# The fix is five gates on existing nets and the two gates of the old counting cone that it leaves
-# without loads. Each new cell joins at most three existing nets, and the nets of the swept gates and
-# of the pins that change net are laid again.
+# The fix's size bounds the ECO: the patch's five gates and at most one buffer for each of them, and
+# for each of those at most five nets laid again, its output, its inputs' nets and the nets whose
+# wires cross its pins. Power, setup and hold are release 1.1's goals.
 [[goal]]
 figure = "cells_added"
-max = 12
+max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 50
 
 [[goal]]
 figure = "power_mw"
