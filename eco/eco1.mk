@@ -129,8 +129,10 @@ eco1_layout_digest: $(eco1_gds)
 
 # SIGN-OFF OF THE ECO
 # The command with the ECO's configuration, then the project's own checks on the ECO's files. The
-# own checks write to build/checks, so they run after the base's and not beside them.
-ECO1_CHECK_FILES = NETLIST=$(ECO1_FLOW)/final/$(DESIGN).final.v SCAN_DESCRIPTION=$(ECO1_FLOW)/final/$(DESIGN).scandef \
+# own checks write to build/checks, so they run after the base's and not beside them. The scan
+# description is the release's, since the ECO adds no flop, and SCAN_DESCRIPTION is left alone: the scan
+# stage's settings include it, and a new value would rebuild the release from its scan stage on.
+ECO1_CHECK_FILES = NETLIST=$(ECO1_FLOW)/final/$(DESIGN).final.v \
     ODB=$(ECO1_FLOW)/final/$(DESIGN).final.odb GDS=$(eco1_gds) FOUR_STATE_RTL="$(wildcard $(ECO1_SOURCE)/rtl/*.v)" \
     VIEWS_FROM=$(ECO1_FLOW)/final VIEWS_DIR=$(ECO1_FLOW)/views VIEWS_SIGNOFF_REPORT=$(ECO1_SIGNOFF_OUT)/report.json
 ECO1_RELEASE ?=
@@ -148,14 +150,21 @@ eco1_views: $(eco1_gds)
 eco1_check_views: $(eco1_gds)
 	$(MAKE) --no-print-directory check_views $(ECO1_CHECK_FILES)
 
-# The whole chain of release 1.2, each step run even when an earlier one failed
+# The whole chain of release 1.2, each step run even when an earlier one failed. The sign-off and the
+# views run side by side, and the own checks follow, since the views' timing read-back compares with
+# the sign-off's report.
 eco1_release:
 	@failed=""; \
 	$(MAKE) --no-print-directory eco1_gds || failed="$$failed eco1_gds"; \
 	$(MAKE) --no-print-directory eco1_layout_digest || failed="$$failed eco1_layout_digest"; \
-	$(MAKE) --no-print-directory eco1_signoff ECO1_RELEASE=--release || failed="$$failed eco1_signoff"; \
+	{ $(MAKE) --no-print-directory eco1_signoff ECO1_RELEASE=--release > $(ECO1)/release_signoff.log 2>&1; \
+	  echo $$? > $(ECO1)/release_signoff.status; } & \
+	{ $(MAKE) --no-print-directory eco1_views > $(ECO1)/release_views.log 2>&1; echo $$? > $(ECO1)/release_views.status; } & \
+	wait; \
+	tail -n 3 $(ECO1)/release_signoff.log; tail -n 1 $(ECO1)/release_views.log; \
+	test "$$(cat $(ECO1)/release_signoff.status)" = 0 || failed="$$failed eco1_signoff"; \
+	test "$$(cat $(ECO1)/release_views.status)" = 0 || failed="$$failed eco1_views"; \
 	$(MAKE) --no-print-directory eco1_own_checks || failed="$$failed eco1_own_checks"; \
-	$(MAKE) --no-print-directory eco1_views || failed="$$failed eco1_views"; \
 	$(MAKE) --no-print-directory eco1_check_views || failed="$$failed eco1_check_views"; \
 	if [ -n "$$failed" ]; then echo "RELEASE 1.2 FAILED:$$failed"; exit 1; fi; \
 	echo "RELEASE 1.2 PASSED"

@@ -55,6 +55,7 @@ def worst_arcs(path):
 
 
 def group_worst(arcs, patterns, kind):
+    patterns = [pattern.replace("[", "[[]") for pattern in patterns]
     values = [value for (pin, timing_type), value in arcs.items()
               if timing_type in KINDS[kind] and any(fnmatch.fnmatchcase(pin, p) for p in patterns)]
     return max(values) if values else None
@@ -93,3 +94,23 @@ largest = max((abs(row[6]) for row in rows), default=0.0)
 print(f"{len(rows)} arcs compared, largest change {1000 * largest:.1f} ps")
 for change in changes:
     print("over 5 ps:", change)
+
+# SUMMARY
+# One row per group and arc: the functional slow model's arc in both releases, and the largest change
+# over the nine models with the model that shows it, as rows of a reStructuredText list table
+print()
+summary = {}
+for mode, corner, name, kind, old, new, delta in rows:
+    key = (name, kind)
+    entry = summary.setdefault(key, {"slow": None, "largest": (0.0, "")})
+    if (mode, corner) == ("func", "slow"):
+        entry["slow"] = (old, new)
+    if abs(delta) > abs(entry["largest"][0]) or not entry["largest"][1]:
+        entry["largest"] = (delta, f"{mode} {corner}")
+for (name, kind), entry in summary.items():
+    old, new = entry["slow"] if entry["slow"] else (None, None)
+    delta, model = entry["largest"]
+    print(f"   * - ``{name}`` {kind}")
+    print(f"     - {'-' if old is None else f'{old:.4f}'}")
+    print(f"     - {'-' if new is None else f'{new:.4f}'}")
+    print(f"     - {1000 * delta:+.1f} ps ({model})")
