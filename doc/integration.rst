@@ -13,6 +13,136 @@ unless a row says otherwise. The sign-off passed on r23 with ``--release``,
 with a worst setup slack of +0.294 ns at the slow corner and a worst hold
 slack of +0.0546 ns at the fast corner.
 
+Release 1.2 is a functional ECO on release 1.1's layout (run r26), which
+corrects two register counts (``RESTARTS`` and ``TX_PKTS``, see the
+interface note). For the chip top nothing changes at the pins: the outline,
+pins, taps, grid, clock tree and every placed cell stay where release 1.1
+has them, and the ECO adds 5 gates and 1 buffer in fill space and lays 25
+nets again (the sign-off's frozen table). The views must still be replaced by release 1.2's, since the
+netlists, SPEF and GDS changed. The timing models changed by less than 1 ps
+on every arc but one (the table below), and the port budget slacks
+(Port budgets) are recomputed on release 1.2's layout. Power (124.553 mW
+against 124.554 mW) and the drop on each rail are release 1.1's, and the tap
+currents were not computed again.
+
+.. list-table:: Worst arc of each port group, release 1.2 against 1.1, in ns
+   :header-rows: 1
+
+   * - Group and arc
+     - Release 1.1, func slow
+     - Release 1.2, func slow
+     - Largest change, nine models
+   * - ``lane_rx`` setup
+     - -0.5629
+     - -0.5628
+     - +0.1 ps (func slow)
+   * - ``lane_rx`` hold
+     - 1.4260
+     - 1.4259
+     - -0.1 ps (func slow)
+   * - ``lane_tx_ready`` setup
+     - 1.6960
+     - 1.6961
+     - +0.1 ps (func slow)
+   * - ``lane_tx_ready`` hold
+     - 0.8819
+     - 0.8818
+     - -0.1 ps (func slow)
+   * - ``lane_tx`` output
+     - 4.9746
+     - 4.9745
+     - -0.1 ps (func slow)
+   * - ``s_axis`` setup
+     - 1.1241
+     - 1.1241
+     - +0.0 ps (func slow)
+   * - ``s_axis`` hold
+     - 1.1726
+     - 1.1726
+     - -0.0 ps (func typ)
+   * - ``s_axis_tready`` output
+     - 4.4039
+     - 4.4039
+     - -0.0 ps (shift typ)
+   * - ``m_axis_tready`` setup
+     - 1.1806
+     - 1.1807
+     - +0.0 ps (func slow)
+   * - ``m_axis_tready`` hold
+     - 1.0389
+     - 1.0389
+     - -0.0 ps (func fast)
+   * - ``m_axis`` output
+     - 4.4612
+     - 4.4612
+     - -0.0 ps (func typ)
+   * - ``apb`` setup
+     - 2.8468
+     - 2.8468
+     - +0.0 ps (func slow)
+   * - ``apb`` hold
+     - -0.2858
+     - -0.2858
+     - +0.0 ps (func slow)
+   * - ``apb`` output
+     - 2.7398
+     - 2.7398
+     - +0.0 ps (func slow)
+   * - ``scan_core`` setup
+     - 0.0383
+     - 0.0384
+     - +0.1 ps (func slow)
+   * - ``scan_core`` hold
+     - 1.0068
+     - 1.0068
+     - -0.0 ps (func slow)
+   * - ``scan_core`` output
+     - 7.0359
+     - 7.0402
+     - +4.3 ps (func slow)
+   * - ``scan_apb`` setup
+     - 0.4180
+     - 0.4180
+     - +0.0 ps (func slow)
+   * - ``scan_apb`` hold
+     - -0.2046
+     - -0.2046
+     - +0.0 ps (func slow)
+   * - ``scan_apb`` output
+     - 2.3813
+     - 2.3813
+     - +0.0 ps (func slow)
+   * - ``core_reset`` setup
+     - -1.4363
+     - -1.4363
+     - +0.0 ps (func slow)
+   * - ``apb_reset`` setup
+     - 0.0387
+     - 0.0387
+     - +0.0 ps (func slow)
+   * - ``power_good`` setup
+     - -1.0018
+     - -1.0021
+     - -0.3 ps (func slow)
+   * - ``power`` output
+     - 6.0355
+     - 5.9737
+     - -61.8 ps (func slow)
+
+The one change over 5 ps is the clock-to-output of ``link_iso``, whose
+worst path runs from the clamp register ``u_pwrctl.clamp_on[3]`` through
+the ``sg13g2_buf_1`` that copies ``link_up`` (net ``net20642``). The ECO's
+new buffer for the ``TX_PKTS`` gate takes its input from that net, so the
+net was laid again, and its new route carries 146 fF against 159 fF: the
+buffer is 45 ps faster and the arc 62 ps shorter at the slow corner (flat
+timing of both layouts with their views' SPEF), and the link-off models
+show the same change. Of the other 189 arcs compared, the clock-to-output
+of the core chains' ``scan_out`` pins moved most, by 4.3 ps in the
+functional slow model. The columns give
+the functional slow model, and the last one the largest change over all
+nine models with the model that shows it. ``flow/views_compare.py`` wrote
+the figures from both releases' views.
+
 Release 1.1 changes the block inside the same outline and pins, and the
 chip top sees these changes:
 
@@ -453,55 +583,60 @@ For a neighbour this means:
    * - ``lane_rx_*``
      - ``core_clk``
      - 3.0 ns
-     - 2.745 ns
-     - 0.243 ns
+     - 2.824 ns
+     - 0.118 ns
    * - ``lane_tx_ready``
      - ``core_clk``
      - 3.0 ns
-     - 0.644 ns
-     - 0.278 ns
+     - 0.565 ns
+     - 0.339 ns
    * - ``lane_tx_*`` outputs
      - ``core_clk``
      - 3.0 ns
-     - 2.357 ns
-     - 0.117 ns
+     - 2.632 ns
+     - 0.129 ns
    * - ``s_axis_*`` inputs
      - ``core_clk``
      - 3.4 ns
-     - 1.226 ns
-     - 0.063 ns
+     - 0.737 ns
+     - 0.221 ns
    * - ``s_axis_tready``
      - ``core_clk``
      - 3.4 ns
-     - 3.063 ns
-     - 0.241 ns
+     - 2.802 ns
+     - 0.302 ns
    * - ``m_axis_*`` outputs
      - ``core_clk``
      - 3.4 ns
-     - 2.747 ns
-     - 0.159 ns
+     - 2.745 ns
+     - 0.186 ns
    * - ``m_axis_tready``
      - ``core_clk``
      - 3.4 ns
-     - 0.437 ns
+     - 0.681 ns
      - 0.244 ns
    * - APB inputs
      - ``apb_clk``
      - 10 ns
-     - 7.097 ns
-     - 0.128 ns
+     - 6.531 ns
+     - 0.207 ns
    * - APB outputs
      - ``apb_clk``
      - 10 ns
-     - 8.917 ns
-     - 0.164 ns
+     - 8.744 ns
+     - 0.181 ns
 
-The slacks are the worst path from or to each group in flat timing of the
-r14 final database with the sign-off's extracted parasitics (capacitance
-scaled by 1.12 at the slow corner and 0.88 at the fast one), the functional
-SDC and its 5% derates, read in an OpenROAD session of our own. That
-session also gives the sign-off's worst setup and hold slacks and its mean
-clock arrivals. The chip top may lend a neighbour what a group has spare,
+The slacks are the worst path from or to each group on release 1.2's
+layout (run r26), in the flat timing of the block that the views' read-back
+(``check_views_liberty``) sets against each model: the views' netlist, SPEF
+(the sign-off's extraction, capacitance scaled by 1.12 at the slow corner
+and 0.88 at the fast one) and functional SDC with its 5% derates,
+propagated clocks, and the clock ports without the SDC's driving cell, as
+the models have them. Release 1.0's table came from a session of our own
+on r14's layout with that driving cell, so the two differ in both layout
+and method.
+
+The chip top may lend a neighbour what a group has spare,
 but ``lane_tx_ready`` and ``m_axis_tready`` have little, since each fans out
 to every output register of its interface. ``link_iso``, ``link_pwr_req``,
 ``link_pwr_good`` and the reset pins have no budget and are bounded at
@@ -673,10 +808,6 @@ Known limits
   arcs, counted from the clock, cannot express. The read-back prints their
   slacks through the models but does not compare them, and the top treats
   them as levels.
-- The port budgets and their slack table (Port budgets) are release 1.0's
-  figures from r14's flat timing and were not recomputed on r23; the
-  read-back of r23's models times every group against the block within
-  3.4 ps.
 - The models must be timed with propagated clocks, as the read-back times
   them against neighbour registers clocked through a tree.
 - Power, drop and tap currents leave out glitch power, since the sign-off

@@ -123,6 +123,10 @@ $(eco1_gds): $(eco1_final_db) $(eco1_timing)
 	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO1_FLOW)/final/gds.log 2>&1 || { tail -n 20 $(ECO1_FLOW)/final/gds.log; rm -f $@; exit 1; }
 	@grep -i "error\|warning" $(ECO1_FLOW)/final/gds.log | head -n 20 || true
 
+# Windows of the routed layout round the new cells, which are outlined
+eco1_picture: $(eco1_gds) flow/eco1_picture.py
+	$(PYTHON_EXE) flow/eco1_picture.py $(eco1_gds) $(PLATFORM_DIR)/sg13g2.lyp $(ECO1_FLOW)/eco1/eco1.txt $(ECO1_FLOW)/final/eco1.png
+
 eco1_layout_digest: $(eco1_gds)
 	@cd $(ECO1_FLOW)/final && sha256sum $(DESIGN).final.def $(DESIGN).final.odb
 	@$(PYTHON_EXE) flow/gds_digest.py $(eco1_gds)
