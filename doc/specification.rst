@@ -1086,13 +1086,21 @@ release 1.1's final database in these steps:
    without loads. Each new gate stands beside the load that its cone serves,
    except one whose inputs all come from one spot far from it, which stands
    beside its inputs in a stronger size. An input whose net ends more than
-   150 um away gets a ``sg13g2_buf_4`` of its own beside that net. The fill
-   cells are taken out, the new cells are legalized with every cell of the
-   release locked, and the fill comes back, with the same names where its
-   gap is unchanged. Only the nets whose pins changed lose their wires, and
-   the router lays them again from new global routes. Metal fill on Metal1
-   to Metal5 is taken off for the router and laid again in the finishing
-   step. TopMetal1, which carries the grid, keeps its own.
+   150 um away gets a ``sg13g2_buf_4`` of its own beside that net, and no
+   net is given more than the SDC's fanout of 8. A new cell takes the place
+   of fill cells that abut in one row and cover its width, the nearest run
+   outside the link region and the clamp strip, so that no cell of the
+   release moves, and new fill closes what is left of the run.
+#. The nets whose pins changed are laid in a scratch session from the
+   patched DEF (``flow/eco1_hold.py``, ``eco1_route.tcl``), in which every
+   other routed net is a special net with its wires as special wires, so
+   that the router cannot move them. A net with a Metal1 or Metal2 wire
+   within 0.5 um of a new cell would block that cell's pins, so it is laid
+   again too. Their routes are written back into the database
+   (``flow/eco1_wires.py``, ``eco1_splice.tcl``), where an antenna fault
+   stops the ECO. Metal fill on Metal1 to Metal5 is taken off for the router
+   and laid again in the finishing step, and TopMetal1, which carries the
+   grid, keeps its own.
 #. The finished layout is extracted as the sign-off extracts it, and
    functional timing at the slow and fast corners must meet the ECO's setup
    and hold goals (+0.226 and +0.054 ns) on the whole block and through the

@@ -22,3 +22,6 @@ r20,2026-12-26,b201465,route,4,,-0.380,-1.466,-0.012,0,,3457094,,"same RTL, glob
 r21,2026-12-26,c6c88ce,signoff,4,34621,0.061,0,0.039,0,0,3457094,,"111 gates; 124.02 mW; routed setup +0.047 against -0.049 at global route; sign-off failed ir only (tap list of r14's grid); slack below r14's",-0.086,0.002,-0.049,0.047,0.061
 r22,2026-12-26,eb0debf,signoff,4,34621,0.283,0,0.067,0,0,3457094,51.1,"register file in the band, global-route repair to 1.0 ns slew; routed +0.079 before the ECO against +0.102 at global route; 124.55 mW; sign-off failed electrical only (one macro output 66.11 of 64 fF)",-0.251,-0.011,0.102,0.079,0.268
 r23,2026-12-26,2f83404,signoff,4,34621,0.294,0,0.055,0,0,3457094,51.1,"release 1.1: r22's routes, ECO moves buffers beside macro pins; signoff --release SIGNOFF PASS (30 checks), every own check and view read-back passes, 124.55 mW",-0.251,-0.011,0.102,0.079,0.294
+r24,2026-12-26,83f7429,signoff,4,34621,0.294,0,0.055,0,0,3457094,51.1,"release 1.1 rebuilt by make gds in an empty build folder: final DEF, database and GDS equal r23's byte for byte; make signoff passed (SIGNOFF PASS, every own check)",-0.251,-0.011,0.102,0.079,0.294
+r25,2026-12-26,311ab22,signoff,4,34531,0.294,0,0.055,0,0,3457094,51.1,"ECO trials on release 1.1's layout: plain incremental routing moved 422 nets and cost 0.16 ns of setup; scratch-session routing keeps the release's wires; first sign-off failed frozen (except list), goals and record only",,,,,
+r26,2026-12-26,0761d86,signoff,4,34531,0.294,0,0.055,0,0,3457094,51.1,"release 1.2: functional ECO (RESTARTS, TX_PKTS), 6 cells added, 2 swept, 25 nets laid again, nothing moved; signoff --release SIGNOFF PASS (31 checks), own checks and view read-backs pass",,,,,0.294
