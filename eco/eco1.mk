@@ -156,13 +156,14 @@ eco1_check_views: $(eco1_gds)
 
 # The whole chain of release 1.2, each step run even when an earlier one failed. The sign-off and the
 # views run side by side, and the own checks follow, since the views' timing read-back compares with
-# the sign-off's report.
+# the sign-off's report. The sign-off is called directly: two makes side by side would both rewrite
+# the stages' settings files and race on them.
 eco1_release:
 	@failed=""; \
 	$(MAKE) --no-print-directory eco1_gds || failed="$$failed eco1_gds"; \
 	$(MAKE) --no-print-directory eco1_layout_digest || failed="$$failed eco1_layout_digest"; \
-	{ $(MAKE) --no-print-directory eco1_signoff ECO1_RELEASE=--release > $(ECO1)/release_signoff.log 2>&1; \
-	  echo $$? > $(ECO1)/release_signoff.status; } & \
+	{ signoff run signoff/$(DESIGN)_eco1.toml --release --out $(ECO1_SIGNOFF_OUT) -j $(NUM_CORES) > $(ECO1)/release_signoff.log 2>&1; \
+	  tail -n 1 $(ECO1)/release_signoff.log | grep -q '^SIGNOFF PASS'; echo $$? > $(ECO1)/release_signoff.status; } & \
 	{ $(MAKE) --no-print-directory eco1_views > $(ECO1)/release_views.log 2>&1; echo $$? > $(ECO1)/release_views.status; } & \
 	wait; \
 	tail -n 3 $(ECO1)/release_signoff.log; tail -n 1 $(ECO1)/release_views.log; \
