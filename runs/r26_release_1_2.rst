@@ -148,7 +148,39 @@ was stopped before the views' part, which ``make eco1_views`` then wrote
 anew (636 s), because the command line's ``SCAN_DESCRIPTION`` had started
 release 1.1's flow again from its scan stage (the own checks no longer set
 it). The whole chain, views and read-backs included, ran from a clean
-checkout of the release commit (below).
+checkout (below).
+
+Clean checkout
+--------------
+
+A clone of commit 0761d86 in an empty build folder ran ``make
+eco1_release``. It built release 1.1 (stages 58 min together, detailed
+routing 30 min 53 s) with the final DEF and database of r24, and the ECO,
+whose layout digest is this run's:
+
+::
+
+  04346ae0111fc9e91d070fbec9e912e963c4124c6399da46b6b47e1760173c53  spfi_port.final.def
+  44417592d3e91eef776d100e388ffb59db729ffcb308158569858c2cdae49561  spfi_port.final.odb
+  b9bc5aff9cb0571223e9e403a318ee7db410b7fa95db89d11ba3d33cb7efd05d  build/eco1/flow/final/spfi_port.gds  (7850454 records, dates left out)
+
+The views were written (666 s), but the sign-off's make stopped at once:
+
+::
+
+  rm: cannot remove 'build/flow/synth/settings.txt.new': No such file or directory
+  make[1]: *** [Makefile:64: build/flow/synth/settings.txt] Error 1
+
+The recipe ran the sign-off's make and the views' make side by side, and
+both rewrote the flow's settings files. Commit 8699adf calls the command
+directly there. In the same clone, checked out at 8699adf, ``make
+eco1_release`` rebuilt nothing up to the GDS (the digest above again), and
+ended on ``RELEASE 1.2 PASSED`` in 48 min 35 s:
+
+::
+
+  SIGNOFF PASS spfi_port_eco1: 31 passed; not applicable: rebuilt, levels, faults
+  PASS check_views 6 read-backs of build/eco1/flow/views
 
 Not run or left open
 --------------------

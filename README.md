@@ -24,25 +24,59 @@ it, the twelve macros in facing rows with the channels, the corridor and the
 central band between them, and the Metal5 and TopMetal1 grid over
 everything. The placed picture, with registers coloured by unit, is
 `runs/img/r22_place.png`; the register file, counters and bridge are the
-block in the band at the corridor's foot.
+block in the band at the corridor's foot. Release 1.2 is this layout with
+six cells more; windows round them are `runs/img/r26_eco1_cells_0.png` to
+`_2.png`.
 
 ## Releases
 
 | Release | Commit | Layout | What changed |
 |---|---|---|---|
+| 1.2 | 8699adf | r26 (ECO on r24, release 1.1 rebuilt) | functional ECO for two register counts (review rows E1, E2): `RESTARTS` counts the entry to INIT at power-up, `TX_PKTS` only end markers that entered the link; 5 gates and 1 buffer in release 1.1's layout, no cell moved, pins unchanged, timing models within 5 ps of release 1.1's but for a 62 ps faster `link_iso` arc |
 | 1.1 | 2f83404 | r23 (r22's placement and routes, ECO again) | clock gates on the idle register groups (111 gates, 4,601 flip-flops; change P5), the register file held in the central band, repair at global route to 1.0 ns of slew; 124.6 mW at the peak workload against 167.9 mW |
 | 1.0.1 | 93f2953 | r14 (rebuilt by r17) | the hand-off views made true to the sign-off; layout unchanged |
 | 1.0 | d4485b4 | r14 | first signed-off layout, the frozen RTL with changes P1 to P4 |
 
-A release is rebuilt from its commit alone: `git checkout COMMIT`, then
-`make gds` (about 40 minutes at the flow's thread counts), `make views` and
+A release is rebuilt from its commit alone. Release 1.2: on a checkout of
+its commit, `make eco1_release` builds release 1.1 (`make gds`, about 50
+minutes), applies the patches in `eco/eco1/`, synthesizes the patched RTL
+and runs the ECO on release 1.1's final database (about 5 minutes, `make
+eco1`), then runs `signoff run signoff/spfi_port_eco1.toml --release`,
+`make views` and every own check on the ECO's layout, and ends on `RELEASE
+1.2 PASSED` or names what failed. Release 1.1 is built on the same
+checkout by `make gds` and `make signoff`, since the ECO leaves `rtl/`,
+`tb/`, the constraints and the flow's stage scripts as release 1.1 has them
+(run r24 rebuilt it byte for byte), or on a checkout of commit 2f83404.
+Older releases: `git checkout COMMIT`, then `make gds`, `make views` and
 `make signoff`. Release 1.0.1 stays buildable that way: on a clean checkout
 of commit 93f2953, `make gds` gave r14's DEF and database byte for byte and
 `make layout_digest` printed r14's GDS digest (run r17, whose record lists
 the checksums). The commits are named here, since tags do not travel with
 the repository.
 
-**Signed off: release 1.1, run r23.** `signoff run signoff/spfi_port.toml
+**Signed off: release 1.2, run r26.** `signoff run
+signoff/spfi_port_eco1.toml --release` on commit 0761d86 in the workspace
+(the same flow and configuration as commit 8699adf),
+with the layout that `make eco1` built on r24's database, printed SIGNOFF
+PASS (31 checks, the frozen table, `equiv` and `rtl` against the patched
+RTL, DRC, LVS, goals, record and lock among them) with `signoff/pending`
+and `tb/pending` empty. The frozen table found no change to ports, pins,
+pin order, outline, placement (but the two swept gates), clock tree or
+TopMetal1, with 6 cells added and 25 nets laid again. The own checks and
+the views' read-backs passed on the same layout (record
+`runs/r26_release_1_2.rst`). The whole chain then ran from a clean
+checkout: a clone of commit 0761d86 in an empty build folder built
+release 1.1 (its DEF and database r24's byte for byte) and the ECO (DEF,
+database and GDS r26's byte for byte) and wrote the views, but its
+sign-off step stopped before the command ran, because `make eco1_release`
+started two makes side by side that raced on a settings file. Commit
+8699adf, which changes only that recipe, was checked out in the same clone,
+and `make eco1_release` rebuilt nothing up to the GDS and printed `RELEASE
+1.2 PASSED` in 48 min 35 s: `signoff run signoff/spfi_port_eco1.toml
+--release` SIGNOFF PASS (31 checks, lock included), every own check and
+the six views' read-backs. Commit 8699adf is the release commit.
+
+**Release 1.1, run r23.** `signoff run signoff/spfi_port.toml
 --release` on a worktree of commit 2f83404 inside the workspace, with
 the layout of that commit's flow, printed SIGNOFF PASS (30 checks passed, DRC, LVS, record and lock among them) with
 `signoff/pending` empty, and `make own_checks` (every own check, the view
@@ -50,9 +84,10 @@ read-backs among them) and `make views` passed on the same layout (record
 `runs/r23_release_1_1.rst`). The layout was built in two steps: r22's
 flow of commit eb0debf through detailed routing, which the release commit
 leaves unchanged, and then the ECO stages of the release commit on that
-routed database. A `make gds` or `make signoff` on a clean checkout of the
-release commit was not run for this release, so a rebuild byte for byte is
-not shown for it (run r17 showed it for release 1.0.1).
+routed database. Run r24 then built release 1.1 with `make gds` in an
+empty build folder on commit 83f7429, whose RTL, constraints and flow are
+release 1.1's: the final DEF, database and GDS equal r23's byte for byte,
+and `make signoff` passed (SIGNOFF PASS and every own check).
 
 **Release 1.0.1** is r14's layout with new hand-off views. Run r17 built it
 from a clean checkout of commit 93f2953 with `make gds` (the final DEF and
@@ -75,38 +110,42 @@ idle register groups (release 1.1), whose plan was reviewed before its RTL
 
 ## Targets and results
 
-The figures come from release 1.1's layout, run r23 (the flow of commit
-006b035: r22's placement, clock tree and routes with the ECO run again),
-with `signoff run --release` and the own checks (`make own_checks`) on that
-layout, except where a row names another source. Release 1.0's figures
-(run r14) stand beside them.
+The figures of release 1.2 come from run r26 (`signoff run
+signoff/spfi_port_eco1.toml --release` and the own checks on the ECO's
+layout), those of release 1.1 from run r23 (the flow of commit 006b035:
+r22's placement, clock tree and routes with the ECO run again, which r24
+rebuilt byte for byte), with `signoff run --release` and the own checks on
+each layout, except where a row names another source. Release 1.0's
+figures (run r14) stand beside them.
 
-| Target | Limit | Release 1.1 (r23) | Release 1.0 (r14) |
-|---|---|---|---|
-| Throughput, 64-byte packets on all VCs | at most 900 (100 x cycles per packet) | 900 | 900 |
-| Power at the peak workload (bench run `peak`) | at most 150 mW (release 1.1 goal) | 124.6 mW | 167.9 mW |
-| Logic cells (buffers aside), `NUM_VC` nearest 30,000 | planned 30,000; sign-off allows 90,000 | 34,621 at `NUM_VC` = 4 | 37,220 |
-| Die area | at most 3,540,000 um2 | 3,537,539 um2 (1716.96 x 2060.35 um) | the same |
-| Utilization after placement with scan | 52% (51% to 53%) | 51.13% without the clock tree, delay cells and diodes | 51.99% |
-| Clock insertion, slow corner | at most 3.0 ns | 2.146 ns | 2.050 ns |
-| Clock skew over every clock pin, macros included | at most 0.6 ns | 0.498 ns | 0.448 ns |
-| Clock slew at every tree pin, all corners and modes | at most 0.40 ns (SDC) | 0.319 ns | 0.182 ns |
-| Setup, three modes, slow and fast corners, extracted | at least r14's +0.226 ns (release 1.1) | +0.294 ns | +0.226 ns |
-| Hold, three modes, slow and fast corners, extracted | at least r14's +0.054 ns (release 1.1) | +0.0546 ns | +0.054 ns |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over |
-| Static IR drop per rail at the peak workload | 1.6% | `VSS` 0.57%, `VDD_CORE` 0.54%, `VDD_LINK` 0.10% | `VSS` 0.75%, `VDD_CORE` 0.61%, `VDD_LINK` 0.12% |
-| DRC (kit deck) and LVS | clean | clean | clean |
-| Final netlist against the synthesized netlist and the RTL | equal | equiv and rtl pass | pass |
-| Lane pins to receive-buffer write | at most 5 cycles | 5 | 5 |
-| Isolation, four-state simulation of the final netlist | no unknown in the core | pass | pass |
-| No control output unknown after reset, final netlist | none | none | none |
-| MBIST on all 12 macros, final netlist | pass | pass, 2,581 cycles | pass, 2,581 cycles |
-| MBIST finds planted faults (stuck cells, address faults) | exactly the faulty macro | 8 of 8 cases | 8 of 8 |
-| Byte parity flags a flipped parity bit | `ERR` bit 10 (transmit), 9 (receive) | both set, none without a fault | the same |
-| Scan shift through every chain | pass | 8 chains, 6,820 flip-flops | 8 chains |
-| Hand-off views read back | pass | 6 of 6 read-backs pass | 6 read-backs pass (r17) |
-| Line and branch coverage | 90% | 100% and 100% | 100% and 100% |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | 27 of 30 and 19 of 20 |
+| Target | Limit | Release 1.2 (r26) | Release 1.1 (r23) | Release 1.0 (r14) |
+|---|---|---|---|---|
+| Throughput, 64-byte packets on all VCs | at most 900 (100 x cycles per packet) | 900 | 900 | 900 |
+| Power at the peak workload (bench run `peak`) | at most 150 mW (release 1.1 goal) | 124.6 mW | 124.6 mW | 167.9 mW |
+| Logic cells (buffers aside), `NUM_VC` nearest 30,000 | planned 30,000; sign-off allows 90,000 | 34,531 in the patched RTL's netlist; the ECO adds 5 gates and a buffer to release 1.1's layout | 34,621 at `NUM_VC` = 4 | 37,220 |
+| Die area | at most 3,540,000 um2 | the same | 3,537,539 um2 (1716.96 x 2060.35 um) | the same |
+| Utilization after placement with scan | 52% (51% to 53%) | 51.13% | 51.13% without the clock tree, delay cells and diodes | 51.99% |
+| Clock insertion, slow corner | at most 3.0 ns | 2.145 ns | 2.146 ns | 2.050 ns |
+| Clock skew over every clock pin, macros included | at most 0.6 ns | 0.497 ns | 0.498 ns | 0.448 ns |
+| Clock slew at every tree pin, all corners and modes | at most 0.40 ns (SDC) | 0.319 ns | 0.319 ns | 0.182 ns |
+| Setup, three modes, slow and fast corners, extracted | at least r14's +0.226 ns (release 1.1) | +0.294 ns | +0.294 ns | +0.226 ns |
+| Hold, three modes, slow and fast corners, extracted | at least r14's +0.054 ns (release 1.1) | +0.0550 ns | +0.0546 ns | +0.054 ns |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over |
+| Static IR drop per rail at the peak workload | 1.6% | `VSS` 0.57%, `VDD_CORE` 0.54%, `VDD_LINK` 0.10% | `VSS` 0.57%, `VDD_CORE` 0.54%, `VDD_LINK` 0.10% | `VSS` 0.75%, `VDD_CORE` 0.61%, `VDD_LINK` 0.12% |
+| DRC (kit deck) and LVS | clean | clean | clean | clean |
+| Final netlist against the synthesized netlist and the RTL | equal | equiv and rtl pass against the patched RTL | equiv and rtl pass | pass |
+| Lane pins to receive-buffer write | at most 5 cycles | 5 | 5 | 5 |
+| Isolation, four-state simulation of the final netlist | no unknown in the core | pass | pass | pass |
+| No control output unknown after reset, final netlist | none | none | none | none |
+| MBIST on all 12 macros, final netlist | pass | pass, 2,581 cycles | pass, 2,581 cycles | pass, 2,581 cycles |
+| MBIST finds planted faults (stuck cells, address faults) | exactly the faulty macro | 8 of 8 cases | 8 of 8 cases | 8 of 8 |
+| Byte parity flags a flipped parity bit | `ERR` bit 10 (transmit), 9 (receive) | both set, none without a fault | both set, none without a fault | the same |
+| Scan shift through every chain | pass | 8 chains, 6,820 flip-flops | 8 chains, 6,820 flip-flops | 8 chains |
+| Hand-off views read back | pass | 6 of 6 read-backs pass | 6 of 6 read-backs pass | 6 read-backs pass (r17) |
+| Line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20 | 27 of 30 and 19 of 20 |
+| `RESTARTS` and `TX_PKTS` as the interface note defines them | bench runs `linkoff` and `power_on` | pass | wrong (`RESTARTS` 0 after a link-up, `TX_PKTS` 4 over at a link-off; 7 errors of release 1.2's bench) | - |
+| ECO size against release 1.1's layout | at most 10 cells added, 50 nets laid again (release 1.2 goals) | 6 added, 2 removed, none moved or resized, 25 nets | - | - |
 
 Power is taken over the peak workload's window (1-byte packets at line
 rate both ways with a new VC in every cycle, 20 us from 400 cycles after
@@ -132,26 +171,47 @@ the project's own sign-off scripts, each seen to fail on a planted fault;
 the hand-off views with their read-back checks, which since release 1.0.1
 time, check and connect as the sign-off saw the block (runs r16 and r17).
 
+Release 1.2 closed the two register counts that disagreed with the
+interface note, as a functional ECO on release 1.1's layout with its own
+sign-off configuration (`signoff/spfi_port_eco1.toml`, with a frozen table
+and its own goals), run r26.
+
 Release 1.1 closed the power goal (124.6 mW against 150 mW) with clock gates
 whose plan was reviewed first, and the routing gap of release 1.0 at its
 cause (run r22: +0.102 ns at global route, +0.079 ns routed before the ECO);
 every target above is met on r23.
 
 Open and known weaknesses:
-- Release 1.1's layout was built from r22's routed database and the release
-  commit's ECO; `make signoff` on a clean checkout of commit 2f83404 was not
-  run, so a rebuild byte for byte is not shown for this release. Hold slack
-  exceeds release 1.0's by only 0.6 ps.
+- Hold slack exceeds release 1.0's by only 1.0 ps (release 1.2, +0.0550 ns;
+  release 1.1 +0.0546 ns).
+- Not done in release 1.2, since the base layout is frozen: spare cells,
+  and moving release 1.1's macro-output buffers (86 moved and 641 nets laid
+  again by r23's ECO) into the stage that places them.
+- The ECO's patch is found by simulated values over 16,384 random patterns
+  (`flow/eco_patch.py`), so a difference that no pattern reaches would be
+  left out of the patch. The sign-off's `equiv` proves the result against
+  the patched RTL's netlist, so such a miss would fail the sign-off; on
+  release 1.2 it proved all 6,852 registers and 191 outputs.
+- The ECO has no resizer repair: the new cells are sized and buffered by
+  rule, and the stage stops if the finished layout misses the setup or hold
+  goal. The detailed router's first pass on the released database reported
+  1,900 Metal1 spacing faults that its own checker does not find there and
+  rerouted 422 nets round them (run r25); the cause is not known, and the
+  ECO routes its nets in a scratch session in which all other wires are
+  fixed. Ten nets whose Metal1 or Metal2 wires crossed a new cell were laid
+  again, one of them a clock leaf net.
 - Five mutants survive the bench. Three drop the reset of a register that
   a held reset on a running clock clears anyway within two edges
   (`u_credit` age of VC 3, the second power-good synchronizer stage, the
   lane queue's pop); no pin can tell them apart. One (`serve_left >= 2` in
   `u_rxbuf` made always true) only lets the first beat of some packets
   leave one cycle earlier; the specification states no latency from a
-  buffer write to `m_axis` that it would break. The fifth, new in the
-  control draw of release 1.1's RTL, inverts `~in_run` in
-  `u_lane_tx.next_pops` (logic that the gating left as it was); it was not
-  analysed further, and the bench is locked for this release.
+  buffer write to `m_axis` that it would break. The fifth inverts `~in_run`
+  in `u_lane_tx.next_pops`: it differs at the pins only when the port
+  enters RUN with no READY cycle taken by the PCS, and then drops one FILL
+  cycle (credit is still zero), so the rest comes a cycle earlier; the
+  interface note sets no start-up latency, so no check that follows it can
+  tell them apart (run r26).
 - MBIST reads port B only, so a fault on a macro's port A read path is not
   seen; the port never reads port A in use either.
 - Of the clock gates: the MBIST captures and the APB response have no reset
@@ -197,10 +257,12 @@ measure.
 ## Hand-off views
 
 `make views` writes the views of the final layout under `build/flow/views/`
-(`checks/views.mk`), and `make check_views` reads each one back. Release
-1.1's views were built this way on r23's layout, and 6 of 6 read-backs pass. They are
-written by the same procedures as release 1.0.1's, and every one of them is
-new, since the layout is:
+(`checks/views.mk`), and `make check_views` reads each one back; `make
+eco1_views` and `eco1_check_views` do the same for the ECO's layout under
+`build/eco1/flow/views/`. Release 1.2's views were built this way on r26's
+layout and release 1.1's on r23's, and 6 of 6 read-backs pass on each. They
+are written by the same procedures as release 1.0.1's, and the chip top
+takes release 1.2's set whole, since its netlists, SPEF and GDS changed:
 
 | View | Files |
 |---|---|
@@ -247,9 +309,12 @@ show the chip top the block that was signed off:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (run by `.ci/run`): `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command (run by `.ci/run`): `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement with the floorplan check, `signoff run --early` on the placed database, and the ECO's patches with `signoff run signoff/spfi_port_eco1.toml --only lock,design,bench` |
 | `make signoff` | the layout from the committed files to GDS, then `signoff run` whole and every own check (`make own_checks`); fails unless all pass |
-| `make gds` | the flow to the routed, filled GDS under `build/flow/final/` |
+| `make gds` | the flow to the routed, filled GDS under `build/flow/final/` (release 1.1's layout) |
+| `make eco1_release` | release 1.2 from a clean checkout: `make gds`, the patches, the ECO, `signoff run signoff/spfi_port_eco1.toml --release` beside `make eco1_views`, then every own check and the views' read-backs on the ECO's layout; ends on `RELEASE 1.2 PASSED` |
+| `make eco1` | the ECO alone, on the release 1.1 layout that `make gds` builds: patched copies under `build/eco1/source`, their synthesis, the new cells, the scratch-session routing, finishing, timing and GDS under `build/eco1/flow/` |
+| `make eco1_signoff`, `eco1_own_checks`, `eco1_views`, `eco1_check_views`, `eco1_layout_digest`, `eco1_picture` | the ECO's sign-off, own checks, views and read-backs, checksums, and windows of the layout round the new cells |
 | `make model` | the two Murphi models (outside CI); `make model_faults` runs the broken variants |
 | `make picture`, `picture_final` | the placed and the routed layout pictures; the placed one also writes where each unit's registers landed |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `final` | the flow, one stage each, databases under `build/flow/` |
@@ -260,13 +325,15 @@ show the chip top the block that was signed off:
 | `make power_report` | the peak workload's power by group, unit and register, from the sign-off's power run |
 | `make macro_power` | each macro type's power at one read and one write a cycle |
 
-A clean clone of commit cdb29dc (the release 1.1 records; commit 71e0b0a
-passed the same way in 722 s) ran `.ci/run` with an empty HOME and no kit
-variables set in 726 s: the function checks (design, bench 15 of 15,
-mutants, coverage; the lock is not applicable in a clone outside the
-workspace), the flow through detailed placement with the floorplan check,
-and the early sign-off of the placed database: 3 passed, 0 failed. Later
-commits change the README and the r23 record only.
+A clean clone of commit 0761d86 (release 1.2) ran `.ci/run` with an empty
+HOME and no kit variables set in 907 s: the function checks (design, bench
+15 of 15, mutants, coverage; the lock is not applicable in a clone outside
+the workspace), the flow through detailed placement with the floorplan
+check, the early sign-off of the placed database, and the ECO's patched
+copies with the ECO configuration's design and bench checks: 4 passed, 0
+failed. Later commits change documents and run records, add the
+`eco1_picture` target and change the recipe of `eco1_release`, none of
+which `make ci` runs.
 
 `build/` is a scratch folder (a link to a cache folder on the development
 machines). Every result is rebuilt from the committed files.
@@ -285,7 +352,8 @@ Icarus Verilog, and the IHP SG13G2 kit with its SRAMs under `$PDK_ROOT`.
 | `model/` | Murphi models of the credit protocol and the transmit scheduler |
 | `constraints/` | SDC per mode and the UPF |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `signoff/` | sign-off configuration, locked limits, tap places and the pending list |
+| `signoff/` | sign-off configurations (release and ECO), locked limits, tap places and the pending list |
+| `eco/` | the RTL and bench patches of a functional ECO, its design file and make fragment |
 | `checks/` | the project's own sign-off scripts and their benches |
 | `tests/cases/` | planted faults for the own scripts |
 | `doc/` | specification, interface, design review |
