@@ -325,15 +325,14 @@ show the chip top the block that was signed off:
 | `make power_report` | the peak workload's power by group, unit and register, from the sign-off's power run |
 | `make macro_power` | each macro type's power at one read and one write a cycle |
 
-A clean clone of commit 0761d86 (release 1.2) ran `.ci/run` with an empty
-HOME and no kit variables set in 907 s: the function checks (design, bench
-15 of 15, mutants, coverage; the lock is not applicable in a clone outside
-the workspace), the flow through detailed placement with the floorplan
-check, the early sign-off of the placed database, and the ECO's patched
-copies with the ECO configuration's design and bench checks: 4 passed, 0
-failed. Later commits change documents and run records, add the
-`eco1_picture` target and change the recipe of `eco1_release`, none of
-which `make ci` runs.
+A clean clone of commit fbcf0b7 (the release 1.2 records; commit 0761d86
+passed the same way in 907 s) ran `.ci/run` with an empty HOME and no kit
+variables set in 938 s: the function checks (design, bench 15 of 15,
+mutants, coverage; the lock is not applicable in a clone outside the
+workspace), the flow through detailed placement with the floorplan check,
+the early sign-off of the placed database, and the ECO's patched copies
+with the ECO configuration's design and bench checks: 4 passed, 0 failed.
+Later commits change the README only.
 
 `build/` is a scratch folder (a link to a cache folder on the development
 machines). Every result is rebuilt from the committed files.
