@@ -70,6 +70,8 @@ session 84 s.
 Pictures of the three windows, the new cells outlined in red, the routing
 layers shown: ``runs/img/r26_eco1_cells_0.png`` (the inverter), ``_1``
 (the buffer) and ``_2`` (the other four).
+The whole routed layout is ``runs/img/r26_final.png`` (``flow/picture_gds.py``
+on the ECO's GDS).
 
 Sign-off
 --------

@@ -16,17 +16,18 @@ flip-flops (about 9,000 cells in release 1.0), and the lane output queue,
 the read-data capture registers and the packet counters come on top (record
 `runs/r02_num_vc.rst`).
 
-![Routed layout, release 1.1](runs/img/r23_final.png)
+![Routed layout, release 1.2](runs/img/r26_final.png)
 
-The picture is the routed and filled layout of release 1.1 (run r23: r22's
-placement and routes after the release ECO): the link region on the west, the clamp strip beside
+The picture is the routed and filled layout of release 1.2 (run r26:
+release 1.1's layout of run r23, r22's placement and routes after the
+release ECO, with the functional ECO's six cells): the link region on the west, the clamp strip beside
 it, the twelve macros in facing rows with the channels, the corridor and the
 central band between them, and the Metal5 and TopMetal1 grid over
 everything. The placed picture, with registers coloured by unit, is
 `runs/img/r22_place.png`; the register file, counters and bridge are the
-block in the band at the corridor's foot. Release 1.2 is this layout with
-six cells more; windows round them are `runs/img/r26_eco1_cells_0.png` to
-`_2.png`.
+block in the band at the corridor's foot. Windows round the ECO's new
+cells are `runs/img/r26_eco1_cells_0.png` to `_2.png`, and release 1.1's
+whole layout is `runs/img/r23_final.png`.
 
 ## Releases
 
@@ -112,7 +113,8 @@ idle register groups (release 1.1), whose plan was reviewed before its RTL
 
 The figures of release 1.2 come from run r26 (`signoff run
 signoff/spfi_port_eco1.toml --release` and the own checks on the ECO's
-layout), those of release 1.1 from run r23 (the flow of commit 006b035:
+layout, commit 0761d86, repeated by `make eco1_release` on a clean
+checkout of the release commit 8699adf with the same results), those of release 1.1 from run r23 (the flow of commit 006b035:
 r22's placement, clock tree and routes with the ECO run again, which r24
 rebuilt byte for byte), with `signoff run --release` and the own checks on
 each layout, except where a row names another source. Release 1.0's
