@@ -334,7 +334,7 @@ mutants, coverage; the lock is not applicable in a clone outside the
 workspace), the flow through detailed placement with the floorplan check,
 the early sign-off of the placed database, and the ECO's patched copies
 with the ECO configuration's design and bench checks: 4 passed, 0 failed.
-Later commits change the README only.
+Later commits change the README, the r26 record and its picture only.
 
 `build/` is a scratch folder (a link to a cache folder on the development
 machines). Every result is rebuilt from the committed files.
