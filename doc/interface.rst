@@ -47,10 +47,13 @@ whose setup phase ends at the fourth rising edge of ``apb_clk`` after
 ``core_rst_n`` rises, or later, is served normally. One that ends at the
 third edge is served or refused with ``apb_pslverr``, depending on where
 ``core_rst_n`` rises against the two clocks, and one that ends earlier is
-refused. A synchronizer whose first stage resolves late adds one edge to
-these counts. The counts are read from the RTL. The bench run ``resets``
-checks that a transfer started in the first cycle after each reset
-completes, with the error allowed after a core reset.
+refused. The bridge leaves its own reset at the second rising edge of
+``apb_clk`` after ``apb_rst_n`` rises and takes a transfer already under way
+at the third, so after an APB reset a transfer whose setup phase ends earlier
+is judged as one that ends at that edge. A synchronizer whose first stage
+resolves late adds one edge to these counts. The counts are read from the
+RTL. The bench run ``resets`` checks that a transfer started in the first
+cycle after each reset completes, with the error allowed after a core reset.
 
 While ``apb_rst_n`` is low the bridge holds ``apb_pready`` low. The core
 domain keeps running and its traffic is not disturbed.
@@ -166,9 +169,11 @@ The receiver checks every rule below, and any violation is a framing error.
 - VCS stands only in slot 0 (characters 0 and 1).
 - A cycle holds at most one end marker (EOP or EEP).
 - The VC number of VCS and FCT is below ``NUM_VC``, and the spare parameter
-  bits are zero. The parameter byte of INIT and READY is zero.
-- After every restart, the first cycle that carries data or an end marker
-  starts with VCS.
+  bits are zero. The parameter byte of INIT and READY is zero. An INIT or
+  READY with a nonzero parameter byte is a framing error alone (``ERR`` bit
+  2), and it is not taken as INIT or READY.
+- After every restart, the first cycle received in RUN that carries data or
+  an end marker starts with VCS.
 
 A cycle belongs to the VC that its VCS names, or else to the VC of the
 previous taken cycle. Data after an end marker in the same cycle starts the
@@ -211,7 +216,10 @@ in FCTs of 8 words, and requests an FCT only while
 words of VC v in its receive buffer, and ``outstanding`` is the credit that it
 has advertised (or asked to advertise) and not yet received data for.
 ``outstanding`` is zeroed at every restart. With 8 VCs a port therefore
-advertises 56 words per VC after a restart with empty buffers.
+advertises 56 words per VC after a restart with empty buffers. A VC's transmit
+credit holds at most 127 words, so the far end may have at most 15 FCTs (120
+words) of a VC outstanding. A far end that advertises by the rule above, with
+``NUM_VC`` from 4 to 8, never has more.
 
 Restart handshake
 ~~~~~~~~~~~~~~~~~
@@ -240,8 +248,10 @@ register.
 
 From INIT, READY and RUN a side also goes to INIT (a restart) on a framing
 error, a code error, a lane alignment error, or when ``lane_rx_valid`` has been
-low on all four lanes for 64 consecutive cycles. A restart and entering INIT
-from OFF are the same event. At a restart a side:
+low on all four lanes for 64 consecutive cycles, and again after every further
+64 such cycles. Each of these time-outs is a restart that sets bit 3 of
+``ERR`` and is counted in ``RESTARTS``. A restart and entering INIT from OFF
+are the same event. At a restart a side:
 
 - zeroes its transmit credit for every VC and its ``outstanding`` count,
 - ends every packet of which some word is in its receive buffer with a word
@@ -370,16 +380,17 @@ Transmit rules (``s_axis``)
 - A beat that breaks either rule ends the open packet with EEP, whatever
   ``tuser`` says, sets the matching bit of ``ERR``, adds one to
   ``TX_FMT_ERR``, and the rest of the packet up to and including the beat
-  with ``tlast`` is taken and dropped. A beat that changes ``tdest`` and also
-  breaks the ``tkeep`` rule sets only the ``tdest`` change bit (read from the
-  RTL).
+  with ``tlast`` is taken and dropped. The beats of a dropped rest are not
+  checked, so they set no ``ERR`` bit and count nothing. A beat that changes
+  ``tdest`` and also breaks the ``tkeep`` rule sets only the ``tdest``
+  change bit (read from the RTL).
 - When the faulty beat is the first of its packet, the packet is written as
   EEP alone and sent as a packet of zero bytes, which the far end drops.
   ``TX_PKTS`` counts it. The bench run ``txrules`` sends such packets, and
   the count is read from the RTL.
 - A packet whose first beat has ``tdest`` at or above ``NUM_VC`` is taken
-  with ``s_axis_tready`` high, dropped up to ``tlast``, and counted in
-  ``TX_DROPPED``.
+  with ``s_axis_tready`` high and counted in ``TX_DROPPED``, and the rest of
+  it up to ``tlast`` is dropped like the rest of a faulty packet.
 - A packet is kept in the transmit buffer until sent. Each VC's transmit
   region holds ``2 * floor(256 / NUM_VC)`` words, and a beat enters it only
   when the region has room for two words, so a region never overflows.
@@ -401,9 +412,12 @@ Receive rules (``m_axis``)
   interleaved with another: ``tdest`` is constant from a packet's first beat
   to ``tlast``.
 - Between packets the output picks the next VC that holds data, round robin
-  from the VC after the last one served.
+  from the VC after the last one served, and from VC 0 after a core reset. A
+  VC holds data when its next word holds an end marker or two of its words
+  are stored.
 - A packet may start leaving before its end has arrived.
-- A packet of zero bytes (an end marker alone) is dropped.
+- A packet of zero bytes (an end marker alone) is dropped, and its VC counts
+  as served.
 - ``m_axis_tvalid`` stays high, and the beat unchanged, until
   ``m_axis_tready`` is high.
 - Bytes beyond ``tkeep`` on the last beat are zero.
@@ -442,11 +456,14 @@ gives an error. Reads have no side effect.
 The count within each row follows the phase of ``apb_clk`` against
 ``core_clk``. A transfer that follows another directly waits one cycle more,
 because the bridge starts only once it has seen the previous acknowledge
-fall. In silicon each of the two synchronizers of the handshake can add a
-cycle when its first stage resolves late. These counts are read from the
-RTL. The bench runs ``regs`` and ``resets`` check only that every transfer
-has at least 2 wait states and that each case ends with or without
-``apb_pslverr`` as above.
+fall. After an APB reset, a transfer whose setup phase ends before the third
+rising edge of ``apb_clk`` waits the cycles up to that edge in addition, one
+wait state more when its setup phase ends at the second edge and two more at
+the first. In silicon each of the two synchronizers of the handshake can add a cycle when
+its first stage resolves late. These counts are read from the RTL. The bench
+runs ``regs`` and ``resets`` check only that every transfer has at least 2
+wait states and that each case ends with or without ``apb_pslverr`` as
+above.
 
 .. list-table::
    :header-rows: 1
@@ -528,6 +545,7 @@ has at least 2 wait states and that each case ends with or without
      - RO, clear on write
      - of those, packets with ``m_axis_tuser`` high
 
+Bits that the table does not name read 0, and writes to them are ignored.
 Counters are 32 bits and wrap. A write of any value to a clear-on-write
 register clears it, and no register clears on read. A read returns the value
 of the register in the core cycle in which the bridge samples it, and that
@@ -630,16 +648,16 @@ again at once.
 Memory test
 ~~~~~~~~~~~
 
-``MBIST_START`` is taken only while the link is OFF with the clamps on, the
-transmit and receive buffers are empty, and no ``s_axis`` packet is open.
-Otherwise ``MBIST refused`` is set and nothing else happens. While the test
-runs ``s_axis_tready`` and ``m_axis_tvalid`` are low, and ``LINK_ON`` is
-obeyed only after it ends. The test takes about 2,580 core cycles, sets
-``MBIST done``, ``MBIST pass`` when every macro passed, and ``MBIST_FAIL``.
-The buffers are empty afterwards. A start that is taken clears done, pass,
-refused and ``MBIST_FAIL``. A start refused at once changes only ``MBIST
-refused``, and one refused at the second check (below) has also cleared
-done, pass and ``MBIST_FAIL``.
+``MBIST_START`` is taken only while the sequencer is in OFF (``STATUS`` bits
+7:5 read 0), the transmit and receive buffers are empty, and no ``s_axis``
+packet is open. Otherwise ``MBIST refused`` is set and nothing else happens.
+While the test runs ``s_axis_tready`` and ``m_axis_tvalid`` are low, and
+``LINK_ON`` is obeyed only after it ends. The test takes about 2,580 core
+cycles, sets ``MBIST done``, ``MBIST pass`` when every macro passed, and
+``MBIST_FAIL``. The buffers are empty afterwards. A start that is taken clears
+done, pass, refused and ``MBIST_FAIL``. A start refused at once changes only
+``MBIST refused``, and one refused at the second check (below) has also
+cleared done, pass and ``MBIST_FAIL``.
 
 Where requests meet
 -------------------
@@ -668,7 +686,7 @@ is read from the RTL alone.
    * - Two VCs with data and credit for the same transmit cycle
      - The VC of the last data cycle goes on while its packet is unfinished.
        Otherwise the next VC with data and credit is taken round robin from
-       the one after it.
+       the one after it, and from VC 1 after a core reset.
      - RTL
    * - FCT requests of several VCs in one cycle
      - At most two FCTs leave per cycle, for different VCs. A request that
@@ -730,8 +748,9 @@ is read from the RTL alone.
      - RTL
    * - ``MBIST_START`` during traffic, with data in either buffer, with an
        open ``s_axis`` packet, or with the link not OFF
-     - Refused, as above.
-     - ``mbist``
+     - Refused, as above. The ``LINK_ON`` bit of the same write is followed
+       as usual.
+     - ``mbist``, the ``LINK_ON`` bit from the RTL
    * - ``MBIST_START`` in the cycle in which ``s_axis`` takes a beat
      - The start is taken, and the conditions are checked a second time 8
        cycles later, which the beat fails. The test is refused,
@@ -741,7 +760,7 @@ is read from the RTL alone.
    * - ``MBIST_START`` while a test runs
      - Ignored, and ``MBIST refused`` is not set.
      - RTL
-   * - ``MBIST_START`` and ``LINK_ON`` in one write
+   * - ``MBIST_START`` and ``LINK_ON`` 1 in one write, with the link OFF
      - The test runs first, and the sequencer follows ``LINK_ON`` once it
        has ended.
      - ``mbist``
