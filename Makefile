@@ -263,4 +263,5 @@ own_checks:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi
 
 # FUNCTIONAL ECOS
+include eco/eco.mk
 include eco/eco1.mk

@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) -clock $::env(CTS_CLOCK_LAYERS)
 
 set start_cells [cell_names]
-set report [open $out/eco1.txt w]
+set tag $::env(ECO_TAG)
+set report [open $out/$tag.txt w]
 
 # The global router follows every net that changes from here on, and gives it new guides
 global_route -start_incremental
@@ -118,7 +119,7 @@ proc nearest_net {names point} {
     set best ""
     foreach name $names {
         set net [find_net $name]
-        if {[live_loads $net] >= $::env(ECO1_MAX_FANOUT)} {
+        if {[live_loads $net] >= $::env(ECO_MAX_FANOUT)} {
             continue
         }
         set length [pin_distance $net $point]
@@ -143,22 +144,24 @@ proc mean {points} {
     return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
-# Each new cell serves the load of the cone's endpoint in the end
+# Each new cell serves the load of the cone's endpoint in the end, and lies in its power domain
 set load_point {}
 set consumer {}
+set in_link_domain {}
 foreach endpoint $new_endpoints {
     set inst [find_inst [dict get $endpoint instance]]
     if {[dict get $endpoint kind] eq "new"} {
-        dict set consumer [dict get $endpoint reference] [center $inst]
+        dict set consumer [dict get $endpoint reference] [list [center $inst] [in_link $inst]]
     }
 }
 for {set index [expr {[llength $new_cells] - 1}]} {$index >= 0} {incr index -1} {
     set cell [lindex $new_cells $index]
-    set point [dict get $consumer [dict get $cell net]]
+    lassign [dict get $consumer [dict get $cell net]] point link
     dict set load_point [dict get $cell name] $point
+    dict set in_link_domain [dict get $cell name] $link
     foreach {pin kind reference} [dict get $cell inputs] {
         if {$kind eq "new"} {
-            dict set consumer $reference $point
+            dict set consumer $reference [list $point $link]
         }
     }
 }
@@ -204,7 +207,7 @@ puts $report "doomed [lsort [dict keys $doomed]]"
 # A cell goes beside its load, except one whose inputs all come from one spot far from the load: it
 # goes beside them in a stronger size and drives the long wire itself. An input whose net ends far
 # from the cell gets a buffer beside that net's nearest pin, so that the existing net barely grows.
-set far [dbu $::env(ECO1_FAR_UM)]
+set far [dbu $::env(ECO_FAR_UM)]
 set target {}
 set chosen {}
 set stronger {}
@@ -221,7 +224,7 @@ foreach cell $new_cells {
         }
     }
     set spot $load
-    if {$existing} {
+    if {$existing && [llength $drivers]} {
         set middle [mean $drivers]
         set spread 0
         foreach point $drivers {
@@ -271,8 +274,8 @@ foreach cell $new_cells {
             set source [dict get $chosen "$name $pin"]
             dict set touched [$source getName] $source
             if {[pin_distance $source [dict get $target $name]] > $far} {
-                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO1_BUFFER)] eco1_buffer_$buffers]
-                set buffered [odb::dbNet_create $block eco1_buffered_$buffers]
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_BUFFER)] ${tag}_buffer_$buffers]
+                set buffered [odb::dbNet_create $block ${tag}_buffered_$buffers]
                 [$buffer findITerm A] connect $source
                 [$buffer findITerm X] connect $buffered
                 set spot {}
@@ -280,13 +283,14 @@ foreach cell $new_cells {
                     if {[[$other getInst] getPlacementStatus] ne "NONE"
                         && ($spot eq "" || [distance [center [$other getInst]] [dict get $target $name]] < [distance $spot [dict get $target $name]])} {
                         set spot [center [$other getInst]]
+                        dict set in_link_domain [$buffer getName] [in_link [$other getInst]]
                     }
                 }
                 $buffer setLocation {*}$spot
                 $buffer setPlacementStatus PLACED
                 dict set touched [$buffered getName] $buffered
-                lappend new_cells [dict create name [$buffer getName] master $::env(ECO1_BUFFER) net [$buffered getName]]
-                puts $report "cell_added [$buffer getName] $::env(ECO1_BUFFER) for $name/$pin from [$source getName]"
+                lappend new_cells [dict create name [$buffer getName] master $::env(ECO_BUFFER) net [$buffered getName]]
+                puts $report "cell_added [$buffer getName] $::env(ECO_BUFFER) for $name/$pin from [$source getName]"
                 set source $buffered
                 incr buffers
             }
@@ -367,20 +371,26 @@ while {[llength $queue]} {
 # The fanout limit is counted once more after the sweep, on every net that the patch touched
 set doomed {}
 dict for {name net} $touched {
-    if {[$net getSigType] ni {POWER GROUND} && [live_loads $net] > $::env(ECO1_MAX_FANOUT)} {
-        error "net $name has [live_loads $net] loads, over the fanout limit of $::env(ECO1_MAX_FANOUT)"
+    if {[$net getSigType] ni {POWER GROUND} && [live_loads $net] > $::env(ECO_MAX_FANOUT)} {
+        error "net $name has [live_loads $net] loads, over the fanout limit of $::env(ECO_MAX_FANOUT)"
     }
 }
 
 # PLACEMENT IN FREE SPACE
 # A new cell takes the place of fill cells that abut in one row and cover its width, the nearest such
-# run to the cell's place outside the link region and the clamp strip, and one that it fills exactly
-# if one lies within 20 um more. Only fill cells leave, and new fill cells close what is left over.
+# run to the cell's place in its domain, and one that it fills exactly if one lies within 20 um more.
+# A core cell stays outside the link region and the clamp strip, and a link cell inside the link
+# region, whose group it joins. Only fill cells leave, and new fill cells close what is left over.
 set keep_out {}
 foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
         lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+}
+set link_area [lindex [[$block findRegion LINK] getBoundaries] 0]
+proc inside_link {x0 y0 x1 y1} {
+    set area $::link_area
+    return [expr {$x0 >= [$area xMin] && $x1 <= [$area xMax] && $y0 >= [$area yMin] && $y1 <= [$area yMax]}]
 }
 set fill_at {}
 set fill_cells {}
@@ -426,6 +436,7 @@ foreach cell $new_cells {
     set inst [$block findInst [dict get $cell name]]
     set target [center $inst]
     set width [[$inst getMaster] getWidth]
+    set link [dict get $in_link_domain [dict get $cell name]]
     set best ""
     foreach fill $fill_cells {
         if {[dict exists $taken_fill [$fill getName]]} {
@@ -436,7 +447,8 @@ foreach cell $new_cells {
         if {$best ne "" && $cost >= $best_cost} {
             continue
         }
-        if {![outside_regions [$box xMin] [$box yMin] [expr {[$box xMin] + $width}] [$box yMax]]} {
+        set corners [list [$box xMin] [$box yMin] [expr {[$box xMin] + $width}] [$box yMax]]
+        if {$link ? ![inside_link {*}$corners] : ![outside_regions {*}$corners]} {
             continue
         }
         set found [fill_run $fill $width]
@@ -466,7 +478,10 @@ foreach cell $new_cells {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    puts $report "placed [$inst getName] at [um $x] [um $y] $orient, [format %.1f [um [distance [list $x $y] $target]]] um from its place, in place of [join [lmap fill $best {$fill getName}] { }]"
+    if {$link} {
+        [link_group] addInst $inst
+    }
+    puts $report "placed [$inst getName] at [um $x] [um $y] $orient, [format %.1f [um [distance [list $x $y] $target]]] um from its place, in place of [join [lmap fill $best {$fill getName}] { }], [expr {$link ? "link" : "core"}] domain"
 }
 foreach name [dict keys $taken_fill] {
     lappend removed $name
@@ -511,7 +526,7 @@ check_placement -verbose
 # Metal fill is taken off the routing layers, since the router does not see it, and laid again by the
 # finishing step. The router moves the wires of nets that it was not asked to lay (422 nets and the
 # clock tree's on the first trial), so the touched nets lose their wires here and are laid in a scratch
-# session of their own, in which every other net is a special net (flow/eco1_route.tcl).
+# session of their own, in which every other net is a special net (flow/eco_route.tcl).
 set fill_removed 0
 foreach fill [$block getFills] {
     if {[[$fill getTechLayer] getName] in {Metal1 Metal2 Metal3 Metal4 Metal5}} {

@@ -3,7 +3,7 @@ import re
 import sys
 
 # The routes of the touched and released nets from the scratch session's DEF, as Tcl for
-# flow/eco1_splice.tcl: one list of paths per net, each path its layer and then points, vias and
+# flow/eco_splice.tcl: one list of paths per net, each path its layer and then points, vias and
 # patches in order, and whether the net's old wire is to be replaced
 routed_def, touched_file, released_file, wires_tcl = sys.argv[1:5]
 touched = set(open(touched_file).read().split())

@@ -26,7 +26,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 # The new cells' own paths and the block's worst path are both held to the goals
 set new_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match eco1_* [$inst getName]]} {
+    if {[string match $::env(ECO_TAG)_* [$inst getName]]} {
         lappend new_pins {*}[get_pins -of_objects [get_cells [$inst getName]]]
     }
 }

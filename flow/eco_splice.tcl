@@ -66,4 +66,4 @@ if {[check_antennas -report_file $out/antennas.rpt]} {
 }
 puts $handle "antenna faults none"
 close $handle
-write_db $out/$design.eco1.odb
+write_db $out/$design.$::env(ECO_TAG).odb
