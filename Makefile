@@ -216,7 +216,7 @@ CI_OUT := build/ci
 .PHONY: ci ci_function ci_flow ci_early
 ci:
 	@mkdir -p $(CI_OUT); passed=0; failed=0; \
-	for step in ci_function ci_flow ci_early eco1_ci; do \
+	for step in ci_function ci_flow ci_early eco2_ci eco2_apb_reset; do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
 	    else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
 	done; \
@@ -265,3 +265,4 @@ own_checks:
 # FUNCTIONAL ECOS
 include eco/eco.mk
 include eco/eco1.mk
+include eco/eco2.mk

@@ -10,7 +10,9 @@ failing check. Change P5 (clock gating) changes the clock structure, so its
 plan was reviewed in the same way before its RTL, and G1 to G5 are the
 faults that review showed. Rows E1 and E2 are faults found after release
 1.1 by reading the RTL against the interface note, fixed by the functional
-ECO of release 1.2 on the frozen layout. Each
+ECO of release 1.2 on the frozen layout, and rows E3 and E4 faults of
+release 1.2, fixed by the functional ECO of release 1.3 on release 1.2's
+layout. Each
 row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it.
 A run named here is a run of the testbench (``+test=NAME``) unless it is a
@@ -360,3 +362,34 @@ ran on run r14.
        can still lose at the lanes.
      - ``linkoff`` (1-byte packets across a link-off, per-VC and summed
        counts against the lanes); fails on release 1.1
+   * - E3
+     - Link in RUN, then a cycle with a code error on one lane. In the
+       1,024-cycle INIT hold that follows, the far end (still in RUN) sends
+       ``30 31 32 33 34 35 READY 00``, then eight data bytes without VCS.
+       The classifier took any clean READY outside RUN as the start of RUN,
+       so the data cycle missed its VCS: ``ERR`` read 0x005 and
+       ``RESTARTS`` 2, where the note asks for 0x001 and 1. The same with a
+       READY cycle or a VCS and READY cycle before the data.
+     - medium
+     - READY counts towards RUN in the classifier only in the READY state
+       (``ready_to_run`` from ``rx_ready_seen`` and ``link_state``), as in
+       the restart state machine.
+     - ``errors`` (READY in the hold in three forms, one and two cycles
+       after the code error); fails on release 1.2
+   * - E4
+     - An APB write of ``CTRL`` = 1 (or a clear of 0x104), and
+       ``apb_rst_n`` falling 10 to 40 ns after the setup phase. The APB
+       reset cleared the request fields with the request while
+       ``core_clk`` could still see the request for two edges, so the core
+       copied cleared or mixed fields: a read of 0x000 in zero-delay
+       simulation, and with wire skew a write of 0 to ``CTRL`` that powers
+       the link down.
+     - high
+     - The request fields have no reset and load only with the request, so
+       they stay put while the core can see it. The crossing's waiver gives
+       that reason. The response fields were read for the same cause and
+       already have no reset.
+     - ``make eco2_apb_reset`` (the bridge alone in Icarus, 240 resets
+       swept across the crossing, accesses against issued transfers and
+       field stability while the request can be seen); fails on release
+       1.2

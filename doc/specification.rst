@@ -891,7 +891,9 @@ memory fault that the memory test passed over is the reason for the fourth
 change (P4). The fifth (P5) is release 1.1's power reduction, made for the
 power report of release 1.0.1. The sixth (E1 and E2) is release 1.2's
 correction of two register counts, made after the chip top had taken
-release 1.1, and so made as a functional ECO on release 1.1's layout.
+release 1.1, and so made as a functional ECO on release 1.1's layout. The
+seventh (E3 and E4) is release 1.3's repair of two faults of release 1.2,
+made as a functional ECO on release 1.2's layout.
 
 1. **Copies of the clamp register** (``spfi_pwrctl``, ``spfi_iso``,
    ``spfi_port`` and the UPF). From the r07 sign-off report::
@@ -989,6 +991,29 @@ release 1.1, and so made as a functional ECO on release 1.1's layout.
    in ``eco/eco1/``, and the patched RTL's netlist comes into release 1.1's
    database as new cells (see "Functional ECO").
 
+7. **READY in the INIT hold and the bridge's request fields, as an ECO on
+   release 1.2's layout** (``spfi_rx_classify``, ``spfi_link``,
+   ``spfi_apb``; release 1.3). Two checks, added to the bench run
+   ``errors`` and as the bridge's own Icarus bench, fail on release 1.2's
+   RTL::
+
+      ERROR ... in READY between data characters 2 cycles after a code error, then
+            data without VCS: ERR reads 0x005, expected 0x001
+      write of 1 to CTRL (0x004): 120 trials, 85 done as issued, 35 dropped,
+            155 violations (35 accesses not issued, 120 request changes the core could see, ...)
+
+   The classifier took a clean READY received outside RUN as the start of
+   RUN, so a data cycle without VCS in the INIT hold counted as a framing
+   error and a second restart. READY now counts only in the READY state,
+   as in the restart state machine. The APB reset cleared the request
+   fields with the request while ``core_clk`` could still see the request
+   for two edges, so the core could copy cleared or mixed fields. The
+   fields now have no reset and load only with the request. The response
+   fields, the other multi-bit crossing, already had no reset. As for
+   change 6, ``rtl/``, the bench and the flow's scripts stay as they were,
+   and the changes are patches in ``eco/eco2/``, applied after those of
+   ``eco/eco1/``.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -1063,44 +1088,63 @@ Functional ECO
 
 A change after the chip top has taken a release is made on that release's
 layout, so that the top sees no change at the pins and no new placement.
-``rtl/``, the bench and the flow's stage scripts stay as the release has
-them, and ``make gds`` keeps building the release. The RTL and bench changes
-are patches in ``eco/eco1/``, and ``make eco1`` builds release 1.2 from
-release 1.1's final database in these steps:
+``rtl/``, the bench and the flow's stage scripts stay as release 1.1 has
+them, and ``make gds`` keeps building release 1.1. Each ECO's RTL and bench
+changes are patches in ``eco/ecoN/``, applied in order after those of the
+ECOs before it. ``make eco1`` builds release 1.2 from release 1.1's final
+database, and ``make eco2_gds`` builds release 1.3 from release 1.2's.
+Both run the steps of ``eco/eco.mk``:
 
 #. The patches are applied to copies of ``rtl/`` and ``tb/`` under
-   ``build/eco1/source``, and the patched RTL is synthesized by
+   ``build/ecoN/source``, and the patched RTL is synthesized by
    ``flow/synth.tcl`` with the release's settings.
-#. ``flow/eco_patch.py`` compares that netlist with the release's final
+#. ``flow/eco_patch.py`` compares that netlist with the released final
    netlist. Registers, macros, clock gates, clamps and ports are start points
-   that both share by name. Every net of both netlists gets a simulated value
-   over 16,384 random patterns of the start points, drawn in slices with a
-   probability of a one from 0.02 to 0.98, so that rare conditions such as a
-   full 16-bit count take both values. An input of a register, macro, clock
-   gate or output port whose value differs between the two netlists has
-   changed, and its cone in the new netlist is copied back to the first nets
-   whose values the release already has. Only the gates in between are new.
-   Scan outputs, which the flow rewires after synthesis, are left out.
-#. ``flow/eco1.tcl`` adds the new gates and nets to the release database,
-   moves the changed pins onto them and removes the gates that are left
-   without loads. Each new gate stands beside the load that its cone serves,
-   except one whose inputs all come from one spot far from it, which stands
-   beside its inputs in a stronger size. An input whose net ends more than
-   150 um away gets a ``sg13g2_buf_4`` of its own beside that net, and no
-   net is given more than the SDC's fanout of 8. A new cell takes the place
-   of fill cells that abut in one row and cover its width, the nearest run
-   outside the link region and the clamp strip, so that no cell of the
-   release moves, and new fill closes what is left of the run.
+   that both share by name (a register whose inferred type changed with its
+   reset keeps the released name). Every net gets a simulated value over
+   16,384 random patterns of the start points, drawn in slices with a
+   probability of a one from 0.02 to 0.98. An input of a register, macro,
+   clock gate or output port whose value differs has changed, and the
+   others are proved unchanged by ABC (a miter of the two netlists cut at
+   the start points). The cone of each changed input is copied back to the
+   first released nets that are proved equal to the new ones, so only the
+   gates in between are new, and a tie gives each pin a cell of its own.
+   The whole patched netlist is then proved equal to the new one at every
+   input before the patch is written. Scan outputs, which the flow rewires
+   after synthesis, are left out.
+#. Where the new RTL reads a new wire in place of a register's output
+   (release 1.3: ``ready_to_run`` in place of ``rx_ready_seen`` in the
+   classifier), copying every register cone that the change reaches would
+   take dozens of gates, since synthesis maps the changed logic afresh. The
+   patched RTL is therefore synthesized once more with that wire kept, and
+   the gates that read the register's output for that purpose move to the
+   wire. Each such gate is tried alone and moves only when no other input
+   then differs, and the final proof has the last word.
+#. ``flow/eco_cells.tcl`` adds the new gates and nets to the released
+   database, moves the changed pins onto them and removes the gates that are
+   left without loads. Each new gate stands beside the load that its cone
+   serves, in the load's power domain (a link gate in the link region, in
+   the link group, on ``VDD_LINK``), except one whose inputs all come from
+   one spot far from it, which stands beside its inputs in a stronger size.
+   An input whose net ends more than 150 um away gets a ``sg13g2_buf_4`` of
+   its own beside that net, and no net is given more than the SDC's fanout
+   of 8. A new cell takes the place of fill cells that abut in one row and
+   cover its width, the nearest such run, so that no cell of the release
+   moves, and new fill closes what is left of the run. For release 1.3, a
+   run under or within 0.5 um of a Metal1 or Metal2 wire counts as 50 um
+   further away (``flow/eco_covered.py``), since such a wire would have to
+   be laid again.
 #. The nets whose pins changed are laid in a scratch session from the
-   patched DEF (``flow/eco1_hold.py``, ``eco1_route.tcl``), in which every
+   patched DEF (``flow/eco_hold.py``, ``eco_route.tcl``), in which every
    other routed net is a special net with its wires as special wires, so
    that the router cannot move them. A net with a Metal1 or Metal2 wire
    within 0.5 um of a new cell would block that cell's pins, so it is laid
-   again too. Their routes are written back into the database
-   (``flow/eco1_wires.py``, ``eco1_splice.tcl``), where an antenna fault
-   stops the ECO. Metal fill on Metal1 to Metal5 is taken off for the router
-   and laid again in the finishing step, and TopMetal1, which carries the
-   grid, keeps its own.
+   again too. Jumpers on the global routes keep long new wires within the
+   antenna rule without new cells. The routes are written back into the
+   database (``flow/eco_wires.py``, ``eco_splice.tcl``), where an antenna
+   fault stops the ECO. Metal fill on Metal1 to Metal5 is taken off for the
+   router and laid again in the finishing step, and TopMetal1, which carries
+   the grid, keeps its own.
 #. The finished layout is extracted as the sign-off extracts it, and
    functional timing at the slow and fast corners must meet the ECO's setup
    and hold goals (+0.226 and +0.054 ns) on the whole block and through the
@@ -1108,7 +1152,8 @@ release 1.1's final database in these steps:
 
 The equivalence of the result with the patched RTL is the sign-off's
 ``equiv`` and ``rtl`` checks, and ``[frozen]`` in
-``signoff/spfi_port_eco1.toml`` compares the layout with release 1.1's.
+``signoff/spfi_port_eco1.toml`` and ``spfi_port_eco2.toml`` compares each
+layout with the release before it.
 
 Sign-off scripts
 ----------------

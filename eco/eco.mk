@@ -7,6 +7,9 @@
 #   $(2)_PATCHES       the patches, in the order they apply to rtl/ and tb/
 #   $(2)_BASE_DB       the released database, and $(2)_BASE_NETLIST and $(2)_BASE_SCANDEF beside it
 #   $(2)_PATCH_INPUTS  more inputs of the patch step, and $(2)_PATCH_OPTIONS its options
+#   $(2)_COVERED_PENALTY_UM  if set, the distance that a fill cell under a wire on Metal1 or Metal2
+#                      counts as further away when a new cell looks for its place
+#   $(2)_MORE_CHECKS   the ECO's own checks, which its release chain runs after the project's
 #   $(2)_SETUP_MIN     setup and hold that the extracted layout must keep, from the ECO's goals,
 #   $(2)_HOLD_MIN      and $(2)_RELEASE the release that the ECO makes
 define functional_eco
@@ -49,16 +52,22 @@ $$($(2)_SYNTH_NETLIST): $$($(2)_PATCHED) flow/synth.tcl flow/abc.script
 # ECO ON THE RELEASED DATABASE
 # The patch, the new cells in the database, the touched nets laid in a scratch session from the DEF
 # in which every other net is special, and their routes spliced back into the database
-$$($(2)_DB): $$($(2)_BASE_DB) $$($(2)_SYNTH_NETLIST) $$($(2)_PATCH_INPUTS) flow/eco_patch.py flow/eco_cells.tcl \
-            flow/eco_hold.py flow/eco_route.tcl flow/eco_wires.py flow/eco_splice.tcl flow/common.tcl
-	@mkdir -p $$(@D)/route
+build/$(1)/flow/$(1)/patch.tcl: $$($(2)_BASE_DB) $$($(2)_SYNTH_NETLIST) $$($(2)_PATCH_INPUTS) flow/eco_patch.py
+	@mkdir -p $$(@D)
 	@echo "== $(1) patch"
-	@$$(PYTHON_EXE) flow/eco_patch.py $$(FUNCTIONAL_ECO_LIBERTY) $$($(2)_BASE_NETLIST) $$($(2)_SYNTH_NETLIST) $$(@D)/patch.tcl \
+	@$$(PYTHON_EXE) flow/eco_patch.py $$(FUNCTIONAL_ECO_LIBERTY) $$($(2)_BASE_NETLIST) $$($(2)_SYNTH_NETLIST) $$@.new \
 	    --tag $(1) $$(foreach port,$$(FUNCTIONAL_ECO_INSERTED_PORTS),--skip-port '$$(port)') $$($(2)_PATCH_OPTIONS) \
 	    > $$(@D)/patch.log 2>&1 || { tail -n 20 $$(@D)/patch.log; exit 1; }
+	@mv $$@.new $$@
 	@cat $$(@D)/patch.log
+
+$$($(2)_DB): $$($(2)_BASE_DB) build/$(1)/flow/$(1)/patch.tcl flow/eco_cells.tcl flow/eco_hold.py flow/eco_covered.py \
+            flow/eco_route.tcl flow/eco_wires.py flow/eco_splice.tcl flow/common.tcl
+	@mkdir -p $$(@D)/route
 	@echo "== $(1) cells"
+	@$$(if $$($(2)_COVERED_PENALTY_UM),$$(PYTHON_EXE) flow/eco_covered.py $$($(2)_BASE_DB:.odb=.def) $$(TECH_LEF) $$(CELL_LEF) $$(@D)/covered.txt,true)
 	@STAGE_DIR=$$(abspath $$(@D)) ECO_BASE_DB=$$(abspath $$($(2)_BASE_DB)) ECO_PATCH=$$(abspath $$(@D)/patch.tcl) \
+	    $$(if $$($(2)_COVERED_PENALTY_UM),ECO_COVERED_FILL=$$(abspath $$(@D)/covered.txt) ECO_COVERED_PENALTY_UM=$$($(2)_COVERED_PENALTY_UM)) \
 	    ECO_TAG=$(1) ECO_FAR_UM=$$(FUNCTIONAL_ECO_FAR_UM) ECO_BUFFER=$$(FUNCTIONAL_ECO_BUFFER) ECO_MAX_FANOUT=$$(FUNCTIONAL_ECO_MAX_FANOUT) \
 	    /usr/bin/time -f '%e s, %M kB' -o $$(@D)/runtime_cells.txt \
 	    $$(call stage_openroad,$$(FUNCTIONAL_ECO_THREADS)) flow/eco_cells.tcl > $$(@D)/cells.log 2>&1 || { tail -n 30 $$(@D)/cells.log; exit 1; }
@@ -169,6 +178,7 @@ $(1)_release:
 	test "$$$$(cat build/$(1)/release_views.status)" = 0 || failed="$$$$failed $(1)_views"; \
 	$$(MAKE) --no-print-directory $(1)_own_checks || failed="$$$$failed $(1)_own_checks"; \
 	$$(MAKE) --no-print-directory $(1)_check_views || failed="$$$$failed $(1)_check_views"; \
+	for check in $$($(2)_MORE_CHECKS); do $$(MAKE) --no-print-directory $$$$check || failed="$$$$failed $$$$check"; done; \
 	if [ -n "$$$$failed" ]; then echo "RELEASE $$($(2)_RELEASE) FAILED:$$$$failed"; exit 1; fi; \
 	echo "RELEASE $$($(2)_RELEASE) PASSED"
 

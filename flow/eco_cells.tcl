@@ -431,6 +431,19 @@ proc fill_run {first width} {
 }
 
 set inexact_penalty [dbu 20]
+
+# Where the ECO names them, fill cells that a wire on Metal1 or Metal2 passes over or near count as
+# further away, since a new cell there makes that net be laid again
+set covered_fill {}
+set covered_penalty 0
+if {[info exists ::env(ECO_COVERED_FILL)]} {
+    set handle [open $::env(ECO_COVERED_FILL)]
+    foreach name [split [read $handle]] {
+        dict set covered_fill $name 1
+    }
+    close $handle
+    set covered_penalty [dbu $::env(ECO_COVERED_PENALTY_UM)]
+}
 set taken_fill {}
 foreach cell $new_cells {
     set inst [$block findInst [dict get $cell name]]
@@ -455,9 +468,15 @@ foreach cell $new_cells {
         if {![llength $found]} {
             continue
         }
-        lassign $found run covered
-        if {$covered != $width} {
+        lassign $found run run_width
+        if {$run_width != $width} {
             incr cost $inexact_penalty
+        }
+        foreach fill $run {
+            if {[dict exists $covered_fill [$fill getName]]} {
+                incr cost $covered_penalty
+                break
+            }
         }
         if {$best eq "" || $cost < $best_cost} {
             set best $run

@@ -415,6 +415,8 @@ def main():
         synth = Netlist(arguments.kept, outputs)
         take_names(layout, synth)
         stems = {INFERRED.sub('', name): name for name in layout.cells}
+        gates = {cell_type for (cell_type, pin) in functions
+                 if cell_type.startswith('sg13g2_') and is_logic(functions, None, cell_type, pin)}
         for substitute in arguments.substitute:
             register, wire = substitute.split('=')
             if register not in stems or wire not in synth.driver:
@@ -426,10 +428,14 @@ def main():
             candidates = by_value.get(layout_values.value(output[0]), [])
             proved = prove_equal([(output[0], other) for other in candidates], layout, layout, functions)
             copies = [other for other, equal in zip(candidates, proved) if equal]
+            # Only gates read the wire: a register's or macro's pin on the old output, such as the
+            # scan input of the next register in its chain, stays where it is
             loads = []
             for copy in copies:
                 for instance, pin in layout.loads[copy]:
                     cell_type, pins = layout.cells[instance]
+                    if cell_type not in gates:
+                        continue
                     if not any(layout.driver.get(net) == (instance, other) and net in copies for other, net in pins.items()):
                         loads.append((instance, pin, copy))
             substitutions.append((substitute, wire, copies, loads))

@@ -23,5 +23,19 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+
+# A long new wire into a small gate breaks the antenna rule. Jumpers make its global route climb a
+# layer beside the gate, which needs no new cell, and a net with no fault is left as it is.
+repair_antennas sg13g2_antennanp -jumper_only -iterations 3
 detailed_route -output_drc $out/drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
+
+# The laid wires can still differ from the global route's estimate, so the nets that break the rule
+# get jumpers again and are laid again, for a few rounds
+set rounds 0
+while {[check_antennas -report_file $out/antennas_round$rounds.rpt] && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -jumper_only -iterations 3
+    detailed_route -output_drc $out/drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
+    incr rounds
+}
+puts "antenna rounds $rounds"
 write_def $out/$design.routed.def

@@ -111,12 +111,6 @@ reason = "the bridge answers with an error while the core is in reset, so it sam
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.request_addr", "u_apb.request_write", "u_apb.request_wdata"]
-to = ["u_apb.access_addr", "u_apb.access_write", "u_apb.access_wdata"]
-reason = "held by the bridge from request until acknowledge; core_clk takes them after the request synchronizer"
-
-[[crossing]]
-scheme = "qualified"
 from = ["u_apb.response_rdata", "u_apb.response_error"]
 to = ["u_apb.prdata_reg", "u_apb.pslverr_reg"]
 reason = "held by the core until the request falls; apb_clk takes them after the acknowledge synchronizer"

@@ -12,3 +12,10 @@ gds = "build/flow/final/spfi_port.gds"
 [[goal]]
 figure = "power_mw"
 max = 150
+
+# REQUEST FIELDS
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_addr", "u_apb.request_write", "u_apb.request_wdata"]
+to = ["u_apb.access_addr", "u_apb.access_write", "u_apb.access_wdata"]
+reason = "held by the bridge from request until acknowledge; an APB reset alone clears them with the request while core_clk may still see it for two edges, which release 1.3 repairs"

@@ -41,3 +41,10 @@ min = 0.226
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.054
+
+# REQUEST FIELDS
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_addr", "u_apb.request_write", "u_apb.request_wdata"]
+to = ["u_apb.access_addr", "u_apb.access_write", "u_apb.access_wdata"]
+reason = "held by the bridge from request until acknowledge; an APB reset alone clears them with the request while core_clk may still see it for two edges, which release 1.3 repairs"
