@@ -51,11 +51,13 @@ gds: $(final_gds)
 # STAGE SETTINGS
 # A stage's settings file is rewritten only when their values change, so a stage reruns for its own
 # settings and the kit's, and not for another stage's.
+# The new values go to a file of the shell's own, so that makes started side by side do not race.
 define settings_rule
 $(BUILD)/$(1)/settings.txt: FORCE
 	@mkdir -p $$(@D)
-	@printf '%s\n' $$(foreach v,$$(sort $$(filter $(2)_% $(3),$$(.VARIABLES))),'$$(v)=$$($$(v))') > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; \
+	printf '%s\n' $$(foreach v,$$(sort $$(filter $(2)_% $(3),$$(.VARIABLES))),'$$(v)=$$($$(v))') > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 KIT_SETTINGS := PLATFORM_DIR SRAM_DIR TECH_LEF CELL_LEF MACRO_NAMES SLOW_LIBS

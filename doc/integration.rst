@@ -13,6 +13,21 @@ unless a row says otherwise. The sign-off passed on r23 with ``--release``,
 with a worst setup slack of +0.294 ns at the slow corner and a worst hold
 slack of +0.0546 ns at the fast corner.
 
+Release 1.3 is a functional ECO on release 1.2's layout (run r28), which
+repairs two faults of release 1.2: READY received in the INIT hold no longer
+arms the VCS check, and the bridge's request fields keep their values
+through an APB reset (interface note, "Restart handshake" and "Where requests
+meet"). For the chip top nothing changes at the pins: the outline, pins,
+taps, grid, clock tree and every placed cell stay where release 1.2 has
+them, and the ECO adds 2 gates and 24 tie cells in fill space and lays 37
+nets again (the sign-off's frozen table). The views must be replaced by
+release 1.3's, since the netlists, SPEF and GDS changed. Of the 195 arcs of
+the nine timing models, none moved by more than 4.9 ps against release 1.2
+(``scan_apb`` setup at the slow corner; ``apb`` setup 2.7 ps), by
+``flow/views_compare.py`` on both releases' views. The port budget table
+(Port budgets) was not recomputed on release 1.3's layout. Power (124.553 mW), the drop on each rail and the clock figures
+measured on release 1.3 (run r28) equal release 1.2's.
+
 Release 1.2 is a functional ECO on release 1.1's layout (run r26), which
 corrects two register counts (``RESTARTS`` and ``TX_PKTS``, see the
 interface note). For the chip top nothing changes at the pins: the outline,

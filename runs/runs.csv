@@ -25,3 +25,5 @@ r23,2026-12-26,2f83404,signoff,4,34621,0.294,0,0.055,0,0,3457094,51.1,"release 1
 r24,2026-12-26,83f7429,signoff,4,34621,0.294,0,0.055,0,0,3457094,51.1,"release 1.1 rebuilt by make gds in an empty build folder: final DEF, database and GDS equal r23's byte for byte; make signoff passed (SIGNOFF PASS, every own check)",-0.251,-0.011,0.102,0.079,0.294
 r25,2026-12-26,311ab22,signoff,4,34531,0.294,0,0.055,0,0,3457094,51.1,"ECO trials on release 1.1's layout: plain incremental routing moved 422 nets and cost 0.16 ns of setup; scratch-session routing keeps the release's wires; first sign-off failed frozen (except list), goals and record only",,,,,
 r26,2026-12-26,0761d86,signoff,4,34531,0.294,0,0.055,0,0,3457094,51.1,"release 1.2: functional ECO (RESTARTS, TX_PKTS), 6 cells added, 2 swept, 25 nets laid again, nothing moved; signoff --release SIGNOFF PASS (31 checks), own checks and view read-backs pass",,,,,0.294
+r27,2026-12-27,66614ed,eco,4,34536,0.294,0,0.055,0,0,3457094,51.1,"release 1.3 ECO trials on release 1.2's layout: patch proved by ABC, kept wire replaces a 97-gate cone copy by 2 gates; 41 nets laid again and antenna faults until new cells avoid fill under Metal1/2 wires; final 26 cells, 2 nets laid again, no antenna fault",,,,,0.294
+r28,2026-12-27,66614ed,signoff,4,34536,0.294,0,0.055,0,0,3457094,51.1,"release 1.3: functional ECO (READY in the INIT hold, APB request fields), 26 cells added, none removed or moved, 37 nets laid again; signoff --record SIGNOFF PASS (30 checks), own checks and bridge check pass",,,,,0.294

@@ -31,3 +31,19 @@ spfi_port_eco1,setup_slack_ns,0.293641
 spfi_port_eco1,synth_cells,45273
 spfi_port_eco1,timed_endpoints,56599
 spfi_port_eco1,wire_length_um,3.01577e+06
+spfi_port_eco2,bench_packet_cycles_x100,900
+spfi_port_eco2,bench_peak_end_ns,35981
+spfi_port_eco2,bench_peak_start_ns,15978
+spfi_port_eco2,cell_area_um2,846347
+spfi_port_eco2,core_area_um2,3.45709e+06
+spfi_port_eco2,die_area_um2,3.53754e+06
+spfi_port_eco2,excepted_endpoints,396
+spfi_port_eco2,exceptions,19
+spfi_port_eco2,hold_slack_ns,0.054971
+spfi_port_eco2,max_delays_ns,7.5
+spfi_port_eco2,period_ns,7.5
+spfi_port_eco2,power_mw,124.553
+spfi_port_eco2,setup_slack_ns,0.293642
+spfi_port_eco2,synth_cells,45277
+spfi_port_eco2,timed_endpoints,56551
+spfi_port_eco2,wire_length_um,3.01731e+06

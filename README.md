@@ -16,46 +16,62 @@ flip-flops (about 9,000 cells in release 1.0), and the lane output queue,
 the read-data capture registers and the packet counters come on top (record
 `runs/r02_num_vc.rst`).
 
-![Routed layout, release 1.2](runs/img/r26_final.png)
+![Routed layout, release 1.3](runs/img/r28_final.png)
 
-The picture is the routed and filled layout of release 1.2 (run r26:
-release 1.1's layout of run r23, r22's placement and routes after the
-release ECO, with the functional ECO's six cells): the link region on the west, the clamp strip beside
-it, the twelve macros in facing rows with the channels, the corridor and the
-central band between them, and the Metal5 and TopMetal1 grid over
-everything. The placed picture, with registers coloured by unit, is
-`runs/img/r22_place.png`; the register file, counters and bridge are the
-block in the band at the corridor's foot. Windows round the ECO's new
-cells are `runs/img/r26_eco1_cells_0.png` to `_2.png`, and release 1.1's
-whole layout is `runs/img/r23_final.png`.
+The picture is the routed and filled layout of release 1.3 (run r28:
+release 1.1's layout of run r23 with the functional ECOs of release 1.2,
+six cells, and of release 1.3, 26 cells): the link region on the west, the
+clamp strip beside it, the twelve macros in facing rows with the channels,
+the corridor and the central band between them, and the Metal5 and
+TopMetal1 grid over everything. The placed picture, with registers
+coloured by unit, is `runs/img/r22_place.png`; the register file, counters
+and bridge are the block in the band at the corridor's foot. Windows round
+release 1.3's new cells are `runs/img/r28_eco2_cells_0.png` to `_3.png`
+(release 1.2's: `r26_eco1_cells_0.png` to `_2.png`).
 
 ## Releases
 
 | Release | Commit | Layout | What changed |
 |---|---|---|---|
+| 1.3 | (run r29 names it) | r28 (ECO on release 1.2's layout, both rebuilt) | functional ECO for two faults of release 1.2 (review rows E3, E4): READY received in the INIT hold no longer arms the VCS check (`ERR` 0x001 and one restart, not 0x005 and two), and the bridge's request fields keep their values through an APB reset, so the core performs only issued accesses; 2 gates and 24 ties in release 1.2's layout, no cell moved, pins unchanged |
 | 1.2 | 8699adf | r26 (ECO on r24, release 1.1 rebuilt) | functional ECO for two register counts (review rows E1, E2): `RESTARTS` counts the entry to INIT at power-up, `TX_PKTS` only end markers that entered the link; 5 gates and 1 buffer in release 1.1's layout, no cell moved, pins unchanged, timing models within 5 ps of release 1.1's but for a 62 ps faster `link_iso` arc |
 | 1.1 | 2f83404 | r23 (r22's placement and routes, ECO again) | clock gates on the idle register groups (111 gates, 4,601 flip-flops; change P5), the register file held in the central band, repair at global route to 1.0 ns of slew; 124.6 mW at the peak workload against 167.9 mW |
 | 1.0.1 | 93f2953 | r14 (rebuilt by r17) | the hand-off views made true to the sign-off; layout unchanged |
 | 1.0 | d4485b4 | r14 | first signed-off layout, the frozen RTL with changes P1 to P4 |
 
-A release is rebuilt from its commit alone. Release 1.2: on a checkout of
-its commit, `make eco1_release` builds release 1.1 (`make gds`, about 50
-minutes), applies the patches in `eco/eco1/`, synthesizes the patched RTL
-and runs the ECO on release 1.1's final database (about 5 minutes, `make
-eco1`), then runs `signoff run signoff/spfi_port_eco1.toml --release`,
-`make views` and every own check on the ECO's layout, and ends on `RELEASE
-1.2 PASSED` or names what failed. Release 1.1 is built on the same
-checkout by `make gds` and `make signoff`, since the ECO leaves `rtl/`,
-`tb/`, the constraints and the flow's stage scripts as release 1.1 has them
-(run r24 rebuilt it byte for byte), or on a checkout of commit 2f83404.
-Older releases: `git checkout COMMIT`, then `make gds`, `make views` and
-`make signoff`. Release 1.0.1 stays buildable that way: on a clean checkout
-of commit 93f2953, `make gds` gave r14's DEF and database byte for byte and
-`make layout_digest` printed r14's GDS digest (run r17, whose record lists
-the checksums). The commits are named here, since tags do not travel with
-the repository.
+A release is rebuilt from its commit alone. Release 1.3: on a checkout of
+its commit, `make eco2_release` builds release 1.1 (`make gds`, about 50
+minutes), release 1.2 on it (`make eco1`, the patches in `eco/eco1/`, a few
+minutes), then release 1.3 on release 1.2's final database (`make
+eco2_gds`, the patches in `eco/eco2/` applied after those of `eco/eco1/`,
+about 10 minutes), runs `signoff run signoff/spfi_port_eco2.toml
+--release`, `make eco2_views`, every own check and the ECO's own bridge
+check on the ECO's layout, and ends on `RELEASE 1.3 PASSED` or names what
+failed. Release 1.2 is built and signed off on the same checkout by `make
+eco1_release` (the functional ECO steps are now one template,
+`eco/eco.mk`, and rebuild release 1.2's layout byte for byte; the scripts
+as released 1.2 ran them are at commit 8699adf), and release 1.1 by `make
+gds` and `make signoff`, since neither ECO changes `rtl/`, `tb/`, the
+constraints or the flow's stage scripts. Older releases: `git checkout
+COMMIT`, then `make gds`, `make views` and `make signoff`. Release 1.0.1
+stays buildable that way: on a clean checkout of commit 93f2953, `make gds`
+gave r14's DEF and database byte for byte and `make layout_digest` printed
+r14's GDS digest (run r17, whose record lists the checksums). The commits
+are named here, since tags do not travel with the repository.
 
-**Signed off: release 1.2, run r26.** `signoff run
+**Signed off: release 1.3, run r28.** `signoff run
+signoff/spfi_port_eco2.toml --record` on the layout that `make eco2_gds`
+built on release 1.2's database printed SIGNOFF PASS (30 checks, the
+frozen table, `equiv` and `rtl` against the patched RTL, DRC, LVS, goals
+and lock among them; the record check writes the figures on such a run)
+with `signoff/pending` and `tb/pending` empty. The frozen table found no
+change to ports, pins, pin order, outline, placement, clock tree or
+TopMetal1, with 26 cells added, none removed, moved or resized, and 37
+nets laid again. Every own check, the ECO's bridge check and the views'
+read-backs passed on the same layout (record `runs/r28_release_1_3.rst`).
+The whole chain from a clean checkout of the release commit is run r29.
+
+**Release 1.2, run r26.** `signoff run
 signoff/spfi_port_eco1.toml --release` on commit 0761d86 in the workspace
 (the same flow and configuration as commit 8699adf),
 with the layout that `make eco1` built on r24's database, printed SIGNOFF
@@ -63,19 +79,11 @@ PASS (31 checks, the frozen table, `equiv` and `rtl` against the patched
 RTL, DRC, LVS, goals, record and lock among them) with `signoff/pending`
 and `tb/pending` empty. The frozen table found no change to ports, pins,
 pin order, outline, placement (but the two swept gates), clock tree or
-TopMetal1, with 6 cells added and 25 nets laid again. The own checks and
-the views' read-backs passed on the same layout (record
-`runs/r26_release_1_2.rst`). The whole chain then ran from a clean
-checkout: a clone of commit 0761d86 in an empty build folder built
-release 1.1 (its DEF and database r24's byte for byte) and the ECO (DEF,
-database and GDS r26's byte for byte) and wrote the views, but its
-sign-off step stopped before the command ran, because `make eco1_release`
-started two makes side by side that raced on a settings file. Commit
-8699adf, which changes only that recipe, was checked out in the same clone,
-and `make eco1_release` rebuilt nothing up to the GDS and printed `RELEASE
-1.2 PASSED` in 48 min 35 s: `signoff run signoff/spfi_port_eco1.toml
---release` SIGNOFF PASS (31 checks, lock included), every own check and
-the six views' read-backs. Commit 8699adf is the release commit.
+TopMetal1, with 6 cells added and 25 nets laid again (record
+`runs/r26_release_1_2.rst`). `make eco1_release` then printed `RELEASE
+1.2 PASSED` on a clean checkout of commit 8699adf (48 min 35 s), and on
+this machine `make gds` and `make eco1` rebuilt releases 1.1 and 1.2
+byte for byte (r27's record).
 
 **Release 1.1, run r23.** `signoff run signoff/spfi_port.toml
 --release` on a worktree of commit 2f83404 inside the workspace, with
@@ -111,43 +119,43 @@ idle register groups (release 1.1), whose plan was reviewed before its RTL
 
 ## Targets and results
 
-The figures of release 1.2 come from run r26 (`signoff run
-signoff/spfi_port_eco1.toml --release` and the own checks on the ECO's
-layout, commit 0761d86, repeated by `make eco1_release` on a clean
-checkout of the release commit 8699adf with the same results), those of release 1.1 from run r23 (the flow of commit 006b035:
-r22's placement, clock tree and routes with the ECO run again, which r24
-rebuilt byte for byte), with `signoff run --release` and the own checks on
-each layout, except where a row names another source. Release 1.0's
-figures (run r14) stand beside them.
+The figures of release 1.3 come from run r28 (`signoff run
+signoff/spfi_port_eco2.toml --record` and the own checks on the ECO's
+layout), those of release 1.2 from run r26 and those of release 1.1 from
+run r23, with `signoff run --release` and the own checks on each layout,
+except where a row names another source. Release 1.0's figures are in the
+record of run r14.
 
-| Target | Limit | Release 1.2 (r26) | Release 1.1 (r23) | Release 1.0 (r14) |
+| Target | Limit | Release 1.3 (r28) | Release 1.2 (r26) | Release 1.1 (r23) |
 |---|---|---|---|---|
 | Throughput, 64-byte packets on all VCs | at most 900 (100 x cycles per packet) | 900 | 900 | 900 |
-| Power at the peak workload (bench run `peak`) | at most 150 mW (release 1.1 goal) | 124.6 mW | 124.6 mW | 167.9 mW |
-| Logic cells (buffers aside), `NUM_VC` nearest 30,000 | planned 30,000; sign-off allows 90,000 | 34,531 in the patched RTL's netlist; the ECO adds 5 gates and a buffer to release 1.1's layout | 34,621 at `NUM_VC` = 4 | 37,220 |
-| Die area | at most 3,540,000 um2 | the same | 3,537,539 um2 (1716.96 x 2060.35 um) | the same |
-| Utilization after placement with scan | 52% (51% to 53%) | 51.13% | 51.13% without the clock tree, delay cells and diodes | 51.99% |
-| Clock insertion, slow corner | at most 3.0 ns | 2.145 ns | 2.146 ns | 2.050 ns |
-| Clock skew over every clock pin, macros included | at most 0.6 ns | 0.497 ns | 0.498 ns | 0.448 ns |
-| Clock slew at every tree pin, all corners and modes | at most 0.40 ns (SDC) | 0.319 ns | 0.319 ns | 0.182 ns |
-| Setup, three modes, slow and fast corners, extracted | at least r14's +0.226 ns (release 1.1) | +0.294 ns | +0.294 ns | +0.226 ns |
-| Hold, three modes, slow and fast corners, extracted | at least r14's +0.054 ns (release 1.1) | +0.0550 ns | +0.0546 ns | +0.054 ns |
+| Power at the peak workload (bench run `peak`) | at most 150 mW (release 1.1 goal) | 124.6 mW | 124.6 mW | 124.6 mW |
+| Logic cells (buffers aside), `NUM_VC` nearest 30,000 | planned 30,000; sign-off allows 90,000 | 34,536 in the patched RTL's netlist; the ECO adds 2 gates and 24 ties to release 1.2's layout | 34,531; 5 gates and a buffer on release 1.1's layout | 34,621 at `NUM_VC` = 4 |
+| Die area | at most 3,540,000 um2 | the same | the same | 3,537,539 um2 (1716.96 x 2060.35 um) |
+| Utilization after placement with scan | 52% (51% to 53%) | 51.13% | 51.13% | 51.13% without the clock tree, delay cells and diodes |
+| Clock insertion, slow corner | at most 3.0 ns | 2.145 ns | 2.145 ns | 2.146 ns |
+| Clock skew over every clock pin, macros included | at most 0.6 ns | 0.497 ns | 0.497 ns | 0.498 ns |
+| Clock slew at every tree pin, all corners and modes | at most 0.40 ns (SDC) | 0.319 ns | 0.319 ns | 0.319 ns |
+| Setup, three modes, slow and fast corners, extracted | at least r14's +0.226 ns (release 1.1) | +0.2936 ns | +0.2936 ns | +0.294 ns |
+| Hold, three modes, slow and fast corners, extracted | at least r14's +0.054 ns (release 1.1) | +0.0550 ns | +0.0550 ns | +0.0546 ns |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over |
-| Static IR drop per rail at the peak workload | 1.6% | `VSS` 0.57%, `VDD_CORE` 0.54%, `VDD_LINK` 0.10% | `VSS` 0.57%, `VDD_CORE` 0.54%, `VDD_LINK` 0.10% | `VSS` 0.75%, `VDD_CORE` 0.61%, `VDD_LINK` 0.12% |
+| Static IR drop per rail at the peak workload | 1.6% | `VSS` 0.57%, `VDD_CORE` 0.54%, `VDD_LINK` 0.10% | the same | the same |
 | DRC (kit deck) and LVS | clean | clean | clean | clean |
-| Final netlist against the synthesized netlist and the RTL | equal | equiv and rtl pass against the patched RTL | equiv and rtl pass | pass |
+| Final netlist against the synthesized netlist and the RTL | equal | equiv and rtl pass against the patched RTL | the same | equiv and rtl pass |
 | Lane pins to receive-buffer write | at most 5 cycles | 5 | 5 | 5 |
 | Isolation, four-state simulation of the final netlist | no unknown in the core | pass | pass | pass |
 | No control output unknown after reset, final netlist | none | none | none | none |
 | MBIST on all 12 macros, final netlist | pass | pass, 2,581 cycles | pass, 2,581 cycles | pass, 2,581 cycles |
-| MBIST finds planted faults (stuck cells, address faults) | exactly the faulty macro | 8 of 8 cases | 8 of 8 cases | 8 of 8 |
-| Byte parity flags a flipped parity bit | `ERR` bit 10 (transmit), 9 (receive) | both set, none without a fault | both set, none without a fault | the same |
-| Scan shift through every chain | pass | 8 chains, 6,820 flip-flops | 8 chains, 6,820 flip-flops | 8 chains |
-| Hand-off views read back | pass | 6 of 6 read-backs pass | 6 of 6 read-backs pass | 6 read-backs pass (r17) |
+| MBIST finds planted faults (stuck cells, address faults) | exactly the faulty macro | 8 of 8 cases | 8 of 8 cases | 8 of 8 cases |
+| Byte parity flags a flipped parity bit | `ERR` bit 10 (transmit), 9 (receive) | both set, none without a fault | the same | the same |
+| Scan shift through every chain | pass | 8 chains, 6,820 flip-flops | 8 chains, 6,820 flip-flops | 8 chains, 6,820 flip-flops |
+| Hand-off views read back | pass | 6 of 6 read-backs pass | 6 of 6 read-backs pass | 6 of 6 read-backs pass |
 | Line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20 | 27 of 30 and 19 of 20 |
-| `RESTARTS` and `TX_PKTS` as the interface note defines them | bench runs `linkoff` and `power_on` | pass | wrong (`RESTARTS` 0 after a link-up, `TX_PKTS` 4 over at a link-off; 7 errors of release 1.2's bench) | - |
-| ECO size against release 1.1's layout | at most 10 cells added, 50 nets laid again (release 1.2 goals) | 6 added, 2 removed, none moved or resized, 25 nets | - | - |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20 |
+| `RESTARTS` and `TX_PKTS` as the interface note defines them | bench runs `linkoff` and `power_on` | pass | pass | wrong (7 errors of release 1.2's bench) |
+| READY in the INIT hold dropped (`ERR` 0x001, one restart) | bench run `errors` | pass | wrong (12 errors of release 1.3's bench: `ERR` 0x005, `RESTARTS` 2) | not run (the classifier of release 1.2) |
+| Every core access one that software issued, APB resets across a write | `make eco2_apb_reset` | 240 of 240 trials as issued, no violation | 155 violations a write (reads of 0x000, fields changed while seen) | not run (the bridge of release 1.2) |
+| ECO size against the release before | release 1.3: at most 28 cells added, 140 nets laid again; release 1.2: 10 and 50 | 26 added, none removed, moved or resized, 37 nets | 6 added, 2 removed, none moved or resized, 25 nets | - |
 
 Power is taken over the peak workload's window (1-byte packets at line
 rate both ways with a new VC in every cycle, 20 us from 400 cycles after
@@ -173,10 +181,13 @@ the project's own sign-off scripts, each seen to fail on a planted fault;
 the hand-off views with their read-back checks, which since release 1.0.1
 time, check and connect as the sign-off saw the block (runs r16 and r17).
 
-Release 1.2 closed the two register counts that disagreed with the
-interface note, as a functional ECO on release 1.1's layout with its own
-sign-off configuration (`signoff/spfi_port_eco1.toml`, with a frozen table
-and its own goals), run r26.
+Release 1.3 closed two faults of release 1.2 (READY received in the INIT
+hold arming the VCS check, and an APB reset alone changing the request
+fields while the core could still copy them), as a functional ECO on
+release 1.2's layout with its own sign-off configuration
+(`signoff/spfi_port_eco2.toml`), run r28. Release 1.2 closed the two
+register counts that disagreed with the interface note, as a functional
+ECO on release 1.1's layout (`signoff/spfi_port_eco1.toml`), run r26.
 
 Release 1.1 closed the power goal (124.6 mW against 150 mW) with clock gates
 whose plan was reviewed first, and the routing gap of release 1.0 at its
@@ -184,24 +195,35 @@ cause (run r22: +0.102 ns at global route, +0.079 ns routed before the ECO);
 every target above is met on r23.
 
 Open and known weaknesses:
-- Hold slack exceeds release 1.0's by only 1.0 ps (release 1.2, +0.0550 ns;
-  release 1.1 +0.0546 ns).
-- Not done in release 1.2, since the base layout is frozen: spare cells,
-  and moving release 1.1's macro-output buffers (86 moved and 641 nets laid
+- Hold slack exceeds release 1.0's by only 1.0 ps (releases 1.2 and 1.3,
+  +0.0550 ns; release 1.1 +0.0546 ns).
+- Not done in the ECOs, since the base layout is frozen: spare cells, and
+  moving release 1.1's macro-output buffers (86 moved and 641 nets laid
   again by r23's ECO) into the stage that places them.
-- The ECO's patch is found by simulated values over 16,384 random patterns
-  (`flow/eco_patch.py`), so a difference that no pattern reaches would be
-  left out of the patch. The sign-off's `equiv` proves the result against
-  the patched RTL's netlist, so such a miss would fail the sign-off; on
-  release 1.2 it proved all 6,852 registers and 191 outputs.
-- The ECO has no resizer repair: the new cells are sized and buffered by
+- The ECOs have no resizer repair: the new cells are sized and buffered by
   rule, and the stage stops if the finished layout misses the setup or hold
-  goal. The detailed router's first pass on the released database reported
-  1,900 Metal1 spacing faults that its own checker does not find there and
+  goal. In release 1.3 the new `nor3_1` drives two gates 500 um apart at a
+  slew of 1.3 ns (within the Liberty limit, +3.29 ns of setup slack).
+- The change of release 1.3 in the classifier is found through a wire that
+  the ECO keeps in a second synthesis of the patched RTL
+  (`ECO2_KEPT`, `ECO2_SUBSTITUTE` in `eco/eco2.mk`), which names the
+  register whose reading changed; without it the patch would copy 97
+  gates. Which gates move is decided by trial and proof, but the wire and
+  the register are named by hand.
+- The detailed router's first pass on the released database reported 1,900
+  Metal1 spacing faults that its own checker does not find there and
   rerouted 422 nets round them (run r25); the cause is not known, and the
-  ECO routes its nets in a scratch session in which all other wires are
-  fixed. Ten nets whose Metal1 or Metal2 wires crossed a new cell were laid
-  again, one of them a clock leaf net.
+  ECOs route their nets in a scratch session in which all other wires are
+  fixed. Nets whose Metal1 or Metal2 wires crossed a new cell were laid
+  again: ten in release 1.2 (one a clock leaf net), two in release 1.3,
+  whose new cells avoid fill under such wires where a free run lies within
+  50 um more.
+- The bridge check (`make eco2_apb_reset`) models a master that is reset
+  with the bridge; a master that keeps its transfer up through the reset is
+  not covered, and on the repaired bridge the outcome "no access" never
+  occurred in the 240 trials, since the synchronizer caught every request.
+  During an APB reset the request fields still reload from a bus that
+  holds its transfer, which gives the same values.
 - Five mutants survive the bench. Three drop the reset of a register that
   a held reset on a running clock clears anyway within two edges
   (`u_credit` age of VC 3, the second power-good synchronizer stage, the
@@ -260,11 +282,13 @@ measure.
 
 `make views` writes the views of the final layout under `build/flow/views/`
 (`checks/views.mk`), and `make check_views` reads each one back; `make
-eco1_views` and `eco1_check_views` do the same for the ECO's layout under
-`build/eco1/flow/views/`. Release 1.2's views were built this way on r26's
-layout and release 1.1's on r23's, and 6 of 6 read-backs pass on each. They
-are written by the same procedures as release 1.0.1's, and the chip top
-takes release 1.2's set whole, since its netlists, SPEF and GDS changed:
+eco2_views` and `eco2_check_views` (`eco1_` for release 1.2) do the same for
+an ECO's layout under `build/eco2/flow/views/`. Release 1.3's views were
+built this way on r28's layout, release 1.2's on r26's and release 1.1's on
+r23's, and 6 of 6 read-backs pass on each. They are written by the same
+procedures as release 1.0.1's, one session for each corner, and the chip
+top takes release 1.3's set whole, since its netlists, SPEF and GDS
+changed:
 
 | View | Files |
 |---|---|
@@ -311,12 +335,14 @@ show the chip top the block that was signed off:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (run by `.ci/run`): `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement with the floorplan check, `signoff run --early` on the placed database, and the ECO's patches with `signoff run signoff/spfi_port_eco1.toml --only lock,design,bench` |
+| `make ci` | the test command (run by `.ci/run`): `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement with the floorplan check, `signoff run --early` on the placed database, release 1.3's patched copies with `signoff run signoff/spfi_port_eco2.toml --only lock,design,bench`, and `make eco2_apb_reset` |
 | `make signoff` | the layout from the committed files to GDS, then `signoff run` whole and every own check (`make own_checks`); fails unless all pass |
 | `make gds` | the flow to the routed, filled GDS under `build/flow/final/` (release 1.1's layout) |
-| `make eco1_release` | release 1.2 from a clean checkout: `make gds`, the patches, the ECO, `signoff run signoff/spfi_port_eco1.toml --release` beside `make eco1_views`, then every own check and the views' read-backs on the ECO's layout; ends on `RELEASE 1.2 PASSED` |
-| `make eco1` | the ECO alone, on the release 1.1 layout that `make gds` builds: patched copies under `build/eco1/source`, their synthesis, the new cells, the scratch-session routing, finishing, timing and GDS under `build/eco1/flow/` |
-| `make eco1_signoff`, `eco1_own_checks`, `eco1_views`, `eco1_check_views`, `eco1_layout_digest`, `eco1_picture` | the ECO's sign-off, own checks, views and read-backs, checksums, and windows of the layout round the new cells |
+| `make eco2_release` | release 1.3 from a clean checkout: `make gds`, `make eco1`, the patches, the ECO, `signoff run signoff/spfi_port_eco2.toml --release` beside `make eco2_views`, then every own check, the views' read-backs and the bridge check on the ECO's layout; ends on `RELEASE 1.3 PASSED` |
+| `make eco2_gds` | release 1.3's ECO alone, on release 1.2's layout: patched copies under `build/eco2/source`, their synthesis (and one with the kept wire), the patch, the new cells, the scratch-session routing, finishing, timing and GDS under `build/eco2/flow/` |
+| `make eco2_signoff`, `eco2_own_checks`, `eco2_views`, `eco2_check_views`, `eco2_layout_digest`, `eco2_picture` | the ECO's sign-off, own checks, views and read-backs, checksums, and windows of the layout round the new cells |
+| `make eco2_apb_reset`, `eco2_apb_reset_fails` | the bridge alone in Icarus with APB resets swept across a write, on release 1.3's RTL and (to see it fail) on release 1.2's |
+| `make eco1_release`, `eco1`, `eco1_signoff` and the other `eco1_` targets | the same for release 1.2 on release 1.1's layout; `make eco2` is the base flow's second repair round |
 | `make model` | the two Murphi models (outside CI); `make model_faults` runs the broken variants |
 | `make picture`, `picture_final` | the placed and the routed layout pictures; the placed one also writes where each unit's registers landed |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `final` | the flow, one stage each, databases under `build/flow/` |
