@@ -27,3 +27,4 @@ r25,2026-12-26,311ab22,signoff,4,34531,0.294,0,0.055,0,0,3457094,51.1,"ECO trial
 r26,2026-12-26,0761d86,signoff,4,34531,0.294,0,0.055,0,0,3457094,51.1,"release 1.2: functional ECO (RESTARTS, TX_PKTS), 6 cells added, 2 swept, 25 nets laid again, nothing moved; signoff --release SIGNOFF PASS (31 checks), own checks and view read-backs pass",,,,,0.294
 r27,2026-12-27,66614ed,eco,4,34536,0.294,0,0.055,0,0,3457094,51.1,"release 1.3 ECO trials on release 1.2's layout: patch proved by ABC, kept wire replaces a 97-gate cone copy by 2 gates; 41 nets laid again and antenna faults until new cells avoid fill under Metal1/2 wires; final 26 cells, 2 nets laid again, no antenna fault",,,,,0.294
 r28,2026-12-27,66614ed,signoff,4,34536,0.294,0,0.055,0,0,3457094,51.1,"release 1.3: functional ECO (READY in the INIT hold, APB request fields), 26 cells added, none removed or moved, 37 nets laid again; signoff --record SIGNOFF PASS (30 checks), own checks and bridge check pass",,,,,0.294
+r29,2026-12-27,47133fb,signoff,4,34536,0.294,0,0.055,0,0,3457094,51.1,"release 1.3 from a clean checkout: make eco2_release rebuilt releases 1.1, 1.2 and 1.3 byte for byte, signoff --release SIGNOFF PASS (31 checks), every own check, view read-backs and bridge checks pass; RELEASE 1.3 PASSED in 6749 s",,,,,0.294

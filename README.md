@@ -33,7 +33,7 @@ release 1.3's new cells are `runs/img/r28_eco2_cells_0.png` to `_3.png`
 
 | Release | Commit | Layout | What changed |
 |---|---|---|---|
-| 1.3 | (run r29 names it) | r28 (ECO on release 1.2's layout, both rebuilt) | functional ECO for two faults of release 1.2 (review rows E3, E4): READY received in the INIT hold no longer arms the VCS check (`ERR` 0x001 and one restart, not 0x005 and two), and the bridge's request fields keep their values through an APB reset, so the core performs only issued accesses; 2 gates and 24 ties in release 1.2's layout, no cell moved, pins unchanged |
+| 1.3 | 47133fb | r28 (ECO on release 1.2's layout, both rebuilt) | functional ECO for two faults of release 1.2 (review rows E3, E4): READY received in the INIT hold no longer arms the VCS check (`ERR` 0x001 and one restart, not 0x005 and two), and the bridge's request fields keep their values through an APB reset, so the core performs only issued accesses; 2 gates and 24 ties in release 1.2's layout, no cell moved, pins unchanged |
 | 1.2 | 8699adf | r26 (ECO on r24, release 1.1 rebuilt) | functional ECO for two register counts (review rows E1, E2): `RESTARTS` counts the entry to INIT at power-up, `TX_PKTS` only end markers that entered the link; 5 gates and 1 buffer in release 1.1's layout, no cell moved, pins unchanged, timing models within 5 ps of release 1.1's but for a 62 ps faster `link_iso` arc |
 | 1.1 | 2f83404 | r23 (r22's placement and routes, ECO again) | clock gates on the idle register groups (111 gates, 4,601 flip-flops; change P5), the register file held in the central band, repair at global route to 1.0 ns of slew; 124.6 mW at the peak workload against 167.9 mW |
 | 1.0.1 | 93f2953 | r14 (rebuilt by r17) | the hand-off views made true to the sign-off; layout unchanged |
@@ -69,7 +69,14 @@ change to ports, pins, pin order, outline, placement, clock tree or
 TopMetal1, with 26 cells added, none removed, moved or resized, and 37
 nets laid again. Every own check, the ECO's bridge check and the views'
 read-backs passed on the same layout (record `runs/r28_release_1_3.rst`).
-The whole chain from a clean checkout of the release commit is run r29.
+The whole chain then ran from a clean checkout: a clone of commit 47133fb
+in an empty build folder ran `make eco2_release`, which rebuilt releases
+1.1, 1.2 and 1.3 (each DEF, database and GDS byte for byte the
+workspace's), and printed `RELEASE 1.3 PASSED` in 1 h 52 min: `signoff
+run signoff/spfi_port_eco2.toml --release` SIGNOFF PASS (31 checks, lock
+and record included), every own check, the six views' read-backs and the
+bridge checks (record `runs/r29_release_1_3_clean.rst`). Commit 47133fb
+is the release commit.
 
 **Release 1.2, run r26.** `signoff run
 signoff/spfi_port_eco1.toml --release` on commit 0761d86 in the workspace
@@ -121,7 +128,8 @@ idle register groups (release 1.1), whose plan was reviewed before its RTL
 
 The figures of release 1.3 come from run r28 (`signoff run
 signoff/spfi_port_eco2.toml --record` and the own checks on the ECO's
-layout), those of release 1.2 from run r26 and those of release 1.1 from
+layout; run r29 repeated them with `--release` on a clean checkout of
+commit 47133fb), those of release 1.2 from run r26 and those of release 1.1 from
 run r23, with `signoff run --release` and the own checks on each layout,
 except where a row names another source. Release 1.0's figures are in the
 record of run r14.
@@ -353,14 +361,14 @@ show the chip top the block that was signed off:
 | `make power_report` | the peak workload's power by group, unit and register, from the sign-off's power run |
 | `make macro_power` | each macro type's power at one read and one write a cycle |
 
-A clean clone of commit fbcf0b7 (the release 1.2 records; commit 0761d86
-passed the same way in 907 s) ran `.ci/run` with an empty HOME and no kit
-variables set in 938 s: the function checks (design, bench 15 of 15,
-mutants, coverage; the lock is not applicable in a clone outside the
-workspace), the flow through detailed placement with the floorplan check,
-the early sign-off of the placed database, and the ECO's patched copies
-with the ECO configuration's design and bench checks: 4 passed, 0 failed.
-Later commits change the README, the r26 record and its picture only.
+A clean clone of commit 47133fb (release 1.3) ran `.ci/run` with an empty
+HOME and no kit variables set in 850 s: the function checks (design, bench
+15 of 15, mutants, coverage; the lock is not applicable in a clone outside
+the workspace), the flow through detailed placement with the floorplan
+check, the early sign-off of the placed database, release 1.3's patched
+copies with the ECO configuration's design and bench checks, and the
+bridge check: 5 passed, 0 failed. Later commits change the README and the
+records only.
 
 `build/` is a scratch folder (a link to a cache folder on the development
 machines). Every result is rebuilt from the committed files.
