@@ -88,6 +88,16 @@ r27e (the last trial of ``runs/r27_eco2_trials.rst``)::
      - 2.145, 0.497, 0.319 ns
      - 2.145, 0.497, 0.319 ns
 
+Routing of the ECO's nets in the scratch session (``build/eco2/flow/eco2/route/route.log``),
+with every other net held as a special net::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          192072           289            0.15%             0 /  0 /  0
+  Metal3          391749            87            0.02%             0 /  0 /  0
+  Total          1686321           376            0.02%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 3355 um
+  [INFO DRT-0199]   Number of violations = 0.
+
 Every own check passed on the ECO's layout (``make eco2_own_checks``: MBIST
 and parity faults, isolation, X after reset, receive latency, scan shift
 through 8 chains of 6,820 flip-flops, MBIST, clock tree, link clocking,

@@ -196,6 +196,13 @@ release 1.2's layout with its own sign-off configuration
 (`signoff/spfi_port_eco2.toml`), run r28. Release 1.2 closed the two
 register counts that disagreed with the interface note, as a functional
 ECO on release 1.1's layout (`signoff/spfi_port_eco1.toml`), run r26.
+The interface note also states the cases that it had left open: the
+bridge's own reset edges and the wait states after an APB reset, which VC
+holds data, the first round-robin choices after a core reset, repeated
+valid time-outs, unnamed register bits, the dropped rest of a faulty
+packet, when a memory test can start, INIT or READY with a nonzero
+parameter byte, the most credit a far end may hold and the VCS rule after
+a restart (documents only).
 
 Release 1.1 closed the power goal (124.6 mW against 150 mW) with clock gates
 whose plan was reviewed first, and the routing gap of release 1.0 at its
