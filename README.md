@@ -374,8 +374,9 @@ HOME and no kit variables set in 850 s: the function checks (design, bench
 the workspace), the flow through detailed placement with the floorplan
 check, the early sign-off of the placed database, release 1.3's patched
 copies with the ECO configuration's design and bench checks, and the
-bridge check: 5 passed, 0 failed. Later commits change the README and the
-records only.
+bridge check: 5 passed, 0 failed. A clean clone of commit 99edbda (the
+r29 record) passed the same way in 833 s; later commits change the README
+and the records only.
 
 `build/` is a scratch folder (a link to a cache folder on the development
 machines). Every result is rebuilt from the committed files.
